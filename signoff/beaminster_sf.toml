@@ -1,0 +1,35 @@
+# Beaminster-SF revision A
+include = "signoff/beaminster_sf.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/beaminster_sf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/beaminster_sf_shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "the raw resets are sampled only by their own two-stage synchronizers"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement, and the RTL ties scan_out low"
