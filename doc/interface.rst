@@ -310,7 +310,9 @@ invalidating snoop of L. The filter may still report a cluster that no longer ho
    * - A request for a line that is moving between the tiers (a spill, or a READ miss that is waiting for its global
        lookup or refetch)
      - The request waits in its port's buffer until the move completes, then proceeds. Requests behind it on the
-       same port wait too
+       same port wait too. A move starts 3 cycles after its request is accepted, when the lookup or spill is sent.
+       A request of the same cluster that issues before that, at most 2 cycles after the first, sees the way that
+       the miss allocated and is answered *private hit* without waiting
    * - A home snoop for a line that is moving
      - The snoop waits until the move completes, so the line is found in exactly one tier
    * - A home snoop for a line in the back-invalidation queue
@@ -435,9 +437,11 @@ The counters are 32 bits and wrap. ``apb_irq`` is high while (PARITY_ERROR and P
 Parity
 ~~~~~~
 
-Each private entry carries even parity over its 32 bits. Every read of a private row checks all four ways. A way
-that fails counts as invalid for hits and victim choice, is written back as zero, and is logged in PARITY_LOG with
-STATUS.PARITY_ERROR set. Global entries carry no parity.
+Each private entry carries even parity over its 32 bits. The read of every cluster request checks all four ways of
+its row. A way that fails counts as invalid for hits and victim choice, is written back as zero, and is logged in
+PARITY_LOG with STATUS.PARITY_ERROR set. Refetch updates and home snoop lookups do not check parity, and they keep
+the parity bit of the way that they change, so an error stays visible to the next cluster request. Global entries
+carry no parity.
 
 To test this path, set INJECT_PARITY bit N. The next request of cluster N that writes its private row stores the way
 it hit or allocated with the parity bit inverted, and the bit clears itself. The next request of that cluster to the

@@ -1,0 +1,209 @@
+Beaminster-SF plan
+==================
+
+Beaminster-SF is one of the eight snoop filter slices of a compute chiplet. A slice receives the lines whose address
+bits 8 to 6 select it and records which cores of the four clusters hold each of them. Each cluster has a private tier
+that tracks its cores. Entries that the private tier evicts are spilled to a global tier shared by the clusters,
+which tracks clusters only. Only evictions from the global tier snoop the clusters. The block is implemented flat as
+``beaminster_sf`` in ASAP7 at 900 MHz. Revision B is a timing ECO on the routed database of revision A.
+
+What you see at the pins and registers is specified in the interface specification. This document is the
+implementation plan: units, pipelines, sizes and margins, clocking, floorplan and power.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Contents
+   * - ``sf_cluster_port``
+     - 4
+     - Two-entry request skid buffer, two-entry snoop queue fed by two sources, snoop response input
+   * - ``sf_private_pipe``
+     - 4
+     - Issue, read, compare and update stages, NRU victim choice, parity, row bypass, replay register,
+       four-entry crossbar queue, two ``sf_sram_256x64``
+   * - ``sf_global_bank``
+     - 4
+     - Four-entry input queue, read, compare and update stages, pseudo-LRU victim choice, row bypass, two
+       ``sf_sram_256x128``
+   * - ``sf_xbar``
+     - 1
+     - Per-bank arbitration and credits from the pipes and the snoop controller, registered return paths
+   * - ``sf_tracker``
+     - 1
+     - ``TRACKER_ENTRIES`` moves in four partitions, one per pipeline; four issue compare ports and one for the
+       snoop controller
+   * - ``sf_snoop_ctrl``
+     - 1
+     - Eight-entry home snoop table, lookup issue, result and response collection, in-order answers
+   * - ``sf_biq``
+     - 1
+     - Sixteen-entry back-invalidation queue, snoop issue, response collection, two line compare ports
+   * - ``sf_home_link``
+     - 1
+     - Eight answer queues, slot packing, transmit credits, eight-flit receive buffer, receive credits
+   * - ``sf_apb_regs``
+     - 1
+     - APB completer in the ``pclk`` domain, four-phase crossing, control, status, counters and parity log
+   * - Wrappers
+     -
+     - ``sf_sram_256x64``, ``sf_sram_256x128``, ``sf_clock_gate`` (ICG), ``sf_sync``, ``sf_reset_sync``
+
+Pipelines
+---------
+
+The private pipelines and the global banks share one structure. Each has a single-port SRAM pair that does one read
+or one write a cycle. An operation issues in one cycle (its address is captured by the SRAM at the next edge), its
+compare result is registered one edge later, its new row and messages another edge later, and the row is written at
+the edge after that. An operation may issue in any cycle in which no write is due, so operations that write nothing
+leave their write slot to the next read. A read of a set whose write is still in flight takes the row from the
+operation ahead of it, from its update stage registers or from the logic that computes them. Only the whole row is
+written, because the macros have no write mask.
+
+At each private SRAM port, refetch updates come first, then home snoop lookups, then cluster requests. A cluster
+request issues only when the tracker holds no move of its line, and when the crossbar queue, the tracker partition and
+the answer queue can take all that it may produce, so no stage ever waits on another unit.
+
+.. list-table:: Latency of a request without contention
+   :header-rows: 1
+
+   * - Edge
+     - Private hit
+     - READ miss
+   * - 0
+     - Accepted into the skid buffer
+     - Accepted into the skid buffer
+   * - 1
+     - Private read
+     - Private read
+   * - 2
+     - Tag compare
+     - Tag compare, victim choice
+   * - 3
+     - Answer formed
+     - Tracker entries allocated, lookup (and spill) queued
+   * - 4
+     - Answer queued at the home link, row written
+     - Crossbar register, row written
+   * - 5
+     - Flit register
+     - Bank read
+   * - 6
+     - Sampled by the home node
+     - Bank compare
+   * - 7 to 10
+     -
+     - Answer formed, queued, flit register, sampled at edge 10
+
+Ordering
+--------
+
+A move is a spill, or a READ miss from its lookup until the bank answers that there is no copy or the refetch is
+written. The tracker holds the line of every move from the update stage that creates it until it completes. A
+cluster request whose line is held waits in its port's buffer. Requests of one pipeline to one set in consecutive
+cycles are ordered by the row bypass, and the spill and lookup of one pipeline reach a bank in the order in which they
+were sent, because each pipeline's crossbar queue is served in order. A home snoop issues in all four pipelines in
+one cycle, only when no move of its line is live and the back-invalidation queue does not hold it. While a snoop
+waits to issue, no pipeline takes a new cluster request, so every write in flight drains within three cycles and
+the snoop finds a free read slot everywhere. An invalidating snoop clears presence at its lookup.
+
+The protocol was checked with two Murphi models before the tracker and pipeline RTL were written (``make model``).
+The message model covers clusters, both tiers, moves, home snoops and back-invalidations at the smallest size at
+which requests collide. The pipeline model covers one private pipeline cycle by cycle with its tracker entries.
+
+Sizes and margins
+-----------------
+
+Tracker
+~~~~~~~
+
+Without contention a move holds its entry for at most 16 cycles: about 11 for a refetch and 7 for a spill, with the
+rest left for a bank that is busy with the other request of the same miss. At two moves a cycle the block needs 32
+entries, which is the planned ``TRACKER_ENTRIES``. The entries are split into four partitions of eight, one per
+pipeline, so that allocation is local. A pipeline issues at most one request every cycle and each request makes at
+most two moves, so eight entries carry one miss with a spill every two cycles per pipeline.
+
+Bank and link slots
+~~~~~~~~~~~~~~~~~~~
+
+A request costs its private pipeline one slot if it writes nothing and two if it writes. A global lookup that finds
+nothing costs one bank slot, and a spill or a lookup that refetches costs two. The four banks give four slots a
+cycle. The home link carries two request answers and one snoop answer in each 128-bit flit, so it carries exactly
+two requests a cycle. The sustained workload therefore mixes requests that write nothing with requests that write, so
+that the pipelines keep ahead of the link.
+
+Stage budget
+~~~~~~~~~~~~
+
+At the slow corner a stage has 1111 ps, less 33 ps of setup uncertainty, about 50 ps of derate and about 110 ps of
+clock-to-output and setup of an LVT scan flip-flop, which leaves about 910 ps of logic and wire. The SRAMs have a
+typical view only, so their 218 ps clock-to-output and 50 ps setup are derated by 10%. The private tag compare
+(SRAM output, row bypass, four 26-bit compares, way and victim select) and the bank compare (eight 24-bit compares)
+are the longest paths in the pipelines. The tracker compare (four lines against every entry, reduced to a hold that
+drives the SRAM address) is the longest path into them.
+
+Resets
+~~~~~~
+
+Each reset is synchronized by two flip-flops in its own domain and then resets flip-flops synchronously, so a reset
+must last two edges to reach the synchronizer's output and one more to act. The minimum length of 4 cycles of its
+clock covers that with one cycle of margin. No handshake has to clear during a reset, because the APB completer waits
+for the acknowledge to fall before it starts a new request. After ``rst_n`` the pipelines and banks write zero to
+their 256 rows, one a cycle, before any port opens.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Mode
+   * - ``clk``
+     - ``clk``
+     - 1.111 ns
+     - ``func``
+   * - ``pclk``
+     - ``pclk``
+     - 5.0 ns, asynchronous to ``clk``
+     - ``func``
+   * - both
+     - ``clk``, ``pclk``
+     - 10.0 ns
+     - ``shift``
+
+APB reaches the core domain only through the request and acknowledge of its four-phase handshake. The address, write
+data and read data are held in registers while the handshake is up, so each is sampled only after its qualifying
+signal has passed a two-flip-flop synchronizer. Every path between the clocks is bounded by a maximum delay.
+
+The core clock enters at the southwest corner. The SRAM clock pins are taken off the tree builder's macro tree and
+hung on the register tree, so that an SRAM's clock arrives with the flip-flops that drive its inputs. The targets are
+an insertion delay of at most 350 ps and a skew of at most 80 ps at the slow corner, SRAM clock pins included, with a
+clock transition of at most 80 ps.
+
+Floorplan
+---------
+
+The outline is 1.4 to 1 with its long side north to south, because the west edge abuts the mesh stop and carries the
+four cluster ports of 182 pins each. Data flows from the cluster ports in the west to the home link in the east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West
+     - Four cluster bands, cluster 0 northmost. In each band one 256x64 SRAM sits on the west edge with its pins
+       facing east, the pipeline and port logic lie in a 20 um channel, and the other SRAM faces west into it.
+   * - Northeast, southeast
+     - Global banks 0 and 1 flush with the north edge, 2 and 3 flush with the south edge. A bank is a pair of 256x128
+       SRAMs facing each other across a 20 um channel of bank logic. The two banks of a row stand back to back.
+   * - Centre
+     - Tracker at the west end, crossbar, snoop controller, back-invalidation queue, home link at the east edge, APB
+       block at the southwest
