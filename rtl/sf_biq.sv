@@ -97,24 +97,26 @@ module sf_biq
   end
 
   // Fill the lowest entry that each bank holds
-  logic [3:0][ENTRIES-1:0] held;
   logic [3:0][ENTRIES-1:0] fill_bank;
 
-  always_comb begin
-    fill_bank = '0;
-    for (int b = 0; b < 4; b++) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        held[b][e] = entry_reserved[e] && entry_owner[e] == 2'(b);
-      end
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic [ENTRIES-1:0] owned;
+    logic [ENTRIES-1:0] lowest;
+
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_owned
+      assign owned[e] = entry_reserved[e] && entry_owner[e] == 2'(b);
+    end
+
+    always_comb begin
+      lowest = '0;
       for (int e = ENTRIES - 1; e >= 0; e--) begin
-        if (held[b][e]) begin
-          fill_bank[b] = ENTRIES'(1) << e;
+        if (owned[e]) begin
+          lowest = ENTRIES'(1) << e;
         end
       end
-      if (!victim_valid[b]) begin
-        fill_bank[b] = '0;
-      end
     end
+
+    assign fill_bank[b] = victim_valid[b] ? lowest : '0;
   end
 
   logic [ENTRIES-1:0] fill;
@@ -130,31 +132,41 @@ module sf_biq
   // Pick the lowest entry to snoop for each cluster
   logic [3:0][ENTRIES-1:0] pick;
 
-  always_comb begin
-    pick = '0;
-    for (int c = 0; c < 4; c++) begin
-      for (int e = ENTRIES - 1; e >= 0; e--) begin
-        if (to_send[e][c]) begin
-          pick[c] = ENTRIES'(1) << e;
-        end
-      end
-    end
-  end
+  for (genvar c = 0; c < 4; c++) begin : g_pick
+    logic [ENTRIES-1:0] wanted;
+    logic [ENTRIES-1:0] lowest;
+    logic [LINE_W-1:0] line;
+    logic [3:0] id;
 
-  always_comb begin
-    snoop_valid = '0;
-    snoop = '0;
-    for (int c = 0; c < 4; c++) begin
-      snoop[c].invalidate = 1'b1;
-      snoop[c].id[4] = 1'b1;
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (pick[c][e]) begin
-          snoop_valid[c] = 1'b1;
-          snoop[c].line = snoop[c].line | entry_line[e];
-          snoop[c].id[3:0] = snoop[c].id[3:0] | 4'(e);
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_wanted
+      assign wanted[e] = to_send[e][c];
+    end
+
+    always_comb begin
+      lowest = '0;
+      for (int e = ENTRIES - 1; e >= 0; e--) begin
+        if (wanted[e]) begin
+          lowest = ENTRIES'(1) << e;
         end
       end
     end
+
+    always_comb begin
+      line = '0;
+      id = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (lowest[e]) begin
+          line = line | entry_line[e];
+          id = id | 4'(e);
+        end
+      end
+    end
+
+    assign pick[c] = lowest;
+    assign snoop_valid[c] = lowest != '0;
+    assign snoop[c].line = line;
+    assign snoop[c].invalidate = 1'b1;
+    assign snoop[c].id = {1'b1, id};
   end
 
   // Entries

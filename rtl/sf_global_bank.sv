@@ -232,10 +232,13 @@ module sf_global_bank
   assign lookup_entry = lookup_row;
 
   for (genvar w = 0; w < 8; w++) begin : g_compare
+    logic [3:0] presence;
+
+    assign presence = lookup_entry[w].presence;
     assign lookup_valid[w] = lookup_entry[w].state == 2'b01;
     assign hit_way[w] = lookup_valid[w]
                      && lookup_entry[w].tag == s1_msg.line[33:10]
-                     && (s1_msg.kind != MSG_QUERY || lookup_entry[w].presence[s1_msg.cluster]);
+                     && (s1_msg.kind != MSG_QUERY || presence[s1_msg.cluster]);
   end
 
   assign lookup_hit = |hit_way;
@@ -334,24 +337,38 @@ module sf_global_bank
 
   assign cluster_bit = 4'b1 << s2_msg.cluster;
 
-  always_comb begin
-    update_entry = s2_entry;
-    for (int w = 0; w < 8; w++) begin
+  // Spread the touched PLRU bits over the spare fields of ways 0 to 3
+  logic [7:0][1:0] plru_spare;
+
+  assign plru_spare[0] = touched_plru[1:0];
+  assign plru_spare[1] = touched_plru[3:2];
+  assign plru_spare[2] = touched_plru[5:4];
+  assign plru_spare[3] = {1'b0, touched_plru[6]};
+  assign plru_spare[7:4] = '0;
+
+  for (genvar w = 0; w < 8; w++) begin : g_update
+    global_entry_t old_entry;
+    global_entry_t new_entry;
+
+    assign old_entry = s2_entry[w];
+
+    always_comb begin
+      new_entry = old_entry;
       if (s2_way[w]) begin
         case (s2_msg.kind)
           MSG_QUERY: begin
-            update_entry[w].presence = s2_entry[w].presence & ~cluster_bit;
-            if ((s2_entry[w].presence & ~cluster_bit) == 4'd0) begin
-              update_entry[w].state = 2'b00;
+            new_entry.presence = old_entry.presence & ~cluster_bit;
+            if ((old_entry.presence & ~cluster_bit) == 4'd0) begin
+              new_entry.state = 2'b00;
             end
           end
           MSG_SPILL: begin
-            update_entry[w].presence = s2_entry[w].presence | cluster_bit;
+            new_entry.presence = old_entry.presence | cluster_bit;
           end
           MSG_SNOOP: begin
             if (s2_msg.invalidate) begin
-              update_entry[w].presence = '0;
-              update_entry[w].state = 2'b00;
+              new_entry.presence = '0;
+              new_entry.state = 2'b00;
             end
           end
           default: begin
@@ -359,20 +376,16 @@ module sf_global_bank
         endcase
       end
       if (s2_allocate[w]) begin
-        update_entry[w].tag = s2_msg.line[33:10];
-        update_entry[w].presence = cluster_bit;
-        update_entry[w].state = 2'b01;
+        new_entry.tag = s2_msg.line[33:10];
+        new_entry.presence = cluster_bit;
+        new_entry.state = 2'b01;
+      end
+      if (s2_msg.kind == MSG_SPILL) begin
+        new_entry.spare = plru_spare[w];
       end
     end
-    if (s2_msg.kind == MSG_SPILL) begin
-      update_entry[0].spare = touched_plru[1:0];
-      update_entry[1].spare = touched_plru[3:2];
-      update_entry[2].spare = touched_plru[5:4];
-      update_entry[3].spare = {1'b0, touched_plru[6]};
-      for (int w = 4; w < 8; w++) begin
-        update_entry[w].spare = '0;
-      end
-    end
+
+    assign update_entry[w] = new_entry;
   end
 
   assign update_row = update_entry;

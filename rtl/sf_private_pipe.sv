@@ -476,32 +476,36 @@ module sf_private_pipe
   private_entry_t [3:0] changed_entry;
   logic [3:0] hit_needs_write;
 
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      changed_entry[w] = s2_entry[w];
+  for (genvar w = 0; w < 4; w++) begin : g_change
+    private_entry_t old_entry;
+    logic [PTAG_W-1:0] tag;
+    logic [3:0] presence;
+    logic nru;
+    logic parity;
+
+    assign old_entry = s2_entry[w];
+
+    always_comb begin
+      tag = old_entry.tag;
       if (s2_refetch) begin
-        changed_entry[w].presence = 4'b1111;
+        presence = 4'b1111;
       end else if (s2_snoop) begin
-        changed_entry[w].presence = 4'b0000;
+        presence = 4'b0000;
       end else if (s2_alloc) begin
-        changed_entry[w].tag = s2_op.line[LINE_W-1:SET_W];
-        changed_entry[w].presence = core_bit;
+        tag = s2_op.line[LINE_W-1:SET_W];
+        presence = core_bit;
       end else if (s2_op.evict) begin
-        changed_entry[w].presence = s2_entry[w].presence & ~core_bit;
+        presence = old_entry.presence & ~core_bit;
       end else begin
-        changed_entry[w].presence = s2_entry[w].presence | core_bit;
+        presence = old_entry.presence | core_bit;
       end
-      if (s2_read) begin
-        changed_entry[w].nru = 1'b1;
-      end
-      if (s2_alloc) begin
-        changed_entry[w].parity = s2_tag_parity;
-      end else begin
-        changed_entry[w].parity = s2_entry[w].parity ^ (^(s2_entry[w].presence ^ changed_entry[w].presence))
-                                ^ (s2_entry[w].nru ^ changed_entry[w].nru);
-      end
-      hit_needs_write[w] = !s2_entry[w].nru || (s2_entry[w].presence & core_bit) == 4'd0;
     end
+
+    assign nru = old_entry.nru || s2_read;
+    assign parity = s2_alloc ? s2_tag_parity
+                  : old_entry.parity ^ (^(old_entry.presence ^ presence)) ^ (old_entry.nru ^ nru);
+    assign changed_entry[w] = {parity, nru, presence, tag};
+    assign hit_needs_write[w] = !old_entry.nru || (old_entry.presence & core_bit) == 4'd0;
   end
 
   assign target_write = s2_refetch || s2_alloc || s2_evict_hit || s2_snoop_clear
@@ -527,27 +531,29 @@ module sf_private_pipe
   logic [3:0] clean_nru;
   logic nru_wrap;
 
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      clean_nru[w] = (s2_entry[w].nru && !(s2_cluster && s2_bad[w])) || target_way == 2'(w);
-    end
-  end
-
   assign nru_wrap = target_write && (s2_read_hit || s2_alloc) && &clean_nru;
 
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      update_entry[w] = s2_entry[w];
+  for (genvar w = 0; w < 4; w++) begin : g_update
+    private_entry_t old_entry;
+    private_entry_t new_entry;
+
+    assign old_entry = s2_entry[w];
+    assign clean_nru[w] = (old_entry.nru && !(s2_cluster && s2_bad[w])) || target_way == 2'(w);
+
+    always_comb begin
+      new_entry = old_entry;
       if (target_write && target_way == 2'(w)) begin
-        update_entry[w] = changed_entry[w];
-        update_entry[w].parity = changed_entry[w].parity ^ inject_now;
+        new_entry = changed_entry[w];
+        new_entry.parity = changed_entry[w].parity ^ inject_now;
       end else if (s2_cluster && s2_bad[w]) begin
-        update_entry[w] = '0;
-      end else if (nru_wrap && s2_entry[w].nru) begin
-        update_entry[w].nru = 1'b0;
-        update_entry[w].parity = !s2_entry[w].parity;
+        new_entry = '0;
+      end else if (nru_wrap && old_entry.nru) begin
+        new_entry.nru = 1'b0;
+        new_entry.parity = !old_entry.parity;
       end
     end
+
+    assign update_entry[w] = new_entry;
   end
 
   assign update_row = update_entry;
