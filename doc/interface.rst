@@ -316,7 +316,7 @@ invalidating snoop of L. The filter may still report a cluster that no longer ho
    * - A home snoop for a line that is moving
      - The snoop waits until the move completes, so the line is found in exactly one tier
    * - A home snoop for a line in the back-invalidation queue
-     - The snoop waits until that back-invalidation is complete, before its lookup and again before its answer
+     - The snoop is answered only after that back-invalidation is complete
    * - A home snoop and a request of one line in the same cycles
      - The request is either fully before the snoop's lookup (it is found, and invalidated if the snoop
        invalidates) or fully after it (it is tracked anew)

@@ -692,15 +692,15 @@ module sf_private_pipe
     replay_request.evict <= s2_op.evict;
   end
 
-  // Crossbar queue, spill ahead of query
+  // Crossbar queue, query ahead of spill, so that the miss's own spill never delays its lookup
   logic [1:0] xq_head;
   logic [1:0] xq_tail;
-  logic [1:0] query_slot;
+  logic [1:0] spill_slot;
   logic xq_take;
   bank_msg_t [3:0] xq_entry;
 
   assign xq_tail = xq_head + xq_count[1:0];
-  assign query_slot = xq_tail + 2'(s2_spill);
+  assign spill_slot = xq_tail + 2'(s2_alloc);
   assign xq_take = xq_pop && xq_count != 3'd0;
 
   always_ff @(posedge clk) begin
@@ -719,8 +719,8 @@ module sf_private_pipe
     logic entry_clk;
     bank_msg_t stored;
 
-    assign spill_load = s2_spill && xq_tail == 2'(i);
-    assign query_load = s2_alloc && query_slot == 2'(i);
+    assign spill_load = s2_spill && spill_slot == 2'(i);
+    assign query_load = s2_alloc && xq_tail == 2'(i);
 
     sf_clock_gate u_gate (
       .clk(clk),

@@ -114,7 +114,23 @@ module sf_snoop_ctrl
   // Issue in all four pipes and the bank together
   assign hold_line = issue_line;
   assign biq_line[0] = issue_line;
-  assign want = pending & ~tracker_hold & ~biq_hit[0] & bank_ready[issue_line[1:0]] & init_done;
+  // Register the tracker and BIQ checks of the waiting line, so that the wide compares stay off the path into the
+  // pipes. A move allocated in the cycle of a stale check is still in its pipe's update stage, whose own line check
+  // keeps the slot closed for that cycle, and a victim that enters the BIQ then is caught by the completion check.
+  logic check_valid;
+  logic check_clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+      check_clear <= 1'b0;
+    end else begin
+      check_valid <= pending & ~issue;
+      check_clear <= ~tracker_hold & ~biq_hit[0];
+    end
+  end
+
+  assign want = pending & check_valid & check_clear & bank_ready[issue_line[1:0]] & init_done;
   assign issue = want & (&slot);
   assign line = issue_line;
   assign invalidate = issue_invalidate;
