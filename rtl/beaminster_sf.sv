@@ -2,7 +2,7 @@
 module beaminster_sf
   import sf_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 24
+  parameter int TRACKER_ENTRIES = 32
 ) (
   input  logic clk,
   input  logic rst_n,

@@ -135,7 +135,7 @@ module sf_global_bank
   logic [255:0] update_row;
 
   // Issue conditions
-  logic [2:0] answer_credits;
+  logic [3:0] answer_credits;
   logic [1:0] victim_tokens;
   logic [1:0] spills_in_flight;
   logic kind_ready;
@@ -147,7 +147,7 @@ module sf_global_bank
 
   always_comb begin
     case (head.kind)
-      MSG_QUERY: kind_ready = answer_credits != 3'd0;
+      MSG_QUERY: kind_ready = answer_credits != 4'd0;
       MSG_SPILL: kind_ready = victim_tokens > spills_in_flight;
       default: kind_ready = 1'b1;
     endcase
@@ -159,10 +159,10 @@ module sf_global_bank
   // Answer credits and victim tokens
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      answer_credits <= 3'd4;
+      answer_credits <= 4'd8;
       victim_tokens <= '0;
     end else begin
-      answer_credits <= answer_credits - 3'(issue && head.kind == MSG_QUERY) + 3'(answer_credit);
+      answer_credits <= answer_credits - 4'(issue && head.kind == MSG_QUERY) + 4'(answer_credit);
       victim_tokens <= victim_tokens + 2'(victim_token) - 2'(victim_valid);
     end
   end

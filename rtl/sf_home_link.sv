@@ -41,24 +41,24 @@ module sf_home_link
   output logic sent_snoop
 );
 
-  // Answer FIFOs, one per source
-  logic [7:0][1:0] fifo_write;
-  logic [7:0][1:0] fifo_read;
-  logic [7:0][2:0] fifo_count;
+  // Answer FIFOs of eight entries, one per source
+  logic [7:0][2:0] fifo_write;
+  logic [7:0][2:0] fifo_read;
+  logic [7:0][3:0] fifo_count;
   logic [7:0][41:0] fifo_head;
   logic [7:0] fifo_valid;
   logic [7:0] fifo_pop;
 
   for (genvar s = 0; s < 8; s++) begin : g_fifo
-    logic [3:0][41:0] entry;
+    logic [7:0][41:0] entry;
 
-    for (genvar e = 0; e < 4; e++) begin : g_entry
+    for (genvar e = 0; e < 8; e++) begin : g_entry
       logic entry_clk;
       logic [41:0] stored;
 
       sf_clock_gate u_gate (
         .clk(clk),
-        .enable(answer_valid[s] & (fifo_write[s] == 2'(e))),
+        .enable(answer_valid[s] & (fifo_write[s] == 3'(e))),
         .test_enable(test_enable),
         .gated_clk(entry_clk)
       );
@@ -71,7 +71,7 @@ module sf_home_link
     end
 
     assign fifo_head[s] = entry[fifo_read[s]];
-    assign fifo_valid[s] = fifo_count[s] != 3'd0;
+    assign fifo_valid[s] = fifo_count[s] != 4'd0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -79,12 +79,12 @@ module sf_home_link
         fifo_read[s] <= '0;
         fifo_count[s] <= '0;
       end else begin
-        fifo_count[s] <= fifo_count[s] + {2'b0, answer_valid[s]} - {2'b0, fifo_pop[s]};
+        fifo_count[s] <= fifo_count[s] + {3'b0, answer_valid[s]} - {3'b0, fifo_pop[s]};
         if (answer_valid[s]) begin
-          fifo_write[s] <= fifo_write[s] + 2'd1;
+          fifo_write[s] <= fifo_write[s] + 3'd1;
         end
         if (fifo_pop[s]) begin
-          fifo_read[s] <= fifo_read[s] + 2'd1;
+          fifo_read[s] <= fifo_read[s] + 3'd1;
         end
       end
     end

@@ -104,6 +104,8 @@ module sf_private_pipe
   } operation_t;
 
   localparam int COUNT_W = PART_W + 1;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_W = $clog2(QUEUE_DEPTH);
   localparam logic [TID_W-1:0] TID_BASE = TID_W'(CLUSTER * PART);
 
   // Initialization
@@ -216,18 +218,18 @@ module sf_private_pipe
   assign entry_freed = |(entry_valid_q & ~entry_valid);
 
   // Reserve queue slots and tracker entries for ops that may still allocate
-  logic [2:0] xq_count;
+  logic [QUEUE_W:0] xq_count;
   logic [2:0] s1_reserve;
   logic [2:0] s2_reserve;
-  logic [3:0] messages_needed;
+  logic [QUEUE_W+1:0] messages_needed;
   logic [COUNT_W+1:0] entries_needed;
   logic room;
 
   assign s1_reserve = s1_cluster && !s1_op.evict ? 3'd2 : 3'd0;
   assign s2_reserve = 3'(s2_alloc) + 3'(s2_spill);
-  assign messages_needed = 4'(xq_count) + 4'(s1_reserve) + 4'(s2_reserve) + 4'd2;
+  assign messages_needed = (QUEUE_W+2)'(xq_count) + (QUEUE_W+2)'(s1_reserve) + (QUEUE_W+2)'(s2_reserve) + (QUEUE_W+2)'(2);
   assign entries_needed = (COUNT_W+2)'(s1_reserve) + (COUNT_W+2)'(s2_reserve) + (COUNT_W+2)'(2);
-  assign room = messages_needed <= 4'd4 && entries_needed <= (COUNT_W+2)'(free_count);
+  assign room = messages_needed <= (QUEUE_W+2)'(QUEUE_DEPTH) && entries_needed <= (COUNT_W+2)'(free_count);
 
   // Keep the replay register to one request: hold cluster issue behind a read that may replay
   logic replay_risk;
@@ -235,7 +237,7 @@ module sf_private_pipe
   assign replay_risk = (s1_cluster && !s1_op.evict && &lookup_pending) || s2_replay;
 
   // Issue
-  logic [2:0] answer_credits;
+  logic [3:0] answer_credits;
   logic port_free;
   request_t source;
   logic source_valid;
@@ -253,7 +255,7 @@ module sf_private_pipe
 
   assign refetch_issue = port_free && refetch_want;
   assign snoop_go = snoop_issue && port_free && !refetch_want;
-  assign cluster_ready = port_free && !refetch_want && !snoop_want && answer_credits != 3'd0 && room
+  assign cluster_ready = port_free && !refetch_want && !snoop_want && answer_credits != 4'd0 && room
                       && !replay_risk && source_valid;
   assign cluster_issue = cluster_ready && !check_hold;
   assign req_pop = cluster_issue && !replay_valid;
@@ -651,9 +653,9 @@ module sf_private_pipe
   // Answer credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      answer_credits <= 3'd4;
+      answer_credits <= 4'd8;
     end else begin
-      answer_credits <= answer_credits - 3'(cluster_issue) + 3'(answer_credit) + 3'(s2_read && !s2_hit);
+      answer_credits <= answer_credits - 4'(cluster_issue) + 4'(answer_credit) + 4'(s2_read && !s2_hit);
     end
   end
 
@@ -692,35 +694,35 @@ module sf_private_pipe
     replay_request.evict <= s2_op.evict;
   end
 
-  // Crossbar queue, query ahead of spill, so that the miss's own spill never delays its lookup
-  logic [1:0] xq_head;
-  logic [1:0] xq_tail;
-  logic [1:0] spill_slot;
+  // Crossbar queue of eight, query ahead of spill, so that the miss's own spill never delays its lookup
+  logic [QUEUE_W-1:0] xq_head;
+  logic [QUEUE_W-1:0] xq_tail;
+  logic [QUEUE_W-1:0] spill_slot;
   logic xq_take;
-  bank_msg_t [3:0] xq_entry;
+  bank_msg_t [QUEUE_DEPTH-1:0] xq_entry;
 
-  assign xq_tail = xq_head + xq_count[1:0];
-  assign spill_slot = xq_tail + 2'(s2_alloc);
-  assign xq_take = xq_pop && xq_count != 3'd0;
+  assign xq_tail = xq_head + xq_count[QUEUE_W-1:0];
+  assign spill_slot = xq_tail + QUEUE_W'(s2_alloc);
+  assign xq_take = xq_pop && xq_count != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       xq_head <= '0;
       xq_count <= '0;
     end else begin
-      xq_head <= xq_head + 2'(xq_take);
-      xq_count <= xq_count + 3'(s2_spill) + 3'(s2_alloc) - 3'(xq_take);
+      xq_head <= xq_head + QUEUE_W'(xq_take);
+      xq_count <= xq_count + (QUEUE_W+1)'(s2_spill) + (QUEUE_W+1)'(s2_alloc) - (QUEUE_W+1)'(xq_take);
     end
   end
 
-  for (genvar i = 0; i < 4; i++) begin : g_queue
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
     logic spill_load;
     logic query_load;
     logic entry_clk;
     bank_msg_t stored;
 
-    assign spill_load = s2_spill && spill_slot == 2'(i);
-    assign query_load = s2_alloc && xq_tail == 2'(i);
+    assign spill_load = s2_spill && spill_slot == QUEUE_W'(i);
+    assign query_load = s2_alloc && xq_tail == QUEUE_W'(i);
 
     sf_clock_gate u_gate (
       .clk(clk),
@@ -736,7 +738,7 @@ module sf_private_pipe
     assign xq_entry[i] = stored;
   end
 
-  assign xq_valid = xq_count != 3'd0;
+  assign xq_valid = xq_count != '0;
   assign xq_msg = xq_entry[xq_head];
   assign xq_bank = xq_msg.line[1:0];
 
