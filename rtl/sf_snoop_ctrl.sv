@@ -136,15 +136,26 @@ module sf_snoop_ctrl
   assign invalidate = issue_invalidate;
   assign id = issue_pointer[2:0];
 
-  assign bank_valid = issue;
-  assign bank_sel = issue_line[1:0];
+  // Send the bank lookup from registers one cycle after the issue, to keep the issue decision out of the
+  // crossbar's arbitration. Later lookups and spills of the line leave their pipes at least two cycles later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_valid <= 1'b0;
+    end else begin
+      bank_valid <= issue;
+    end
+  end
 
-  always_comb begin
-    bank_msg = '0;
-    bank_msg.kind = MSG_SNOOP;
-    bank_msg.line = issue_line;
-    bank_msg.invalidate = issue_invalidate;
-    bank_msg.tag = TID_W'(issue_pointer[2:0]);
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      bank_sel <= issue_line[1:0];
+      bank_msg.kind <= MSG_SNOOP;
+      bank_msg.line <= issue_line;
+      bank_msg.cluster <= 2'd0;
+      bank_msg.core <= 2'd0;
+      bank_msg.invalidate <= issue_invalidate;
+      bank_msg.tag <= TID_W'(issue_pointer[2:0]);
+    end
   end
 
   // Completion check of the oldest entry with all lookups in

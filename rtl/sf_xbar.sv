@@ -42,10 +42,12 @@ module sf_xbar
   logic [3:0][1:0] pipe_grant;
   logic [3:0] send;
 
-  assign bank_ready[0] = credit[0] != 3'd0;
-  assign bank_ready[1] = credit[1] != 3'd0;
-  assign bank_ready[2] = credit[2] != 3'd0;
-  assign bank_ready[3] = credit[3] != 3'd0;
+  // A snoop is sent the cycle after it issues, and a pipe may take a credit in the issue cycle, so the snoop
+  // issues only while two credits are left
+  assign bank_ready[0] = credit[0] >= 3'd2;
+  assign bank_ready[1] = credit[1] >= 3'd2;
+  assign bank_ready[2] = credit[2] >= 3'd2;
+  assign bank_ready[3] = credit[3] >= 3'd2;
 
   // Arbitrate each bank, snoop first, then round robin from the pipe after the last grant
   always_comb begin
@@ -67,7 +69,7 @@ module sf_xbar
         end
       end
 
-      pipe_send[b] = ~snoop_send[b] & bank_ready[b] & |request;
+      pipe_send[b] = ~snoop_send[b] & (credit[b] != 3'd0) & |request;
       send[b] = snoop_send[b] | pipe_send[b];
       if (pipe_send[b]) begin
         pipe_pop[pipe_grant[b]] = 1'b1;
