@@ -286,7 +286,8 @@ module sf_home_link
       hn_rx_credit <= 1'b0;
       protocol_error <= 1'b0;
     end else begin
-      rx_granted <= rx_granted + {3'b0, credit_return} - {3'b0, rx_accept};
+      // Count a returned credit from the cycle after its pulse, when the home node can first use it
+      rx_granted <= rx_granted + {3'b0, hn_rx_credit} - {3'b0, rx_accept};
       rx_owed <= rx_owed - {3'b0, credit_return} + {3'b0, head_free} + {3'b0, rx_empty_flit};
       if (rx_store) begin
         rx_pending[rx_write] <= incoming_pending;

@@ -1,0 +1,82 @@
+# Physical design stages
+
+.PHONY: synth floorplan place check-floorplan FORCE
+
+FLOW_BUILD := build/flow
+FLOW_LOGS := $(FLOW_BUILD)/logs
+YOSYS ?= yosys
+OPENROAD ?= openroad
+export QT_QPA_PLATFORM ?= offscreen
+
+FLOW_COMMON := flow/settings.tcl
+FLOW_TCL := flow/load.tcl $(FLOW_COMMON)
+FUNC_SDC := constraints/beaminster_sf_func.sdc
+
+# Inputs of each stage; a stage reruns only when their content changes
+synth_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/synth.tcl flow/abc_delay.script $(FLOW_COMMON)
+floorplan_INPUTS := $(FLOW_BUILD)/synth.v flow/floorplan.tcl flow/floorplan_rules.tcl flow/pdn.tcl $(FLOW_TCL) $(FUNC_SDC)
+place_INPUTS := $(FLOW_BUILD)/floorplan.odb flow/place.tcl flow/report.tcl $(FLOW_TCL) $(FUNC_SDC)
+
+# Run a stage script and keep its log
+define run_stage
+	@mkdir -p $(FLOW_LOGS)
+	@echo "[flow] $(1) started"
+	@start=$$(date +%s); \
+	if $(2) > $(FLOW_LOGS)/$(1).log 2>&1; then \
+	  echo "[flow] $(1) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -20 $(FLOW_LOGS)/$(1).log; echo "[flow] $(1) failed, see $(FLOW_LOGS)/$(1).log"; exit 1; \
+	fi
+endef
+
+# Record input digests, touching the record only when a digest changes
+$(FLOW_BUILD)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $($*_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_BUILD)/floorplan.inputs: $(FLOW_BUILD)/synth.v
+$(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/floorplan.odb
+
+FORCE:
+
+# Synthesis
+synth: $(FLOW_BUILD)/synth.v
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
+	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
+	@mv $(FLOW_BUILD)/synth.v.tmp $@
+
+# Floorplan, pins, taps and power grid
+floorplan: $(FLOW_BUILD)/floorplan.odb
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.inputs
+	$(call run_stage,floorplan,$(OPENROAD) -no_init -exit flow/floorplan.tcl)
+	@mv $(FLOW_BUILD)/floorplan.odb.tmp $@
+
+# Timing-driven global placement
+place: $(FLOW_BUILD)/placed.odb
+
+$(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/place.inputs
+	$(call run_stage,place,$(OPENROAD) -no_init -exit flow/place.tcl)
+	@mv $(FLOW_BUILD)/placed.odb.tmp $@
+
+# Floorplan rules, first on a broken copy that must fail
+check-floorplan: $(FLOW_BUILD)/placed.odb
+	@mkdir -p $(FLOW_LOGS)
+	@echo "[flow] building the broken floorplan case"
+	@CASE_SOURCE=$(FLOW_BUILD)/placed.odb CASE_DB=$(FLOW_BUILD)/cases/broken_floorplan.odb $(OPENROAD) -no_init -exit \
+	  tests/cases/broken_floorplan.tcl > $(FLOW_LOGS)/broken_floorplan.log 2>&1 || \
+	  { tail -20 $(FLOW_LOGS)/broken_floorplan.log; exit 1; }
+	@echo "[flow] checking the broken case, which must fail"
+	@if CHECK_DB=$(FLOW_BUILD)/cases/broken_floorplan.odb $(OPENROAD) -no_init -exit \
+	  scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_broken_floorplan.log 2>&1; then \
+	  echo "[flow] the check passed a broken floorplan"; exit 1; fi
+	@for rule in $$(cat tests/cases/broken_floorplan.expect); do \
+	  grep -q "^FAIL $$rule:" $(FLOW_LOGS)/check_broken_floorplan.log || \
+	  { echo "[flow] the check missed $$rule on the broken case"; exit 1; }; done
+	@grep "^FAIL" $(FLOW_LOGS)/check_broken_floorplan.log
+	@echo "[flow] checking $(FLOW_BUILD)/placed.odb"
+	@CHECK_DB=$(FLOW_BUILD)/placed.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(FLOW_LOGS)/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E "^(ok|FAIL) |^check_floorplan" $(FLOW_LOGS)/check_floorplan.log; exit $$status

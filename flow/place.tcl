@@ -1,0 +1,23 @@
+# Global placement
+source [file join [file dirname [info script]] load.tcl]
+source $root/flow/report.tcl
+open_stage floorplan $synth_corner
+load_timing
+
+# Place cells with timing weights
+set_routing_layers -signal $min_signal_layer-$max_layer -clock $min_signal_layer-$max_layer
+global_placement -timing_driven -density $place_density
+
+# Connect the supplies of the buffers that the timing-driven placer added
+global_connect
+
+# Read timing at the slow corner
+estimate_parasitics -placement
+report_stage_timing placed
+report_design_area
+
+write_db $build/placed.odb.tmp
+
+# Draw the placement without the power grid
+save_image -resolution $picture_resolution -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} $reports/placement.png
