@@ -31,7 +31,20 @@
     "inc": [],
     "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=snoops",
+      "+test=review",
+      "+test=parity",
+      "+test=slow_cluster",
+      "+test=backpressure",
+      "+test=apb",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both +seed=3",
+      "+test=random +seed=7"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/sf_ref_model.sv",

@@ -1,0 +1,2269 @@
+// Beaminster-SF testbench
+
+module beaminster_sf_tb;
+  import sf_ref_pkg::*;
+
+  // Clocks and resets
+  real clk_period_ns = 1.111;
+  real pclk_period_ns = 5.0;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  always begin
+    #(clk_period_ns / 2.0);
+    clk = ~clk;
+  end
+
+  always begin
+    #(pclk_period_ns / 2.0);
+    pclk = ~pclk;
+  end
+
+  // Cluster ports
+  logic [3:0] req_valid;
+  logic [3:0] req_ready;
+  logic [95:0] req_data [4];
+  logic [3:0] snp_valid;
+  logic [3:0] snp_ready;
+  logic [63:0] snp_data [4];
+  logic [3:0] srsp_valid;
+  logic [3:0] srsp_ready;
+  logic [15:0] srsp_data [4];
+
+  // Home link
+  logic hn_tx_valid;
+  logic [127:0] hn_tx_data;
+  logic hn_tx_credit;
+  logic hn_rx_valid;
+  logic [127:0] hn_rx_data;
+  logic hn_rx_credit;
+
+  // APB
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic apb_irq;
+
+  // Scan held off
+  logic [15:0] scan_out;
+
+  beaminster_sf dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .clu0_req_valid(req_valid[0]),
+    .clu0_req_ready(req_ready[0]),
+    .clu0_req_data(req_data[0]),
+    .clu0_snp_valid(snp_valid[0]),
+    .clu0_snp_ready(snp_ready[0]),
+    .clu0_snp_data(snp_data[0]),
+    .clu0_srsp_valid(srsp_valid[0]),
+    .clu0_srsp_ready(srsp_ready[0]),
+    .clu0_srsp_data(srsp_data[0]),
+    .clu1_req_valid(req_valid[1]),
+    .clu1_req_ready(req_ready[1]),
+    .clu1_req_data(req_data[1]),
+    .clu1_snp_valid(snp_valid[1]),
+    .clu1_snp_ready(snp_ready[1]),
+    .clu1_snp_data(snp_data[1]),
+    .clu1_srsp_valid(srsp_valid[1]),
+    .clu1_srsp_ready(srsp_ready[1]),
+    .clu1_srsp_data(srsp_data[1]),
+    .clu2_req_valid(req_valid[2]),
+    .clu2_req_ready(req_ready[2]),
+    .clu2_req_data(req_data[2]),
+    .clu2_snp_valid(snp_valid[2]),
+    .clu2_snp_ready(snp_ready[2]),
+    .clu2_snp_data(snp_data[2]),
+    .clu2_srsp_valid(srsp_valid[2]),
+    .clu2_srsp_ready(srsp_ready[2]),
+    .clu2_srsp_data(srsp_data[2]),
+    .clu3_req_valid(req_valid[3]),
+    .clu3_req_ready(req_ready[3]),
+    .clu3_req_data(req_data[3]),
+    .clu3_snp_valid(snp_valid[3]),
+    .clu3_snp_ready(snp_ready[3]),
+    .clu3_snp_data(snp_data[3]),
+    .clu3_srsp_valid(srsp_valid[3]),
+    .clu3_srsp_ready(srsp_ready[3]),
+    .clu3_srsp_data(srsp_data[3]),
+    .hn_tx_valid(hn_tx_valid),
+    .hn_tx_data(hn_tx_data),
+    .hn_tx_credit(hn_tx_credit),
+    .hn_rx_valid(hn_rx_valid),
+    .hn_rx_data(hn_rx_data),
+    .hn_rx_credit(hn_rx_credit),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .apb_irq(apb_irq),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(16'h0000),
+    .scan_out(scan_out)
+  );
+
+  // Register offsets
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_PARITY_LOG = 12'h00c;
+  localparam logic [11:0] REG_REQUESTS = 12'h010;
+  localparam logic [11:0] REG_PRIVATE_HITS = 12'h014;
+  localparam logic [11:0] REG_REFETCHES = 12'h018;
+  localparam logic [11:0] REG_SPILLS = 12'h01c;
+  localparam logic [11:0] REG_BACK_INVALIDATIONS = 12'h020;
+  localparam logic [11:0] REG_HOME_SNOOPS = 12'h024;
+  localparam logic [31:0] ID_VALUE = 32'h5346_0100;
+
+  // Slot types
+  localparam logic [1:0] TX_READ = 2'd1;
+  localparam logic [1:0] TX_EVICT = 2'd2;
+  localparam logic [1:0] TX_SNOOP = 2'd3;
+  localparam logic [1:0] RX_INVALIDATE = 2'd1;
+  localparam logic [1:0] RX_QUERY = 2'd2;
+  localparam logic [1:0] RX_RESERVED = 2'd3;
+
+  // Run state
+  string test_name = "workload";
+  int unsigned seed = 1;
+  longint cycle = 0;
+  longint watchdog_cycles = 60000;
+  int errors = 0;
+  bit keep_going = 0;
+  bit trace = 0;
+  bit init_done = 0;
+  longint init_done_cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Use xorshift so that every simulator and netlist run draws the same stream
+  int unsigned rng_state = 32'h1234_5678;
+
+  function automatic int unsigned rand32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int unsigned rand_below(int unsigned n);
+    if (n == 0) return 0;
+    return rand32() % n;
+  endfunction
+
+  function automatic bit chance(int unsigned percent);
+    return rand_below(100) < percent;
+  endfunction
+
+  // Failure report
+  function automatic void fail(string reason);
+    errors++;
+    $display("BENCH FAIL %s (cycle %0d, %0t)", reason, cycle, $realtime);
+    if (!keep_going || errors >= 20) begin
+      $fatal(1, "%s", reason);
+    end
+  endfunction
+
+  function automatic void progress(string text);
+    $display("[%0d] %s: %s", cycle, test_name, text);
+  endfunction
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s still busy after %0d cycles", test_name, watchdog_cycles));
+      $fatal(1, "watchdog");
+    end
+  end
+
+  // Reference model
+  sf_ref_model model = new();
+  bit model_valid = 1;
+  bit model_exact = 1;
+  bit model_in_use = 1;
+
+  // Requests and their answers
+  typedef struct {
+    int serial;
+    int cluster;
+    int core;
+    logic [33:0] line;
+    bit evict;
+    longint accepted;
+    int expected;
+    bit ambiguous;
+  } request_t;
+
+  request_t send_queue [4][$];
+  request_t driving [4];
+  request_t outstanding [$];
+  int req_gap_percent = 0;
+  int req_spacing = 1;
+  longint last_accept [4] = '{0, 0, 0, 0};
+  int request_serial = 0;
+  int answer_result [int];
+  longint answer_latency [int];
+  longint answer_cycle [int];
+  longint answer_accepted [int];
+  longint accepted_total = 0;
+  longint answers_total = 0;
+  longint read_hit_answers = 0;
+  longint refetch_answers = 0;
+  longint new_answers = 0;
+  longint evict_hit_answers = 0;
+  longint evict_miss_answers = 0;
+  longint last_activity = 0;
+
+  // Lines held by each cluster, by core
+  bit [3:0] held_cores [bit [35:0]];
+  int unsigned held_epoch [bit [35:0]];
+
+  function automatic bit [35:0] held_key(int c, logic [33:0] line);
+    return {c[1:0], line};
+  endfunction
+
+  function automatic bit [3:0] holders(int c, logic [33:0] line);
+    bit [35:0] key = held_key(c, line);
+    if (!held_cores.exists(key)) return 4'b0000;
+    return held_cores[key];
+  endfunction
+
+  function automatic int unsigned epoch_of(int c, logic [33:0] line);
+    bit [35:0] key = held_key(c, line);
+    if (!held_epoch.exists(key)) return 0;
+    return held_epoch[key];
+  endfunction
+
+  function automatic void hold(int c, int core, logic [33:0] line);
+    bit [35:0] key = held_key(c, line);
+    held_cores[key] = holders(c, line) | (4'b0001 << core);
+  endfunction
+
+  function automatic void stop_holding(int c, logic [33:0] line);
+    bit [35:0] key = held_key(c, line);
+    if (held_cores.exists(key)) held_cores.delete(key);
+    held_epoch[key] = epoch_of(c, line) + 1;
+  endfunction
+
+  function automatic void release_core(int c, int core, logic [33:0] line);
+    bit [35:0] key = held_key(c, line);
+    bit [3:0] cores = holders(c, line);
+    if (cores == 4'b0000) return;
+    cores[core] = 1'b0;
+    if (cores == 4'b0000) stop_holding(c, line);
+    else held_cores[key] = cores;
+  endfunction
+
+  // Mark READs in flight whose answer can no longer show a copy
+  function automatic void cloud_reads(int c, int core, logic [33:0] line, bit any_core);
+    foreach (outstanding[i]) begin
+      if (outstanding[i].cluster == c && outstanding[i].line == line && !outstanding[i].evict &&
+          (any_core || outstanding[i].core == core)) begin
+        outstanding[i].ambiguous = 1'b1;
+      end
+    end
+  endfunction
+
+  // Drop a line from every core
+  function automatic void drop_line(int c, logic [33:0] line);
+    if (holders(c, line) != 4'b0000) stop_holding(c, line);
+    cloud_reads(c, 0, line, 1'b1);
+  endfunction
+
+  function automatic logic [95:0] request_word(request_t r);
+    logic [95:0] word;
+    word = {rand32(), rand32(), rand32()};
+    word[42:9] = r.line;
+    word[44:43] = r.core[1:0];
+    word[45] = r.evict;
+    return word;
+  endfunction
+
+  function automatic void accept_request(int c);
+    request_t r = driving[c];
+    r.accepted = cycle;
+    outstanding.push_back(r);
+    accepted_total++;
+    last_activity = cycle;
+    if (trace) begin
+      $display("[%0d] accept %0d: cluster %0d core %0d line %h %s, model %0d", cycle, r.serial, c, r.core, r.line,
+               r.evict ? "EVICT" : "READ", r.expected);
+    end
+    if (r.evict) begin
+      cloud_reads(c, r.core, r.line, 1'b0);
+      release_core(c, r.core, r.line);
+    end
+  endfunction
+
+  // Cluster request drivers
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_valid <= 4'b0000;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        automatic bit free = !req_valid[c];
+        if (req_valid[c] && req_ready[c]) begin
+          accept_request(c);
+          last_accept[c] = cycle;
+          free = 1'b1;
+        end
+        if (free) begin
+          if (send_queue[c].size() > 0 && cycle - last_accept[c] >= longint'(req_spacing - 1) && !chance(req_gap_percent)) begin
+            driving[c] = send_queue[c].pop_front();
+            req_valid[c] <= 1'b1;
+            req_data[c] <= request_word(driving[c]);
+          end else begin
+            req_valid[c] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Home snoops in flight, in arrival order
+  typedef struct {
+    int serial;
+    logic [33:0] line;
+    bit invalidate;
+    longint sent;
+    bit [3:0] required;
+    bit [3:0][31:0] epoch;
+    bit [3:0] snooped;
+    bit [3:0] responded;
+    bit held;
+    bit dirty;
+    int expect_found;
+  } home_snoop_t;
+
+  home_snoop_t live_snoops [$];
+  int snoop_found [int];
+  longint snoop_answers = 0;
+
+  // Snoops received by the clusters
+  typedef struct {
+    logic [33:0] line;
+    bit invalidate;
+    logic [4:0] id;
+    bit held;
+    bit dirty;
+    longint due;
+    int home_serial;
+  } cluster_snoop_t;
+
+  cluster_snoop_t snoop_pending [4][$];
+  cluster_snoop_t snoop_responding [4];
+  int snoop_delay_max = 2;
+  int snp_ready_percent = 100;
+  bit [3:0] snp_hold = 4'b0000;
+  int dirty_percent = 30;
+  longint cluster_snoops_seen = 0;
+  longint back_invalidations_seen = 0;
+  longint core_high_cycles = 0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) core_high_cycles <= 0;
+    else core_high_cycles <= core_high_cycles + 1;
+  end
+
+  function automatic int attribute_snoop(int c, cluster_snoop_t s);
+    foreach (live_snoops[i]) begin
+      if (live_snoops[i].line == s.line && !live_snoops[i].snooped[c]) begin
+        if (live_snoops[i].invalidate != s.invalidate) begin
+          fail($sformatf("cluster %0d snoop of line %h has invalidate %0d, home snoop had %0d", c, s.line,
+                         s.invalidate, live_snoops[i].invalidate));
+        end
+        live_snoops[i].snooped[c] = 1'b1;
+        return live_snoops[i].serial;
+      end
+    end
+    fail($sformatf("cluster %0d snooped for line %h with no home snoop of it in flight", c, s.line));
+    return -1;
+  endfunction
+
+  // Back-invalidations against the model
+  function automatic void check_back_invalidation(int c, logic [33:0] line);
+    int b = sf_ref_model::bank_of(line);
+    int g = sf_ref_model::global_set(line);
+    if (!model_valid) return;
+    if (model.global_set_unknown[b][g]) return;
+    foreach (model.victims[i]) begin
+      if (model.victims[i].line == line && model.victims[i].clusters[c]) begin
+        model.victims[i].clusters[c] = 1'b0;
+        if (model.victims[i].clusters == 4'b0000) model.victims.delete(i);
+        return;
+      end
+    end
+    fail($sformatf("back-invalidation of line %h to cluster %0d that the model did not predict", line, c));
+  endfunction
+
+  function automatic void receive_snoop(int c, logic [63:0] data);
+    cluster_snoop_t s;
+    s.line = data[33:0];
+    s.invalidate = data[34];
+    s.id = data[39:35];
+    s.home_serial = -1;
+    cluster_snoops_seen++;
+    if (trace) $display("[%0d] cluster %0d snoop line %h invalidate %0d id %h", cycle, c, s.line, s.invalidate, s.id);
+    last_activity = cycle;
+    if (data[63:40] != 24'h0) fail($sformatf("cluster %0d snoop with reserved bits %h", c, data[63:40]));
+    foreach (snoop_pending[c][i]) begin
+      if (snoop_pending[c][i].id == s.id) fail($sformatf("cluster %0d snoop id %0d reused before its answer", c, s.id));
+    end
+    if (srsp_valid[c] && snoop_responding[c].id == s.id) begin
+      fail($sformatf("cluster %0d snoop id %0d reused before its answer", c, s.id));
+    end
+    s.held = holders(c, s.line) != 4'b0000;
+    s.dirty = s.held && chance(dirty_percent);
+    s.due = cycle + longint'(rand_below(snoop_delay_max));
+    if (s.id[4]) begin
+      back_invalidations_seen++;
+      if (!s.invalidate) fail($sformatf("cluster %0d back-invalidation of line %h without invalidate", c, s.line));
+      check_back_invalidation(c, s.line);
+    end else begin
+      s.home_serial = attribute_snoop(c, s);
+    end
+    if (s.invalidate) drop_line(c, s.line);
+    snoop_pending[c].push_back(s);
+  endfunction
+
+  function automatic void finish_response(int c);
+    cluster_snoop_t s = snoop_responding[c];
+    last_activity = cycle;
+    if (s.home_serial < 0) return;
+    foreach (live_snoops[i]) begin
+      if (live_snoops[i].serial == s.home_serial) begin
+        live_snoops[i].responded[c] = 1'b1;
+        live_snoops[i].held |= s.held;
+        live_snoops[i].dirty |= s.dirty;
+        return;
+      end
+    end
+  endfunction
+
+  // Cluster snoop responders
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snp_ready <= 4'b0000;
+      srsp_valid <= 4'b0000;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        automatic bit free = !srsp_valid[c];
+        automatic int pick = -1;
+        if (snp_valid[c] && snp_ready[c]) receive_snoop(c, snp_data[c]);
+        if (core_high_cycles >= 4 && srsp_ready[c] !== 1'b1) begin
+          fail($sformatf("clu%0d_srsp_ready low while the core domain is out of reset", c));
+        end
+        if (srsp_valid[c] && srsp_ready[c]) begin
+          finish_response(c);
+          free = 1'b1;
+        end
+        if (free) begin
+          foreach (snoop_pending[c][i]) begin
+            if (snoop_pending[c][i].due <= cycle && (pick < 0 || snoop_pending[c][i].due < snoop_pending[c][pick].due)) begin
+              pick = i;
+            end
+          end
+          if (pick >= 0) begin
+            snoop_responding[c] = snoop_pending[c][pick];
+            snoop_pending[c].delete(pick);
+            srsp_valid[c] <= 1'b1;
+            srsp_data[c] <= {9'(rand32()), snoop_responding[c].dirty, snoop_responding[c].held, snoop_responding[c].id};
+          end else begin
+            srsp_valid[c] <= 1'b0;
+          end
+        end
+        snp_ready[c] <= !snp_hold[c] && chance(snp_ready_percent);
+      end
+    end
+  end
+
+  // Home node snoop queue
+  typedef struct {
+    logic [33:0] line;
+    bit invalidate;
+    int expect_found;
+  } snoop_order_t;
+
+  snoop_order_t home_queue [$];
+  int rx_credits = 0;
+  int rx_max_slots = 3;
+  bit rx_withhold = 1'b0;
+  bit send_uncredited = 1'b0;
+  bit send_reserved = 1'b0;
+  int snoop_serial = 0;
+  longint rx_flits = 0;
+  longint dropped_snoops = 0;
+  longint last_rx_credit = 0;
+
+  function automatic void record_snoop(snoop_order_t order);
+    home_snoop_t h;
+    h.serial = snoop_serial++;
+    h.line = order.line;
+    h.invalidate = order.invalidate;
+    h.sent = cycle;
+    h.required = 4'b0000;
+    h.epoch = '0;
+    h.snooped = 4'b0000;
+    h.responded = 4'b0000;
+    h.held = 1'b0;
+    h.dirty = 1'b0;
+    h.expect_found = order.expect_found;
+    for (int c = 0; c < 4; c++) begin
+      h.required[c] = holders(c, order.line) != 4'b0000;
+      h.epoch[c] = epoch_of(c, order.line);
+    end
+    live_snoops.push_back(h);
+  endfunction
+
+  function automatic void send_flit(bit credited);
+    logic [127:0] flit;
+    int count = 1 + rand_below(rx_max_slots);
+    int reserved_slot = send_reserved ? rand_below(3) : -1;
+    flit = {rand32(), rand32(), rand32(), rand32()};
+    flit[127:126] = 2'b00;
+    for (int k = 0; k < 3; k++) begin
+      flit[42 * k +: 2] = 2'b00;
+      if (k == reserved_slot) begin
+        flit[42 * k +: 2] = RX_RESERVED;
+        send_reserved = 1'b0;
+      end else if (count > 0 && home_queue.size() > 0) begin
+        snoop_order_t order = home_queue.pop_front();
+        count--;
+        flit[42 * k +: 36] = {order.line, order.invalidate ? RX_INVALIDATE : RX_QUERY};
+        if (credited) record_snoop(order);
+        else dropped_snoops++;
+      end
+    end
+    hn_rx_valid <= 1'b1;
+    hn_rx_data <= flit;
+    rx_flits++;
+    if (trace) $display("[%0d] rx flit %s, credits before %0d", cycle, credited ? "credited" : "without credit", rx_credits);
+    last_activity = cycle;
+    if (credited) begin
+      rx_credits--;
+    end else begin
+      send_uncredited = 1'b0;
+    end
+  endfunction
+
+  // Home node snoop flits and receive credits
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hn_rx_valid <= 1'b0;
+      hn_rx_data <= '0;
+    end else begin
+      if (hn_rx_credit) begin
+        if (trace) $display("[%0d] rx credit returned", cycle);
+        last_rx_credit = cycle;
+        rx_credits++;
+        if (rx_credits > 8) fail("the slice returned more than 8 receive credits");
+      end
+      hn_rx_valid <= 1'b0;
+      if (!rx_withhold && (home_queue.size() > 0 || send_reserved)) begin
+        if (rx_credits > 0) send_flit(1'b1);
+        else if (send_uncredited) send_flit(1'b0);
+      end
+    end
+  end
+
+  // Home node answers and transmit credits
+  int tx_credits = 8;
+  int tx_credit_delay = 2;
+  bit tx_withhold = 1'b0;
+  longint tx_credit_due [$];
+  longint tx_flits = 0;
+  longint tx_request_slots = 0;
+  longint tx_snoop_slots = 0;
+  longint max_latency = 0;
+
+  function automatic void take_request_answer(logic [41:0] slot);
+    bit evict = slot[1:0] == TX_EVICT;
+    logic [33:0] line = slot[35:2];
+    int c = int'(slot[37:36]);
+    int core = int'(slot[39:38]);
+    int result = int'(slot[41:40]);
+    int index = -1;
+    request_t r;
+    longint latency;
+    foreach (outstanding[i]) begin
+      if (index < 0 && outstanding[i].cluster == c && outstanding[i].core == core && outstanding[i].line == line &&
+          outstanding[i].evict == evict && (outstanding[i].expected < 0 || outstanding[i].expected == result)) begin
+        index = i;
+      end
+    end
+    foreach (outstanding[i]) begin
+      if (index < 0 && outstanding[i].cluster == c && outstanding[i].core == core && outstanding[i].line == line &&
+          outstanding[i].evict == evict) begin
+        index = i;
+      end
+    end
+    if (index < 0) begin
+      fail($sformatf("%s answer for cluster %0d core %0d line %h with no such request in flight",
+                     evict ? "EVICT" : "READ", c, core, line));
+      return;
+    end
+    r = outstanding[index];
+    outstanding.delete(index);
+    latency = cycle - r.accepted;
+    if (latency > max_latency) max_latency = latency;
+    answer_result[r.serial] = result;
+    answer_latency[r.serial] = latency;
+    answer_cycle[r.serial] = cycle;
+    answer_accepted[r.serial] = r.accepted;
+    answers_total++;
+    last_activity = cycle;
+    if (trace) begin
+      $display("[%0d] answer %0d: cluster %0d core %0d line %h %s result %0d, latency %0d", cycle, r.serial, c, core,
+               line, evict ? "EVICT" : "READ", result, latency);
+    end
+    if (result == 3) fail($sformatf("answer with result 3 for line %h", line));
+    if (evict && result == 1) fail($sformatf("EVICT answer with result refetched for line %h", line));
+    if (r.expected >= 0 && result != r.expected) begin
+      fail($sformatf("%s cluster %0d core %0d line %h answered %0d, model expects %0d",
+                     evict ? "EVICT" : "READ", c, core, line, result, r.expected));
+    end
+    if (evict) begin
+      if (result == 0) evict_hit_answers++;
+      else evict_miss_answers++;
+    end else begin
+      if (result == 0) read_hit_answers++;
+      else if (result == 1) refetch_answers++;
+      else new_answers++;
+      if (!r.ambiguous) hold(c, core, line);
+    end
+  endfunction
+
+  function automatic void take_snoop_answer(logic [41:0] slot);
+    logic [33:0] line = slot[35:2];
+    bit [3:0] found = slot[39:36];
+    home_snoop_t h;
+    snoop_answers++;
+    last_activity = cycle;
+    if (live_snoops.size() == 0) begin
+      fail($sformatf("snoop answer for line %h with no home snoop in flight", line));
+      return;
+    end
+    h = live_snoops.pop_front();
+    snoop_found[h.serial] = int'(found);
+    if (trace) $display("[%0d] snoop answer line %h found %b held %0d dirty %0d", cycle, line, found, slot[40], slot[41]);
+    if (h.line != line) begin
+      fail($sformatf("snoop answer for line %h, but the oldest home snoop is line %h", line, h.line));
+      return;
+    end
+    if (found != h.snooped) begin
+      fail($sformatf("snoop answer for line %h found %b, clusters snooped %b", line, found, h.snooped));
+    end
+    if (h.responded != h.snooped) begin
+      fail($sformatf("snoop answer for line %h before clusters %b responded", line, h.snooped & ~h.responded));
+    end
+    if (slot[40] != h.held || slot[41] != h.dirty) begin
+      fail($sformatf("snoop answer for line %h held %0d dirty %0d, responses gave %0d %0d", line, slot[40], slot[41],
+                     h.held, h.dirty));
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (h.required[c] && holders(c, line) != 4'b0000 && epoch_of(c, line) == h.epoch[c][31:0] && !found[c]) begin
+        fail($sformatf("ordering: cluster %0d holds line %h but the home snoop did not find it", c, line));
+      end
+    end
+    if (h.expect_found >= 0 && int'(found) != h.expect_found) begin
+      fail($sformatf("snoop answer for line %h found %b, model expects %b", line, found, h.expect_found[3:0]));
+    end
+  endfunction
+
+  function automatic void take_flit(logic [127:0] flit);
+    tx_flits++;
+    if (flit[127:126] != 2'b00) fail("hn_tx_data bits 127:126 not zero");
+    for (int k = 0; k < 3; k++) begin
+      logic [41:0] slot = flit[42 * k +: 42];
+      if (slot[1:0] == 2'b00) continue;
+      if (k < 2) begin
+        if (slot[1:0] == TX_SNOOP) fail($sformatf("snoop answer in slot %0d", k));
+        else begin
+          tx_request_slots++;
+          take_request_answer(slot);
+        end
+      end else begin
+        if (slot[1:0] != TX_SNOOP) fail("request answer in slot 2");
+        else begin
+          tx_snoop_slots++;
+          take_snoop_answer(slot);
+        end
+      end
+    end
+  endfunction
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hn_tx_credit <= 1'b0;
+    end else begin
+      if (hn_tx_valid) begin
+        if (tx_credits <= 0) fail("hn_tx_valid without a transmit credit");
+        tx_credits--;
+        take_flit(hn_tx_data);
+        tx_credit_due.push_back(cycle + longint'(tx_credit_delay));
+      end
+      if (hn_tx_credit) tx_credits++;
+      hn_tx_credit <= 1'b0;
+      if (!tx_withhold && tx_credit_due.size() > 0 && tx_credit_due[0] <= cycle) begin
+        void'(tx_credit_due.pop_front());
+        hn_tx_credit <= 1'b1;
+      end
+    end
+  end
+
+  longint core_low_cycles = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) core_low_cycles <= 0;
+    else core_low_cycles <= core_low_cycles + 1;
+  end
+
+  // Initialization end
+  longint init_cycles = 0;
+  bit apb_state_known = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_done <= 1'b0;
+    end else if (!init_done && (req_ready != 4'b0000 || hn_rx_credit)) begin
+      init_cycles = core_high_cycles;
+      init_done_cycle = cycle;
+      init_done <= 1'b1;
+      if (init_cycles < 256 || init_cycles > 320) begin
+        fail($sformatf("initialization took %0d cycles, expected about 260", init_cycles));
+      end
+    end
+  end
+
+  // Control outputs in reset
+  always @(posedge clk) begin
+    if (init_done && rst_n) begin
+      if ($isunknown({req_ready, snp_valid, srsp_ready, hn_tx_valid, hn_rx_credit})) begin
+        fail("unknown value on a core control output");
+      end
+    end
+    if (!rst_n && core_low_cycles >= 4) begin
+      if (req_ready != 4'b0000 || snp_valid != 4'b0000 || srsp_ready != 4'b0000 || hn_tx_valid || hn_rx_credit) begin
+        fail($sformatf("port active in reset: req_ready %b snp_valid %b srsp_ready %b hn_tx_valid %b hn_rx_credit %b",
+                       req_ready, snp_valid, srsp_ready, hn_tx_valid, hn_rx_credit));
+      end
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (presetn && apb_state_known && $isunknown({apb_pready, apb_pslverr, apb_irq})) begin
+      fail("unknown value on an APB output");
+    end
+  end
+
+  // Far ends reset with rst_n
+  function automatic void reset_far_ends();
+    for (int c = 0; c < 4; c++) begin
+      send_queue[c].delete();
+      snoop_pending[c].delete();
+    end
+    outstanding.delete();
+    live_snoops.delete();
+    home_queue.delete();
+    held_cores.delete();
+    held_epoch.delete();
+    tx_credit_due.delete();
+    rx_credits = 0;
+    tx_credits = 8;
+    send_uncredited = 1'b0;
+    send_reserved = 1'b0;
+    model.reset();
+    model_valid = model_in_use;
+    model_exact = model_in_use;
+    answers_total = 0;
+    read_hit_answers = 0;
+    refetch_answers = 0;
+    new_answers = 0;
+    evict_hit_answers = 0;
+    evict_miss_answers = 0;
+    snoop_answers = 0;
+  endfunction
+
+  always @(negedge rst_n) begin
+    reset_far_ends();
+  end
+
+  // APB requester
+  int apb_timeout = 40;
+  int apb_max_cycles = 0;
+
+  always @(negedge presetn) begin
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  end
+
+  initial begin
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    hn_tx_credit = 1'b0;
+    hn_rx_valid = 1'b0;
+    hn_rx_data = '0;
+    req_valid = 4'b0000;
+    snp_ready = 4'b0000;
+    srsp_valid = 4'b0000;
+    for (int c = 0; c < 4; c++) begin
+      req_data[c] = '0;
+      srsp_data[c] = '0;
+    end
+  end
+
+  // Run one transfer from a pclk edge. A transfer that presetn abandons returns with completed low.
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit completed);
+    int waited = 0;
+    completed = 1'b0;
+    error = 1'b0;
+    rdata = '0;
+    if (!presetn) return;
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= addr;
+    apb_pwdata <= wdata;
+    @(posedge pclk);
+    if (!presetn) return;
+    apb_penable <= 1'b1;
+    forever begin
+      @(posedge pclk);
+      if (!presetn) return;
+      waited++;
+      if (apb_pready) begin
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        completed = 1'b1;
+        break;
+      end
+      if (waited > apb_timeout) begin
+        fail($sformatf("APB %s of offset %h not answered in %0d pclk cycles", write ? "write" : "read", addr, waited));
+        break;
+      end
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    if (waited + 1 > apb_max_cycles) apb_max_cycles = waited + 1;
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data);
+    bit error;
+    bit completed;
+    apb_access(1'b0, addr, 32'h0, data, error, completed);
+    if (!completed) fail($sformatf("APB read of %h abandoned", addr));
+    if (error) fail($sformatf("APB read of %h answered with pslverr", addr));
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data);
+    bit error;
+    bit completed;
+    logic [31:0] unused;
+    apb_access(1'b1, addr, data, unused, error, completed);
+    if (!completed) fail($sformatf("APB write of %h abandoned", addr));
+    if (error) fail($sformatf("APB write of %h answered with pslverr", addr));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    apb_read(addr, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("%s: offset %h reads %h, expected %h (mask %h)", what, addr, data, value, mask));
+    end
+  endtask
+
+  // Lines
+  int unsigned tag_counter = 16;
+
+  function automatic logic [33:0] fresh_line(int set);
+    tag_counter++;
+    return {tag_counter[25:0], set[7:0]};
+  endfunction
+
+  // Lines with equal low ten bits share a bank, a global set and a private set
+  function automatic logic [33:0] group_line(logic [9:0] low);
+    tag_counter++;
+    return {1'b1, tag_counter[22:0], low};
+  endfunction
+
+  // Requests
+  function automatic int issue(int c, int core, logic [33:0] line, bit evict, int expected);
+    request_t r;
+    r.serial = request_serial++;
+    r.cluster = c;
+    r.core = core;
+    r.line = line;
+    r.evict = evict;
+    r.accepted = 0;
+    r.expected = expected;
+    r.ambiguous = 1'b0;
+    send_queue[c].push_back(r);
+    return r.serial;
+  endfunction
+
+  function automatic int predict(int c, int core, logic [33:0] line, bit evict);
+    outcome_t outcome;
+    if (!model_valid) return -1;
+    if (evict) outcome = model.evict(c, core, line);
+    else outcome = model.read(c, core, line);
+    if (outcome.result < 0) model_exact = 1'b0;
+    return outcome.result;
+  endfunction
+
+  function automatic int request(int c, int core, logic [33:0] line, bit evict);
+    return issue(c, core, line, evict, predict(c, core, line, evict));
+  endfunction
+
+  function automatic bit snoop_predictable(logic [33:0] line);
+    for (int c = 0; c < 4; c++) begin
+      if (model.set_unknown(c, line)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void home_snoop(logic [33:0] line, bit invalidate);
+    snoop_order_t order;
+    order.line = line;
+    order.invalidate = invalidate;
+    order.expect_found = -1;
+    if (model_valid) begin
+      bit [3:0] found = model.snoop(line, invalidate);
+      if (snoop_predictable(line)) order.expect_found = int'(found);
+      else model_exact = 1'b0;
+    end
+    home_queue.push_back(order);
+  endfunction
+
+  // Stop predictions for the rest of the run
+  function automatic void stop_model();
+    model_in_use = 1'b0;
+    model_valid = 1'b0;
+    model_exact = 1'b0;
+  endfunction
+
+  function automatic bit busy();
+    if (req_valid != 4'b0000 || srsp_valid != 4'b0000 || snp_valid != 4'b0000) return 1'b1;
+    if (outstanding.size() > 0 || live_snoops.size() > 0 || home_queue.size() > 0) return 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      if (send_queue[c].size() > 0 || snoop_pending[c].size() > 0) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void report_busy();
+    $display("  queued %0d %0d %0d %0d, outstanding %0d, live snoops %0d, home queue %0d, rx credits %0d, tx credits %0d",
+             send_queue[0].size(), send_queue[1].size(), send_queue[2].size(), send_queue[3].size(),
+             outstanding.size(), live_snoops.size(), home_queue.size(), rx_credits, tx_credits);
+    $display("  req_valid %b req_ready %b snp_valid %b snp_ready %b srsp_valid %b", req_valid, req_ready, snp_valid,
+             snp_ready, srsp_valid);
+    foreach (outstanding[i]) begin
+      if (i < 6) begin
+        $display("  waiting: serial %0d cluster %0d core %0d line %h %s accepted %0d", outstanding[i].serial,
+                 outstanding[i].cluster, outstanding[i].core, outstanding[i].line,
+                 outstanding[i].evict ? "EVICT" : "READ", outstanding[i].accepted);
+      end
+    end
+    foreach (live_snoops[i]) begin
+      if (i < 4) begin
+        $display("  snoop: line %h invalidate %0d sent %0d snooped %b responded %b", live_snoops[i].line,
+                 live_snoops[i].invalidate, live_snoops[i].sent, live_snoops[i].snooped, live_snoops[i].responded);
+      end
+    end
+  endfunction
+
+  // Wait for an idle slice
+  task automatic wait_quiet(input int limit = 4000);
+    longint start = cycle;
+    forever begin
+      @(posedge clk);
+      if (!busy() && cycle - last_activity >= 32) break;
+      if (cycle - start > limit) begin
+        report_busy();
+        fail($sformatf("traffic not complete %0d cycles after the last request was queued", limit));
+        break;
+      end
+    end
+    if (rx_credits != 8 || tx_credits != 8) begin
+      fail($sformatf("idle link with %0d receive and %0d transmit credits, expected 8 each", rx_credits, tx_credits));
+    end
+    if (model_valid) begin
+      for (int i = model.victims.size() - 1; i >= 0; i--) begin
+        int b = sf_ref_model::bank_of(model.victims[i].line);
+        int g = sf_ref_model::global_set(model.victims[i].line);
+        if (model.global_set_unknown[b][g]) model.victims.delete(i);
+      end
+      foreach (model.victims[i]) begin
+        fail($sformatf("model expects a back-invalidation of line %h to clusters %b", model.victims[i].line,
+                       model.victims[i].clusters));
+      end
+    end
+  endtask
+
+  task automatic wait_answer(input int serial, input int limit = 400);
+    longint start = cycle;
+    while (!answer_result.exists(serial)) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        report_busy();
+        fail($sformatf("request %0d not answered in %0d cycles", serial, limit));
+        break;
+      end
+    end
+  endtask
+
+  // Serialized requests
+  task automatic serial_request(input int c, input int core, input logic [33:0] line, input bit evict,
+                                output int result);
+    int serial = request(c, core, line, evict);
+    wait_answer(serial);
+    result = answer_result.exists(serial) ? answer_result[serial] : -1;
+    repeat (6) @(posedge clk);
+  endtask
+
+  task automatic serial_read(input int c, input int core, input logic [33:0] line);
+    int result;
+    serial_request(c, core, line, 1'b0, result);
+  endtask
+
+  task automatic serial_evict(input int c, input int core, input logic [33:0] line);
+    int result;
+    serial_request(c, core, line, 1'b1, result);
+  endtask
+
+  // Spill a line by filling its set
+  task automatic spill_line(input int c, input logic [33:0] line);
+    int set = int'(line[7:0]);
+    if (!model.private_tracks(c, line)) serial_read(c, 0, line);
+    for (int n = 0; n < 8 && model.private_tracks(c, line); n++) begin
+      serial_read(c, n % 4, fresh_line(set));
+    end
+    if (model.private_tracks(c, line) || !model.global_clusters_of(line)[c]) begin
+      fail($sformatf("bench setup: line %h of cluster %0d not spilled", line, c));
+    end
+  endtask
+
+  // Request at rst_n release. It waits for initialization and is answered new.
+  bit request_at_release = 1'b0;
+  int release_serial = -1;
+
+  // Resets
+  task automatic core_reset(input int cycles);
+    #(clk_period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n = 1'b1;
+    if (request_at_release) begin
+      release_serial = issue(int'(rand_below(4)), int'(rand_below(4)), fresh_line(int'(rand_below(256))), 1'b0, 2);
+    end
+  endtask
+
+  task automatic apb_reset(input int cycles);
+    #(pclk_period_ns * 0.3);
+    presetn = 1'b0;
+    repeat (cycles) @(posedge pclk);
+    #(pclk_period_ns * 0.3);
+    presetn = 1'b1;
+  endtask
+
+  task automatic wait_init();
+    longint start = cycle;
+    while (!init_done) begin
+      @(posedge clk);
+      if (cycle - start > 500) begin
+        fail("cluster ports still closed 500 cycles after rst_n");
+        break;
+      end
+    end
+    start = cycle;
+    while (rx_credits < 8) begin
+      @(posedge clk);
+      if (cycle - start > 40) begin
+        fail($sformatf("only %0d receive credits returned after initialization", rx_credits));
+        break;
+      end
+    end
+    repeat (4) @(posedge clk);
+    if (rx_credits != 8) fail($sformatf("%0d receive credits returned after initialization, expected 8", rx_credits));
+  endtask
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (4) @(posedge pclk);
+    #0.7;
+    presetn = 1'b1;
+    #0.4;
+    rst_n = 1'b1;
+    apb_state_known = 1'b1;
+    wait_init();
+    @(posedge pclk);
+    apb_expect(REG_STATUS, 32'h0000_0100, 32'hffff_ffff, "STATUS after initialization");
+    progress($sformatf("initialization took %0d cycles", init_cycles));
+  endtask
+
+  // Counters against answers and model
+  task automatic check_counters();
+    @(posedge pclk);
+    apb_expect(REG_REQUESTS, answers_total, 32'hffff_ffff, "REQUESTS");
+    apb_expect(REG_PRIVATE_HITS, read_hit_answers, 32'hffff_ffff, "PRIVATE_HITS");
+    apb_expect(REG_REFETCHES, refetch_answers, 32'hffff_ffff, "REFETCHES");
+    apb_expect(REG_HOME_SNOOPS, snoop_answers, 32'hffff_ffff, "HOME_SNOOPS");
+    if (model_valid && model_exact) begin
+      apb_expect(REG_SPILLS, model.spills, 32'hffff_ffff, "SPILLS");
+      apb_expect(REG_BACK_INVALIDATIONS, model.back_invalidations, 32'hffff_ffff, "BACK_INVALIDATIONS");
+    end
+  endtask
+
+  task automatic finish_run();
+    progress("final checks");
+    wait_quiet();
+    check_counters();
+    progress($sformatf("%0d requests, %0d answers, longest %0d cycles; %0d home snoops answered; %0d cluster snoops, %0d of them back-invalidations",
+                       accepted_total, answers_total, max_latency, snoop_answers, cluster_snoops_seen,
+                       back_invalidations_seen));
+    $display("FIGURE cycles %0d", cycle);
+    if (errors > 0) begin
+      $display("BENCH FAIL %0d errors", errors);
+      $fatal(1, "%0d errors", errors);
+    end
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // A request behind a refetch of its line waits for the move. In an idle slice it is answered after the refetch.
+  function automatic void check_waited(int first, int second);
+    if (!answer_cycle.exists(first) || !answer_cycle.exists(second)) return;
+    if (answer_cycle[second] <= answer_cycle[first]) begin
+      fail($sformatf("request %0d (accepted %0d) answered at %0d, before the refetch of its line by READ %0d (accepted %0d) was answered at %0d",
+                     second, answer_accepted[second], answer_cycle[second], first, answer_accepted[first], answer_cycle[first]));
+    end
+  endfunction
+
+  // Latency run
+  task automatic run_latency();
+    int hit_max = 0;
+    int lookup_max = 0;
+    int stream_max = 0;
+    int refetch_max = 0;
+    int serial;
+    int serials [$];
+    logic [33:0] line;
+    logic [33:0] lines [$];
+
+    // Time misses and hits
+    progress("misses and hits in an idle slice");
+    for (int c = 0; c < 4; c++) begin
+      for (int b = 0; b < 4; b++) begin
+        line = fresh_line(32 + 4 * c + b);
+        serial = request(c, 0, line, 1'b0);
+        wait_answer(serial);
+        if (answer_latency[serial] > lookup_max) lookup_max = int'(answer_latency[serial]);
+        repeat (20) @(posedge clk);
+        serial = request(c, 1, line, 1'b0);
+        wait_answer(serial);
+        if (answer_latency[serial] > hit_max) hit_max = int'(answer_latency[serial]);
+        repeat (20) @(posedge clk);
+        serial = request(c, 1, line, 1'b0);
+        wait_answer(serial);
+        if (answer_latency[serial] > hit_max) hit_max = int'(answer_latency[serial]);
+        repeat (20) @(posedge clk);
+      end
+    end
+
+    // Time refetches
+    progress("refetches in an idle slice");
+    for (int c = 0; c < 4; c++) begin
+      line = fresh_line(64 + c);
+      spill_line(c, line);
+      serial = request(c, 2, line, 1'b0);
+      wait_answer(serial);
+      if (answer_latency[serial] > refetch_max) refetch_max = int'(answer_latency[serial]);
+      repeat (20) @(posedge clk);
+    end
+    progress($sformatf("longest refetch latency: %0d cycles", refetch_max));
+    $display("FIGURE private_hit_cycles %0d", hit_max);
+    $display("FIGURE global_lookup_cycles %0d", lookup_max);
+    if (hit_max > 6) fail($sformatf("private hit took %0d cycles, the bound is 6", hit_max));
+    if (lookup_max > 10) fail($sformatf("global lookup took %0d cycles, the bound is 10", lookup_max));
+    if (refetch_max > 10) fail($sformatf("READ miss answered refetched took %0d cycles, the bound is 10", refetch_max));
+
+    // Stream hits at the full port rate
+    progress("writing hits at the full port rate");
+    req_spacing = 2;
+    for (int c = 0; c < 4; c++) begin
+      lines.delete();
+      for (int k = 0; k < 4; k++) begin
+        line = fresh_line(96 + c);
+        lines.push_back(line);
+        serial_read(c, 0, line);
+      end
+      for (int k = 0; k < 4; k++) begin
+        line = fresh_line(100 + 4 * c + k);
+        lines.push_back(line);
+        serial_read(c, 0, line);
+      end
+      serials.delete();
+      for (int core = 1; core < 4; core++) begin
+        foreach (lines[i]) serials.push_back(request(c, core, lines[i], 1'b0));
+      end
+      foreach (lines[i]) serials.push_back(request(c, 3, lines[i], 1'b0));
+      wait_quiet();
+      foreach (serials[i]) begin
+        if (answer_latency[serials[i]] > stream_max) stream_max = int'(answer_latency[serials[i]]);
+      end
+    end
+    req_spacing = 1;
+    progress($sformatf("longest hit latency at the full port rate: %0d cycles", stream_max));
+    if (stream_max > 6) fail($sformatf("a hit at the full port rate took %0d cycles, the bound is 6", stream_max));
+
+    // Check the move bound
+    progress("move bound");
+    for (int c = 0; c < 4; c++) begin
+      int first;
+      int second;
+      longint span;
+      line = fresh_line(128 + c);
+      spill_line(c, line);
+      first = request(c, 1, line, 1'b0);
+      // Let the move start, since a request that issues within two cycles hits the allocated way
+      repeat (4) @(posedge clk);
+      second = request(c, 2, line, 1'b0);
+      wait_quiet();
+      span = answer_cycle[second] - answer_accepted[first];
+      progress($sformatf("cluster %0d: second READ answered %0d cycles after the first was accepted", c, span));
+      if (span > 22) fail($sformatf("second READ answered %0d cycles after the refetch began, the bound is 16 + 6", span));
+      check_waited(first, second);
+    end
+  endtask
+
+  // Home snoops with a given expectation
+  function automatic void home_snoop_expect(logic [33:0] line, bit invalidate, int expected);
+    snoop_order_t order;
+    order.line = line;
+    order.invalidate = invalidate;
+    order.expect_found = expected;
+    home_queue.push_back(order);
+  endfunction
+
+  // Keep the model in step with a snoop whose outcome depends on a race
+  function automatic void home_snoop_free(logic [33:0] line, bit invalidate);
+    if (model_valid) void'(model.snoop(line, invalidate));
+    home_snoop_expect(line, invalidate, -1);
+  endfunction
+
+  // Issue a request whose outcome may depend on a race, keeping the model in step
+  function automatic int request_free(int c, int core, logic [33:0] line, bit evict);
+    void'(predict(c, core, line, evict));
+    return issue(c, core, line, evict, -1);
+  endfunction
+
+  // Start a request and a home snoop offset cycles apart, the snoop first when offset is negative. Only a query
+  // snoop leaves both outcomes predictable.
+  task automatic race(input int c, input int core, input logic [33:0] line, input bit evict,
+                      input logic [33:0] snoop_line, input bit invalidate, input bit predicted, input int offset,
+                      output int serial);
+    if (offset < 0) begin
+      if (predicted) home_snoop(snoop_line, invalidate);
+      else home_snoop_free(snoop_line, invalidate);
+      repeat (-offset) @(posedge clk);
+      if (invalidate) serial = request_free(c, core, line, evict);
+      else serial = request(c, core, line, evict);
+    end else begin
+      if (invalidate) serial = request_free(c, core, line, evict);
+      else serial = request(c, core, line, evict);
+      repeat (offset) @(posedge clk);
+      if (predicted) home_snoop(snoop_line, invalidate);
+      else home_snoop_free(snoop_line, invalidate);
+    end
+  endtask
+
+  // An invalidating snoop against a newer READ of its line from cluster c. A READ answered new came after the
+  // lookup, so the line must be found again. One answered hit or refetched came before it and was invalidated.
+  task automatic invalidate_race(input int c, input logic [33:0] line, input int offset);
+    int serial;
+    int result;
+    race(c, 1, line, 1'b0, line, 1'b1, 1'b0, offset, serial);
+    wait_quiet();
+    result = answer_result.exists(serial) ? answer_result[serial] : -1;
+    model.mark_unknown(c, line);
+    model_exact = 1'b0;
+    home_snoop_expect(line, 1'b0, result == 2 ? (1 << c) : 0);
+    wait_quiet();
+  endtask
+
+  // Fill a global set with eight spills. The first line read becomes the pseudo-LRU victim.
+  task automatic fill_global_set(input int c, input logic [9:0] low, output logic [33:0] victim);
+    int bank = int'(low[1:0]);
+    int set = int'(low[9:2]);
+    victim = group_line(low);
+    serial_read(c, 0, victim);
+    for (int n = 0; n < 11; n++) serial_read(c, n % 4, group_line(low));
+    if (model.global_count(victim) != 8 || model.global_line(bank, set, model.plru_victim(bank, set)) != victim) begin
+      fail($sformatf("bench setup: global set %0d of bank %0d not full with line %h as victim", set, bank, victim));
+    end
+  endtask
+
+  // Snoops run
+  task automatic run_snoops();
+    logic [33:0] a;
+    logic [33:0] b;
+    logic [33:0] v;
+    int serial;
+    int it;
+
+    // Predicted lookups
+    progress("home snoops one at a time");
+    a = fresh_line(16);
+    serial_read(0, 0, a);
+    serial_read(2, 1, a);
+    b = fresh_line(17);
+    spill_line(1, b);
+    home_snoop(a, 1'b0);
+    home_snoop(b, 1'b0);
+    home_snoop(fresh_line(18), 1'b0);
+    wait_quiet();
+    home_snoop(a, 1'b0);
+    home_snoop(a, 1'b1);
+    home_snoop(a, 1'b0);
+    wait_quiet();
+    home_snoop(b, 1'b1);
+    wait_quiet();
+    home_snoop(b, 1'b0);
+    serial_read(0, 2, a);
+    home_snoop(a, 1'b0);
+    wait_quiet();
+
+    // Snoop a line that a READ displaces
+    progress("snoop of a line that a READ displaces, query snoops");
+    it = 0;
+    for (int offset = -2; offset <= 6; offset++) begin
+      int set = 32 + it;
+      it++;
+      v = fresh_line(set);
+      serial_read(0, 0, v);
+      for (int k = 1; k < 4; k++) serial_read(0, k, fresh_line(set));
+      race(0, 1, fresh_line(set), 1'b0, v, 1'b0, 1'b1, offset, serial);
+      wait_quiet();
+      home_snoop(v, 1'b0);
+      wait_quiet();
+    end
+
+    // Snoop a line that a spill evicts
+    progress("snoop of a line that a spill evicts from the global tier");
+    it = 0;
+    for (int offset = -2; offset <= 6; offset++) begin
+      logic [9:0] low = {2'b01, 8'(64 + it)};
+      it++;
+      fill_global_set(1, low, v);
+      for (int k = 0; k < 4; k++) serial_read(0, k, group_line(low));
+      race(0, 1, group_line(low), 1'b0, v, 1'b0, 1'b0, offset, serial);
+      wait_quiet();
+      home_snoop(v, 1'b0);
+      wait_quiet();
+    end
+
+    // Snoop a line being refetched
+    progress("snoop of a line being refetched");
+    it = 0;
+    for (int offset = -2; offset <= 6; offset++) begin
+      a = fresh_line(80 + it);
+      it++;
+      spill_line(2, a);
+      race(2, 1, a, 1'b0, a, 1'b0, 1'b1, offset, serial);
+      wait_quiet();
+      home_snoop(a, 1'b0);
+      wait_quiet();
+    end
+    check_counters();
+
+    // Invalidating races, after which the counters of the model are inexact
+    progress("invalidating snoop of a line that a READ displaces");
+    it = 0;
+    for (int offset = -2; offset <= 6; offset++) begin
+      int set = 48 + it;
+      it++;
+      v = fresh_line(set);
+      serial_read(0, 0, v);
+      for (int k = 1; k < 4; k++) serial_read(0, k, fresh_line(set));
+      race(0, 1, fresh_line(set), 1'b0, v, 1'b1, 1'b0, offset, serial);
+      wait_quiet();
+      model.mark_unknown(0, v);
+      model_exact = 1'b0;
+      home_snoop_expect(v, 1'b0, 0);
+      wait_quiet();
+    end
+
+    progress("invalidating snoop racing a newer READ of the same line");
+    it = 0;
+    for (int offset = -2; offset <= 6; offset++) begin
+      a = fresh_line(96 + it);
+      serial_read(3, 0, a);
+      invalidate_race(3, a, offset);
+      b = fresh_line(112 + it);
+      spill_line(3, b);
+      invalidate_race(3, b, offset);
+      it++;
+    end
+  endtask
+
+  // Review run
+  task automatic run_review();
+    logic [33:0] a;
+    logic [33:0] b;
+    logic [33:0] x;
+    logic [33:0] y;
+    logic [33:0] lines [$];
+    int first;
+    int second;
+    int third;
+    int serial;
+    int it;
+    logic [31:0] spills_before;
+    logic [31:0] spills_after;
+
+    // READ A, EVICT A, READ X during a refetch
+    progress("READ A, EVICT A, READ X while A is refetched");
+    for (int c = 0; c < 4; c++) begin
+      a = fresh_line(16 + c);
+      spill_line(c, a);
+      first = request(c, 3, a, 1'b0);
+      repeat (4) @(posedge clk);
+      second = request(c, 3, a, 1'b1);
+      x = fresh_line(16 + c);
+      third = request(c, 2, x, 1'b0);
+      wait_quiet();
+      check_waited(first, second);
+      home_snoop(a, 1'b0);
+      home_snoop(x, 1'b0);
+      wait_quiet();
+    end
+
+    // Allocations beside a pending way
+    progress("READs of one set behind a refetch");
+    for (int c = 0; c < 4; c++) begin
+      a = fresh_line(24 + c);
+      spill_line(c, a);
+      first = request(c, 3, a, 1'b0);
+      x = fresh_line(24 + c);
+      y = fresh_line(24 + c);
+      void'(request(c, 2, x, 1'b0));
+      void'(request(c, 1, y, 1'b0));
+      wait_quiet();
+      home_snoop(a, 1'b0);
+      home_snoop(x, 1'b0);
+      home_snoop(y, 1'b0);
+      wait_quiet();
+    end
+
+    // Two cores read one spilled line
+    progress("two cores read one spilled line");
+    for (int c = 0; c < 4; c++) begin
+      b = fresh_line(32 + c);
+      spill_line(c, b);
+      first = request(c, 1, b, 1'b0);
+      repeat (4) @(posedge clk);
+      second = request(c, 2, b, 1'b0);
+      wait_quiet();
+      check_waited(first, second);
+    end
+
+    // EVICT miss
+    progress("EVICT that misses");
+    for (int c = 0; c < 4; c++) begin
+      a = fresh_line(40 + c);
+      spill_line(c, a);
+      @(posedge pclk);
+      apb_read(REG_SPILLS, spills_before);
+      serial_evict(c, 0, a);
+      serial_evict(c, 1, fresh_line(40 + c));
+      wait_quiet();
+      @(posedge pclk);
+      apb_read(REG_SPILLS, spills_after);
+      if (spills_after != spills_before) fail($sformatf("EVICT that missed changed SPILLS from %0d to %0d", spills_before, spills_after));
+      home_snoop(a, 1'b0);
+      wait_quiet();
+      serial_read(c, 2, a);
+    end
+    check_counters();
+
+    // Five READs 128 KB apart
+    progress("five READs with a 128 KB stride");
+    for (int c = 0; c < 4; c++) begin
+      lines.delete();
+      for (int k = 0; k < 5; k++) lines.push_back(fresh_line(48 + c));
+      foreach (lines[k]) void'(issue(c, k % 4, lines[k], 1'b0, 2));
+      wait_quiet();
+      foreach (lines[k]) home_snoop_expect(lines[k], 1'b0, 1 << c);
+      wait_quiet();
+    end
+
+    // Back-invalidation against a spill
+    progress("back-invalidation racing a spill of the same line");
+    model_exact = 1'b0;
+    it = 0;
+    for (int offset = -4; offset <= 6; offset++) begin
+      logic [9:0] low = {2'b10, 8'(64 + it)};
+      logic [33:0] victim;
+      logic [33:0] w;
+      it++;
+      fill_global_set(0, low, victim);
+      serial_read(1, 0, victim);
+      for (int k = 1; k < 4; k++) serial_read(1, k, group_line(low));
+      w = group_line(low);
+      serial_read(2, 0, w);
+      for (int k = 1; k < 4; k++) serial_read(2, k, group_line(low));
+      model.mark_unknown(0, victim);
+      model.mark_unknown(1, victim);
+      model.mark_unknown(2, victim);
+      if (offset < 0) begin
+        void'(request(1, 1, group_line(low), 1'b0));
+        repeat (-offset) @(posedge clk);
+        void'(request(2, 1, group_line(low), 1'b0));
+      end else begin
+        void'(request(2, 1, group_line(low), 1'b0));
+        repeat (offset) @(posedge clk);
+        void'(request(1, 1, group_line(low), 1'b0));
+      end
+      wait_quiet();
+      home_snoop_free(victim, 1'b0);
+      home_snoop_free(w, 1'b0);
+      wait_quiet();
+    end
+  endtask
+
+  // Wait for an apb_irq level
+  task automatic expect_irq(input bit level, input string what);
+    int waited = 0;
+    while (apb_irq !== level && waited < 10) begin
+      @(posedge pclk);
+      waited++;
+    end
+    if (apb_irq !== level) fail($sformatf("apb_irq not %0d within 10 pclk cycles: %s", level, what));
+  endtask
+
+  task automatic expect_parity_log(input string what);
+    logic [31:0] value;
+    value = {16'(model.parity_count), 4'h0, model.parity_where};
+    apb_expect(REG_PARITY_LOG, value, 32'hffff_0fff, what);
+  endtask
+
+  // Parity run
+  task automatic run_parity();
+    logic [33:0] a;
+    logic [33:0] m;
+    logic [33:0] p;
+    logic [33:0] q;
+    logic [33:0] r;
+
+    // Inject on an allocation
+    progress("parity error on an allocated way");
+    @(posedge pclk);
+    apb_write(REG_CONTROL, 32'h0000_0104);
+    model.inject[2] = 1'b1;
+    a = fresh_line(20);
+    serial_read(2, 0, a);
+    @(posedge pclk);
+    apb_expect(REG_CONTROL, 32'h0000_0100, 32'hffff_ffff, "CONTROL once the injection was taken");
+    apb_expect(REG_STATUS, 32'h0000_0100, 32'hffff_ffff, "STATUS before detection");
+    if (apb_irq !== 1'b0) fail("apb_irq high before a parity error was detected");
+    serial_read(2, 1, a);
+    @(posedge pclk);
+    apb_expect(REG_STATUS, 32'h0000_0101, 32'hffff_ffff, "STATUS after detection");
+    expect_parity_log("first error");
+    expect_irq(1'b1, "parity error with PARITY_IRQ_ENABLE");
+    apb_write(REG_STATUS, 32'h0000_0000);
+    apb_expect(REG_STATUS, 32'h0000_0101, 32'hffff_ffff, "STATUS after writing zero");
+    apb_write(REG_STATUS, 32'h0000_0001);
+    apb_expect(REG_STATUS, 32'h0000_0100, 32'hffff_ffff, "STATUS after write-1-to-clear");
+    expect_irq(1'b0, "PARITY_ERROR cleared");
+
+    // Inject through an EVICT hit
+    progress("parity error written by an EVICT hit");
+    m = fresh_line(21);
+    serial_read(0, 0, m);
+    serial_read(0, 1, m);
+    @(posedge pclk);
+    apb_write(REG_CONTROL, 32'h0000_0101);
+    model.inject[0] = 1'b1;
+    serial_evict(0, 1, m);
+    serial_read(0, 2, fresh_line(21));
+    @(posedge pclk);
+    expect_parity_log("error written by an EVICT");
+    expect_irq(1'b1, "second parity error");
+
+    // Forget the line that the error dropped
+    stop_holding(0, m);
+    serial_read(0, 0, m);
+
+    // Injection held over a quiet hit
+    progress("injection waits for a request that writes its row");
+    q = fresh_line(22);
+    serial_read(1, 0, q);
+    serial_read(1, 0, q);
+    @(posedge pclk);
+    apb_write(REG_CONTROL, 32'h0000_0002);
+    model.inject[1] = 1'b1;
+    serial_read(1, 0, q);
+    @(posedge pclk);
+    apb_expect(REG_CONTROL, 32'h0000_0002, 32'hffff_ffff, "CONTROL after a READ that wrote nothing");
+    serial_read(1, 2, q);
+    @(posedge pclk);
+    apb_expect(REG_CONTROL, 32'h0000_0000, 32'hffff_ffff, "CONTROL after a READ that wrote");
+    serial_read(1, 3, fresh_line(22));
+    @(posedge pclk);
+    expect_parity_log("error written by a READ hit");
+    stop_holding(1, q);
+
+    // A home snoop leaves the error for the next cluster request
+    progress("home snoop over a corrupt way");
+    p = fresh_line(23);
+    @(posedge pclk);
+    apb_write(REG_CONTROL, 32'h0000_0008);
+    model.inject[3] = 1'b1;
+    serial_read(3, 0, p);
+    home_snoop(fresh_line(23), 1'b0);
+    wait_quiet();
+    stop_holding(3, p);
+    @(posedge pclk);
+    expect_parity_log("error not logged by a home snoop");
+    serial_read(3, 1, fresh_line(23));
+    @(posedge pclk);
+    expect_parity_log("error found by the next request after a home snoop");
+    home_snoop(p, 1'b0);
+    wait_quiet();
+
+    // Interrupt enable
+    progress("interrupt enable");
+    @(posedge pclk);
+    apb_write(REG_CONTROL, 32'h0000_0000);
+    expect_irq(1'b0, "PARITY_IRQ_ENABLE cleared");
+    apb_write(REG_CONTROL, 32'h0000_0100);
+    expect_irq(1'b1, "PARITY_IRQ_ENABLE set again");
+    apb_write(REG_STATUS, 32'h0000_0001);
+    expect_irq(1'b0, "PARITY_ERROR cleared");
+
+    // Two clusters at once
+    progress("two clusters at once");
+    apb_write(REG_CONTROL, 32'h0000_010a);
+    model.inject[1] = 1'b1;
+    model.inject[3] = 1'b1;
+    a = fresh_line(24);
+    r = fresh_line(25);
+    serial_read(1, 0, a);
+    serial_read(3, 0, r);
+    @(posedge pclk);
+    apb_expect(REG_CONTROL, 32'h0000_0100, 32'hffff_ffff, "CONTROL after both injections were taken");
+    serial_read(1, 1, a);
+    serial_read(3, 1, r);
+    @(posedge pclk);
+    expect_parity_log("errors in two clusters");
+    apb_expect(REG_STATUS, 32'h0000_0101, 32'hffff_ffff, "STATUS after two errors");
+    expect_irq(1'b1, "two parity errors");
+    apb_write(REG_STATUS, 32'h0000_0001);
+    expect_irq(1'b0, "PARITY_ERROR cleared");
+    apb_write(REG_CONTROL, 32'h0000_0000);
+  endtask
+
+  // APB run
+  task automatic run_apb();
+    logic [31:0] data;
+    logic [11:0] offsets [$];
+    logic [33:0] a;
+    logic [33:0] b;
+    logic [33:0] victim;
+    bit error;
+    bit completed;
+
+    progress("reset values");
+    @(posedge pclk);
+    apb_expect(REG_ID, ID_VALUE, 32'hffff_ffff, "ID");
+    apb_expect(REG_CONTROL, 32'h0, 32'hffff_ffff, "CONTROL reset value");
+    apb_expect(REG_STATUS, 32'h100, 32'hffff_ffff, "STATUS reset value");
+    apb_expect(REG_PARITY_LOG, 32'h0, 32'hffff_ffff, "PARITY_LOG reset value");
+    for (logic [11:0] offset = REG_REQUESTS; offset <= REG_HOME_SNOOPS; offset += 4) begin
+      apb_expect(offset, 32'h0, 32'hffff_ffff, $sformatf("counter %h reset value", offset));
+    end
+
+    progress("CONTROL fields");
+    apb_write(REG_CONTROL, 32'hffff_ffff);
+    apb_expect(REG_CONTROL, 32'h0000_030f, 32'hffff_ffff, "CONTROL after writing ones");
+    apb_write(REG_CONTROL, 32'h0000_0205);
+    apb_expect(REG_CONTROL, 32'h0000_0205, 32'hffff_ffff, "CONTROL after writing 0x205");
+    apb_write(REG_CONTROL, 32'h0000_0000);
+    apb_expect(REG_CONTROL, 32'h0, 32'hffff_ffff, "CONTROL after writing zero");
+
+    progress("writes to read-only registers");
+    for (logic [11:0] offset = REG_ID; offset <= REG_HOME_SNOOPS; offset += 4) begin
+      if (offset != REG_CONTROL && offset != REG_STATUS) apb_write(offset, 32'hffff_ffff);
+    end
+    apb_write(REG_STATUS, 32'hffff_fefc);
+    apb_expect(REG_ID, ID_VALUE, 32'hffff_ffff, "ID after a write");
+    apb_expect(REG_STATUS, 32'h100, 32'hffff_ffff, "STATUS after writing its read-only bits");
+    apb_expect(REG_PARITY_LOG, 32'h0, 32'hffff_ffff, "PARITY_LOG after a write");
+    for (logic [11:0] offset = REG_REQUESTS; offset <= REG_HOME_SNOOPS; offset += 4) begin
+      apb_expect(offset, 32'h0, 32'hffff_ffff, $sformatf("counter %h after a write", offset));
+    end
+
+    progress("unmapped offsets");
+    offsets = '{12'h028, 12'h02c, 12'h040, 12'h100, 12'h800, 12'hffc, 12'h001, 12'h006};
+    apb_write(REG_CONTROL, 32'h0000_0200);
+    foreach (offsets[i]) begin
+      apb_access(1'b0, offsets[i], 32'h0, data, error, completed);
+      if (!completed || !error || data != 32'h0) begin
+        fail($sformatf("read of unmapped offset %h: pslverr %0d data %h", offsets[i], error, data));
+      end
+      apb_access(1'b1, offsets[i], 32'hffff_ffff, data, error, completed);
+      if (!completed || !error) fail($sformatf("write of unmapped offset %h: pslverr %0d", offsets[i], error));
+    end
+    apb_expect(REG_CONTROL, 32'h0000_0200, 32'hffff_ffff, "CONTROL after unmapped writes");
+    apb_expect(REG_STATUS, 32'h100, 32'hffff_ffff, "STATUS after unmapped writes");
+
+    progress("PROTOCOL_ERROR from a reserved slot");
+    send_reserved = 1'b1;
+    repeat (10) @(posedge clk);
+    @(posedge pclk);
+    apb_expect(REG_STATUS, 32'h102, 32'hffff_ffff, "STATUS after a reserved slot");
+    expect_irq(1'b1, "PROTOCOL_ERROR with PROTOCOL_IRQ_ENABLE");
+    apb_write(REG_STATUS, 32'h0000_0001);
+    apb_expect(REG_STATUS, 32'h102, 32'hffff_ffff, "STATUS after clearing the other bit");
+    apb_write(REG_STATUS, 32'h0000_0002);
+    apb_expect(REG_STATUS, 32'h100, 32'hffff_ffff, "STATUS after write-1-to-clear");
+    expect_irq(1'b0, "PROTOCOL_ERROR cleared");
+    apb_write(REG_CONTROL, 32'h0);
+
+    progress("counters against the model");
+    for (int c = 0; c < 4; c++) begin
+      a = fresh_line(8 + c);
+      serial_read(c, 0, a);
+      serial_read(c, 1, a);
+      serial_read(c, 1, a);
+      serial_evict(c, 1, a);
+      serial_evict(c, 2, fresh_line(8 + c));
+      b = fresh_line(12 + c);
+      spill_line(c, b);
+      serial_read(c, 3, b);
+      home_snoop(a, 1'b0);
+      home_snoop(b, 1'b1);
+    end
+    fill_global_set(2, {2'b11, 8'h90}, victim);
+    for (int k = 0; k < 3; k++) serial_read(1, k, group_line({2'b11, 8'h90}));
+    serial_read(1, 3, group_line({2'b11, 8'h90}));
+    serial_read(1, 3, group_line({2'b11, 8'h90}));
+    wait_quiet();
+    check_counters();
+    progress($sformatf("longest APB access: %0d pclk cycles", apb_max_cycles));
+    if (apb_max_cycles > 8) fail($sformatf("an APB access took %0d pclk cycles, about 4 to 6 expected", apb_max_cycles));
+  endtask
+
+  // Random traffic pool
+  logic [33:0] pool [$];
+
+  // Take twelve lines in each of four private sets. The lines of a set share one global set, which overflows.
+  function automatic void make_pool(int count);
+    pool.delete();
+    for (int i = 0; i < count; i++) begin
+      pool.push_back({26'(4096 + 4 * (i / 4)), 8'(112 + i % 4)});
+    end
+  endfunction
+
+  function automatic bit snoop_in_flight(logic [33:0] line);
+    foreach (live_snoops[i]) if (live_snoops[i].line == line) return 1'b1;
+    foreach (home_queue[i]) if (home_queue[i].line == line) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Random requests and snoops
+  task automatic random_traffic(input int count, input int snoop_percent, input int invalidate_percent,
+                                input int limit = 20000);
+    longint start = cycle;
+    stop_model();
+    for (int n = 0; n < count && cycle - start < limit; n++) begin
+      int c = rand_below(4);
+      int core = rand_below(4);
+      logic [33:0] line = pool[rand_below(pool.size())];
+      bit evict = chance(25);
+      while (send_queue[c].size() >= 3 && cycle - start < limit) @(posedge clk);
+      void'(issue(c, core, line, evict, -1));
+      if (chance(snoop_percent)) begin
+        line = pool[rand_below(pool.size())];
+        if (!snoop_in_flight(line)) home_snoop_expect(line, chance(invalidate_percent), -1);
+      end
+      if (chance(40)) @(posedge clk);
+    end
+  endtask
+
+  // Background traffic
+  int background_jobs = 0;
+
+  task automatic background_traffic(input int count, input int snoop_percent, input int invalidate_percent,
+                                    input int limit);
+    background_jobs++;
+    fork
+      begin
+        random_traffic(count, snoop_percent, invalidate_percent, limit);
+        background_jobs--;
+      end
+    join_none
+  endtask
+
+  task automatic wait_background();
+    while (background_jobs > 0) @(posedge clk);
+  endtask
+
+  // Random run
+  task automatic run_random();
+    make_pool(48);
+    snoop_delay_max = 1 + rand_below(8);
+    snp_ready_percent = 70 + rand_below(31);
+    req_gap_percent = rand_below(30);
+    tx_credit_delay = 1 + rand_below(4);
+    progress($sformatf("snoop delay up to %0d, snp_ready %0d%%, request gaps %0d%%", snoop_delay_max,
+                       snp_ready_percent, req_gap_percent));
+    random_traffic(3000, 12, 30);
+    wait_quiet();
+    progress($sformatf("%0d answers, %0d snoop answers, %0d back-invalidation snoops", answers_total, snoop_answers,
+                       back_invalidations_seen));
+  endtask
+
+  // Slow cluster run
+  task automatic run_slow_cluster();
+    longint answers_before;
+    longint hold_start;
+    make_pool(48);
+    snoop_delay_max = 8;
+    progress("snp_ready of cluster 3 held low");
+    snp_hold[3] = 1'b1;
+    hold_start = cycle;
+    answers_before = answers_total;
+    random_traffic(1500, 12, 30, 2000);
+    while (cycle - hold_start < 2000) @(posedge clk);
+    progress($sformatf("%0d answers and %0d snoop answers while held, %0d requests waiting", answers_total - answers_before,
+                       snoop_answers, outstanding.size()));
+    snp_hold[3] = 1'b0;
+    progress("snp_ready of cluster 3 released");
+    wait_quiet(6000);
+
+    // Snoop answers in eight cycles
+    progress("every cluster answers in eight cycles");
+    snoop_delay_max = 8;
+    snp_ready_percent = 50;
+    random_traffic(1000, 15, 30);
+    wait_quiet();
+    snp_ready_percent = 100;
+  endtask
+
+  // Back-pressure run
+  task automatic run_backpressure();
+    logic [33:0] line;
+    longint flits_before;
+    longint start;
+
+    make_pool(48);
+    progress("request gaps, snp_ready low half the time, slow snoop answers, slow credits");
+    req_gap_percent = 50;
+    snp_ready_percent = 50;
+    snoop_delay_max = 8;
+    tx_credit_delay = 6;
+    random_traffic(800, 20, 30);
+    wait_quiet();
+    req_gap_percent = 0;
+    snp_ready_percent = 100;
+    snoop_delay_max = 2;
+    tx_credit_delay = 2;
+
+    progress("transmit credits withheld");
+    tx_withhold = 1'b1;
+    flits_before = tx_flits;
+    random_traffic(200, 10, 0, 400);
+    repeat (100) @(posedge clk);
+    if (tx_flits - flits_before > 8) fail("more than 8 flits sent while credits were withheld");
+    progress($sformatf("%0d flits sent while credits were withheld", tx_flits - flits_before));
+    tx_withhold = 1'b0;
+    wait_quiet();
+
+    // Fill the receive buffer with snoops that cannot finish, then send one flit too many
+    progress("receive flits at the credit limit and one without a credit");
+    @(posedge pclk);
+    apb_write(REG_CONTROL, 32'h0000_0200);
+    line = pool[0];
+    void'(issue(0, 0, line, 1'b0, -1));
+    wait_quiet();
+    // Send the extra flit only once the slice has stopped returning credits, so that no credit crosses it
+    snp_hold = 4'b1111;
+    for (int n = 0; n < 150; n++) home_snoop_expect(line, 1'b0, -1);
+    start = cycle;
+    while (!(rx_credits == 0 && home_queue.size() > 0 && cycle - last_rx_credit > 16) && cycle - start < 1000) begin
+      @(posedge clk);
+    end
+    if (rx_credits != 0) fail($sformatf("receive credits never ran out with %0d snoops queued", home_queue.size()));
+    progress($sformatf("credits exhausted, %0d snoops in flight", live_snoops.size()));
+    send_uncredited = 1'b1;
+    repeat (20) @(posedge clk);
+    home_queue.delete();
+    @(posedge pclk);
+    apb_expect(REG_STATUS, 32'h0000_0102, 32'hffff_ffff, "STATUS after a flit without credit");
+    expect_irq(1'b1, "PROTOCOL_ERROR with PROTOCOL_IRQ_ENABLE");
+    snp_hold = 4'b0000;
+    wait_quiet();
+    progress($sformatf("%0d snoops dropped with the flit", dropped_snoops));
+    apb_write(REG_STATUS, 32'h0000_0002);
+    expect_irq(1'b0, "PROTOCOL_ERROR cleared");
+
+    progress("reserved slot type among snoops");
+    for (int n = 0; n < 2; n++) home_snoop_expect(pool[1 + n], 1'b0, -1);
+    rx_max_slots = 2;
+    send_reserved = 1'b1;
+    wait_quiet();
+    rx_max_slots = 3;
+    @(posedge pclk);
+    apb_expect(REG_STATUS, 32'h0000_0102, 32'hffff_ffff, "STATUS after a reserved slot");
+    expect_irq(1'b1, "PROTOCOL_ERROR from a reserved slot");
+    apb_write(REG_STATUS, 32'h0000_0002);
+    expect_irq(1'b0, "PROTOCOL_ERROR cleared");
+    apb_write(REG_CONTROL, 32'h0);
+  endtask
+
+  // Workload lines of each cluster
+  logic [33:0] hot_line [4][4];
+  logic [33:0] shared_line [4][4];
+  bit [3:0] shared_holding [4][4];
+  logic [33:0] churn_line [4][8][5];
+  int churn_next [4][8];
+  logic [33:0] recent_stream [4];
+  longint issued_kind [5];
+  longint port_stalls [4];
+
+  // Next workload request
+  function automatic void workload_request(int c);
+    int pick = rand_below(100);
+    int core = rand_below(4);
+    if (pick < 62) begin
+      void'(issue(c, core, hot_line[c][core], 1'b0, -1));
+      issued_kind[0]++;
+    end else if (pick < 70) begin
+      int j = rand_below(4);
+      int k = 1 + rand_below(3);
+      void'(issue(c, k, shared_line[c][j], shared_holding[c][j][k], -1));
+      shared_holding[c][j][k] = !shared_holding[c][j][k];
+      issued_kind[1]++;
+    end else if (pick < 82) begin
+      int i = rand_below(8);
+      int j = churn_next[c][i];
+      churn_next[c][i] = (j + 1) % 5;
+      void'(issue(c, core, churn_line[c][i][j], 1'b0, -1));
+      issued_kind[2]++;
+    end else begin
+      recent_stream[c] = fresh_line(64 + rand_below(16));
+      void'(issue(c, core, recent_stream[c], 1'b0, -1));
+      issued_kind[3]++;
+    end
+  endfunction
+
+  // Workload home snoops
+  function automatic void workload_snoop(int turn);
+    int c = rand_below(4);
+    logic [33:0] line;
+    if (turn % 3 == 0) line = hot_line[c][rand_below(4)];
+    else if (turn % 3 == 1) line = churn_line[c][rand_below(8)][rand_below(5)];
+    else line = recent_stream[c];
+    if (snoop_in_flight(line)) return;
+    home_snoop_expect(line, turn % 3 == 2, -1);
+    issued_kind[4]++;
+  endfunction
+
+  // Workload run. Every cluster keeps its port busy with this mix of requests:
+  //   62% quiet READ hits: each core rereads its own line, alone in its set, so the row is not written (1 slot)
+  //    8% writing hits: cores 1 to 3 alternate READ and EVICT of lines that core 0 keeps (2 slots)
+  //   12% refetches: five lines cycle through each of eight sets, so each READ spills one line and refetches
+  //       another (4 slots)
+  //   18% new lines streamed through sixteen sets, each spilling a victim once the sets are full (2 slots)
+  // At 0.5 requests a cycle a port needs 0.5 * (0.62 + 0.16 + 0.48 + 0.36) = 0.81 SRAM slots a cycle. A home snoop
+  // every 64 cycles stops new requests in every pipeline for about 3 cycles while its writes drain, which costs
+  // 0.05, so every pipeline has slack. Each bank sees about 0.15 lookups and 0.15 spills a cycle. Two answers fill
+  // the two request slots of a flit, so the link carries the 2 requests a cycle.
+  task automatic run_workload();
+    int warm = 800;
+    int window = 4000;
+    longint answers_start;
+    longint flits_start;
+    longint request_slots_start;
+    longint snoop_slots_start;
+    longint hits_start;
+    longint refetch_start;
+    longint new_start;
+    longint evict_start;
+    longint kinds_start [5];
+    longint rate;
+    logic [31:0] spills_start;
+    logic [31:0] spills_end;
+    logic [31:0] back_start;
+    logic [31:0] back_end;
+    int turn = 0;
+
+    // Place every cluster's lines
+    stop_model();
+    progress("placing lines");
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        hot_line[c][k] = fresh_line(192 + k);
+        shared_line[c][k] = fresh_line(208 + k);
+        shared_holding[c][k] = 4'b0000;
+        void'(issue(c, k, hot_line[c][k], 1'b0, -1));
+        void'(issue(c, 0, shared_line[c][k], 1'b0, -1));
+      end
+      for (int i = 0; i < 8; i++) begin
+        churn_next[c][i] = 0;
+        for (int j = 0; j < 5; j++) churn_line[c][i][j] = fresh_line(32 + i);
+      end
+      recent_stream[c] = hot_line[c][0];
+    end
+    foreach (issued_kind[i]) issued_kind[i] = 0;
+    foreach (port_stalls[i]) port_stalls[i] = 0;
+    wait_quiet();
+
+    progress("sustained mix");
+    for (int n = 0; n < warm + window + 200; n++) begin
+      @(posedge clk);
+      for (int c = 0; c < 4; c++) begin
+        if (n >= warm && n < warm + window && req_valid[c] && !req_ready[c]) port_stalls[c]++;
+      end
+      for (int c = 0; c < 4; c++) begin
+        while (send_queue[c].size() < 3) workload_request(c);
+      end
+      if (n % 64 == 0) workload_snoop(turn++);
+      if (n == warm) begin
+        answers_start = answers_total;
+        flits_start = tx_flits;
+        request_slots_start = tx_request_slots;
+        snoop_slots_start = tx_snoop_slots;
+        hits_start = read_hit_answers;
+        refetch_start = refetch_answers;
+        new_start = new_answers;
+        evict_start = evict_hit_answers + evict_miss_answers;
+        foreach (kinds_start[i]) kinds_start[i] = issued_kind[i];
+        $display("FIGURE window_start_ns %0d", longint'($realtime));
+        fork
+          begin
+            @(posedge pclk);
+            apb_read(REG_SPILLS, spills_start);
+            apb_read(REG_BACK_INVALIDATIONS, back_start);
+          end
+        join_none
+      end
+      if (n == warm + window) begin
+        rate = (answers_total - answers_start) * 1000 / window;
+        $display("FIGURE window_end_ns %0d", longint'($realtime));
+        $display("FIGURE requests_per_kcycle %0d", rate);
+        $display("FIGURE link_flits_per_kcycle %0d", (tx_flits - flits_start) * 1000 / window);
+        $display("FIGURE link_request_slot_percent %0d", (tx_request_slots - request_slots_start) * 100 / (2 * window));
+        $display("FIGURE link_snoop_slot_percent %0d", (tx_snoop_slots - snoop_slots_start) * 100 / window);
+        progress($sformatf("answers in the window: %0d private hits, %0d refetched, %0d new, %0d EVICT",
+                           read_hit_answers - hits_start, refetch_answers - refetch_start, new_answers - new_start,
+                           evict_hit_answers + evict_miss_answers - evict_start));
+        progress($sformatf("issued in the window: %0d quiet hits, %0d writing hits, %0d churn, %0d new, %0d snoops",
+                           issued_kind[0] - kinds_start[0], issued_kind[1] - kinds_start[1],
+                           issued_kind[2] - kinds_start[2], issued_kind[3] - kinds_start[3],
+                           issued_kind[4] - kinds_start[4]));
+        progress($sformatf("cycles with a request refused in the window: %0d %0d %0d %0d", port_stalls[0],
+                           port_stalls[1], port_stalls[2], port_stalls[3]));
+        fork
+          begin
+            @(posedge pclk);
+            apb_read(REG_SPILLS, spills_end);
+            apb_read(REG_BACK_INVALIDATIONS, back_end);
+            progress($sformatf("spills %0d and back-invalidations %0d in the window", spills_end - spills_start,
+                               back_end - back_start));
+          end
+        join_none
+      end
+    end
+    wait_quiet();
+    if (rate < 2000) progress($sformatf("requests_per_kcycle %0d is below the goal of 2000", rate));
+  endtask
+
+  // APB transfer cut by resets
+  task automatic reset_in_access(input bit core, input bit apb, input int offset, input bit write,
+                                 input logic [11:0] addr, input logic [31:0] value,
+                                 output logic [31:0] data, output bit error, output bit completed);
+    request_at_release = core;
+    @(posedge pclk);
+    fork
+      apb_access(write, addr, value, data, error, completed);
+      begin
+        repeat (offset) @(posedge pclk);
+        fork
+          begin
+            if (core) core_reset(4);
+          end
+          begin
+            if (apb) apb_reset(4);
+          end
+        join
+      end
+    join
+    request_at_release = 1'b0;
+  endtask
+
+  // Checks after a reset
+  task automatic after_reset(input bit core, input logic [31:0] status_bits);
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    apb_access(1'b0, REG_STATUS, 32'h0, data, error, completed);
+    if (!completed || error) fail($sformatf("STATUS read right after the reset: completed %0d pslverr %0d", completed, error));
+    else if (core && data != 32'h0) fail($sformatf("STATUS reads %h during initialization, expected 0", data));
+    else if (!core && data != (32'h100 | status_bits)) fail($sformatf("STATUS reads %h after presetn", data));
+    if (core) begin
+      wait_init();
+      wait_answer(release_serial, 600);
+      stop_model();
+    end
+  endtask
+
+  // Core reset run
+  task automatic run_reset_core();
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    make_pool(48);
+    for (int offset = 0; offset <= 8; offset++) begin
+      background_traffic(400, 12, 30, 300);
+      repeat (150 + rand_below(100)) @(posedge clk);
+      progress($sformatf("rst_n %0d pclk cycles into a read of ID", offset));
+      reset_in_access(1'b1, 1'b0, offset, 1'b0, REG_ID, 32'h0, data, error, completed);
+      if (!completed) fail("APB read of ID never completed across rst_n");
+      else if (!error && data != ID_VALUE) fail($sformatf("ID read across rst_n returned %h without pslverr", data));
+      progress($sformatf("read of ID across rst_n: pslverr %0d", error));
+      after_reset(1'b1, 32'h0);
+      wait_background();
+      wait_quiet();
+    end
+
+    // CONTROL write cut by rst_n
+    for (int offset = 0; offset <= 8; offset += 2) begin
+      progress($sformatf("rst_n %0d pclk cycles into a write of CONTROL", offset));
+      reset_in_access(1'b1, 1'b0, offset, 1'b1, REG_CONTROL, 32'h0000_0300, data, error, completed);
+      if (!completed) fail("APB write of CONTROL never completed across rst_n");
+      after_reset(1'b1, 32'h0);
+      apb_read(REG_CONTROL, data);
+      if (error && data != 32'h0) fail($sformatf("CONTROL reads %h after a write that failed with pslverr", data));
+      if (data != 32'h0 && data != 32'h300) fail($sformatf("CONTROL reads %h after a write cut by rst_n", data));
+      apb_write(REG_CONTROL, 32'h0);
+      wait_quiet();
+    end
+  endtask
+
+  // APB reset run
+  task automatic run_reset_apb();
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] value;
+    bit error;
+    bit completed;
+    make_pool(48);
+    background_traffic(4000, 10, 30, 3000);
+    @(posedge pclk);
+    apb_write(REG_CONTROL, 32'h0000_0100);
+    previous = 32'h0000_0100;
+    for (int offset = 0; offset <= 8; offset++) begin
+      value = offset % 2 == 0 ? 32'h0000_0200 : 32'h0000_0100;
+      progress($sformatf("presetn %0d pclk cycles into a write of CONTROL", offset));
+      reset_in_access(1'b0, 1'b1, offset, 1'b1, REG_CONTROL, value, data, error, completed);
+      if (completed && error) fail("write of CONTROL answered with pslverr");
+      after_reset(1'b0, 32'h0);
+      apb_read(REG_CONTROL, data);
+      if (completed && data != value) fail($sformatf("CONTROL reads %h after a completed write of %h", data, value));
+      if (data != value && data != previous) fail($sformatf("CONTROL reads %h, neither %h nor %h", data, previous, value));
+      apb_expect(REG_CONTROL, data, 32'hffff_ffff, "CONTROL read twice");
+      progress($sformatf("write %s, CONTROL %h", completed ? "completed" : "abandoned", data));
+      previous = data;
+    end
+
+    // ID read cut by presetn
+    for (int offset = 0; offset <= 8; offset += 2) begin
+      progress($sformatf("presetn %0d pclk cycles into a read of ID", offset));
+      reset_in_access(1'b0, 1'b1, offset, 1'b0, REG_ID, 32'h0, data, error, completed);
+      if (completed && (error || data != ID_VALUE)) fail($sformatf("ID read returned %h pslverr %0d", data, error));
+      apb_expect(REG_ID, ID_VALUE, 32'hffff_ffff, "ID in the first cycle after presetn");
+    end
+    wait_background();
+    apb_write(REG_CONTROL, 32'h0);
+  endtask
+
+  // Reset run for both domains
+  task automatic run_reset_both();
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    bit core;
+    bit apb;
+    make_pool(48);
+    for (int round = 0; round < 12; round++) begin
+      int offset = round < 3 ? int'(rand_below(8)) : round - 3;
+      core = round % 3 != 1 || round >= 3;
+      apb = round % 3 != 0 || round >= 3;
+      background_traffic(300, 12, 30, 250);
+      repeat (50 + rand_below(200)) @(posedge clk);
+      progress($sformatf("%s at minimum length, %0d pclk cycles into a read of REQUESTS",
+                         core && apb ? "rst_n and presetn" : (core ? "rst_n" : "presetn"), offset));
+      reset_in_access(core, apb, offset, 1'b0, REG_REQUESTS, 32'h0, data, error, completed);
+      if (core && !apb && !completed) fail("APB read never completed across rst_n");
+      after_reset(core, 32'h0);
+      wait_background();
+      wait_quiet();
+      check_counters();
+      if (core) apb_expect(REG_CONTROL, 32'h0, 32'hffff_ffff, "CONTROL after rst_n");
+    end
+  endtask
+
+  // Run selection
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    keep_going = $test$plusargs("keep_going");
+    trace = $test$plusargs("trace");
+    rng_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
+    if (rng_state == 0) rng_state = 1;
+    $display("[0] %s: seed %0d, clk %.3f ns, pclk %.3f ns", test_name, seed, clk_period_ns, pclk_period_ns);
+    start_up();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "snoops": run_snoops();
+      "review": run_review();
+      "parity": run_parity();
+      "apb": run_apb();
+      "random": run_random();
+      "slow_cluster": run_slow_cluster();
+      "backpressure": run_backpressure();
+      "reset_core": run_reset_core();
+      "reset_apb": run_reset_apb();
+      "reset_both": run_reset_both();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
