@@ -1,6 +1,6 @@
 # Beaminster-SF build
 
-.PHONY: all bench fourstate model signoff-function signoff-early ci clean
+.PHONY: all bench fourstate model signoff-function signoff-early ci clean picture
 
 all: place
 
@@ -39,3 +39,8 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# Small placement picture for the README, made from the flow's report picture
+picture: $(FLOW_BUILD)/placed.odb
+	mkdir -p doc/images
+	convert $(FLOW_BUILD)/reports/placement.png -resize 420x -colors 128 doc/images/placement.png

@@ -25,7 +25,7 @@ Units
    * - ``sf_private_pipe``
      - 4
      - Issue, read, compare and update stages, NRU victim choice, parity, row bypass, replay register,
-       four-entry crossbar queue, two ``sf_sram_256x64``
+       eight-entry crossbar queue, two ``sf_sram_256x64``
    * - ``sf_global_bank``
      - 4
      - Four-entry input queue, read, compare and update stages, pseudo-LRU victim choice, row bypass, two
@@ -45,7 +45,8 @@ Units
      - Sixteen-entry back-invalidation queue, snoop issue, response collection, two line compare ports
    * - ``sf_home_link``
      - 1
-     - Eight answer queues, slot packing, transmit credits, eight-flit receive buffer, receive credits
+     - Eight answer queues of eight entries, slot packing, transmit credits, eight-flit receive buffer, receive
+       credits
    * - ``sf_apb_regs``
      - 1
      - APB completer in the ``pclk`` domain, four-phase crossing, control, status, counters and parity log
@@ -118,6 +119,56 @@ which requests collide. The pipeline model covers one private pipeline cycle by 
 Sizes and margins
 -----------------
 
+Size
+~~~~
+
+The plan assumed about 56,000 cells at synthesis. The first complete synthesis gives 103,849 cells with
+``TRACKER_ENTRIES`` at 32, about twice the plan, because the flow maps for delay at 1.111 ns and the queues and
+pipeline registers hold about 12,600 flip-flops. The planned size is corrected to about 104,000 cells. The requirements
+ask for ``TRACKER_ENTRIES`` between 24 and 48, set nearest the planned size, which is 24. At 24 the tracker partitions
+of six entries hold misses at issue and the workload reached 1979 requests per thousand cycles, below the required
+2000, so the tracker keeps 32 entries.
+
+.. list-table:: Cells by unit at synthesis (run P3)
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+   * - ``sf_private_pipe``
+     - 4
+     - 23,476
+   * - ``sf_global_bank``
+     - 4
+     - 26,291
+   * - ``sf_tracker``
+     - 1
+     - 21,249
+   * - ``sf_home_link``
+     - 1
+     - 10,784
+   * - ``sf_biq``
+     - 1
+     - 8,808
+   * - ``sf_snoop_ctrl``
+     - 1
+     - 6,190
+   * - ``sf_xbar``
+     - 1
+     - 2,819
+   * - ``sf_cluster_port``
+     - 4
+     - 2,132
+   * - ``sf_apb_regs``
+     - 1
+     - 1,837
+   * - Top level
+     -
+     - 261
+   * - Total
+     -
+     - 103,847
+
 Tracker
 ~~~~~~~
 
@@ -135,6 +186,13 @@ nothing costs one bank slot, and a spill or a lookup that refetches costs two. T
 cycle. The home link carries two request answers and one snoop answer in each 128-bit flit, so it carries exactly
 two requests a cycle. The sustained workload therefore mixes requests that write nothing with requests that write, so
 that the pipelines keep ahead of the link.
+
+A pipeline issues a request only when its answer queue, its crossbar queue and its tracker partition can take the
+most that the request and the two ahead of it may still produce. With four entries in each queue that rule held the
+pipelines below the link: on the workload run the rate was 1681 requests per thousand cycles. The answer and crossbar
+queues hold eight entries, so a credit is free again before the pipeline needs it, and the rate is 2000. A home snoop
+stops new requests in every pipeline for about three cycles while their writes drain, which the workload counts in
+its slots.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -207,3 +265,53 @@ four cluster ports of 182 pins each. Data flows from the cluster ports in the we
    * - Centre
      - Tracker at the west end, crossbar, snoop controller, back-invalidation queue, home link at the east edge, APB
        block at the southwest
+
+The core is sized from the synthesized cell area and the sixteen macros at 53% utilization with the 1.4 to 1 aspect
+ratio, which gives 200.2 um by 280.8 um (run P3), larger than the 180 um by 252 um that the plan assumed from its
+cell estimate. The floorplan script finds every SRAM by its instance path, places the cluster bands and bank rows
+from the core size, and keeps every channel at 20 um and a 2 um halo around each macro. All fakeram pins are on one
+edge of the macro, so the orientation of each macro turns its pins toward its channel.
+
+Pins are placed by edge: cluster ports on the west edge in four groups with cluster 0 northmost, the home link on the
+east edge between the two macro rows, and APB, clocks, resets and test pins on the south edge, with ``clk`` at the
+southwest corner and the test pins in the west half. Signals use M1 to M7.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width, pitch (um)
+   * - M1, M2
+     - Rails on the rows
+     - Row pitch
+   * - M5
+     - Straps, and straps over each SRAM's M4 supply pins
+     - 0.12 at 10.8, over macros 0.12 at 2.16
+   * - M6
+     - Straps
+     - 0.288 at 10.8
+   * - M7
+     - Straps
+     - 0.544 at 21.6
+   * - M8, M9
+     - Power straps only; M9 carries the block's supply pins
+     - 1.6 at 32.0
+
+The via arrays between M6 and M7 and between M8 and M9 use a wider cut pitch than the default, because the default
+arrays break the via spacing rules. Static IR drop is to stay within 3% per rail with 2.0 mW for each 256x64 macro
+and 3.0 mW for each 256x128 macro. It has not yet been analysed.
+
+Revision B
+----------
+
+Revision B is a timing ECO on the routed database of revision A. RTL, pins, SRAM placement and the clock tree are
+frozen, and at most 3% of instances may be added. Its sign-off configuration uses the same limits with 10 ps of hold
+uncertainty and a 90 ps data transition limit, and a ``[frozen]`` table that names the start database. The ECO script
+will read A's routed database and extracted parasitics, repair hold with delay cells placed in the SRAM pin channels
+and near the crossbar endpoints, resize for the tighter transition limit, legalize only new and resized cells, and
+reroute the changed nets. Revision A must therefore leave free rows in the SRAM pin channels and setup margin on the
+tag compares, which share endpoints with those hold paths. Revision A is not yet routed, so the ECO has not been run.

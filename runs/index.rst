@@ -1,0 +1,92 @@
+Runs
+====
+
+Each run below was made from the commit named. Flow runs are stages of ``make place`` at 8 threads, timed at the
+slow corner in the ``func`` mode with ideal clocks, uncertainty and derates. Bench runs are the ``workload`` run of
+the testbench. A dash means that the stage was not reached, so the figure does not exist yet.
+
+.. list-table:: Flow runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - P1
+     - before 37587e8, units still being written
+     - Global placement
+     - 95,887
+     - -152.6
+     - -8,843
+     - 28.3
+     - -
+     - -
+     - 28,200
+   * - P2
+     - d341248
+     - Global placement
+     - 103,722
+     - -334.1
+     - -7,727
+     - -15.3
+     - -
+     - -
+     - 29,691 with macros
+   * - P3
+     - d80c754
+     - Global placement
+     - 103,849
+     - -51.2
+     - -1,804
+     - -15.4
+     - -
+     - -
+     - 30,673 with macros
+
+.. list-table:: Workload runs
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Home snoops
+     - Requests per kcycle
+   * - W1
+     - 6390f6b, queues of 4, 24 tracker entries
+     - every 16 cycles
+     - 1681
+   * - W2
+     - as W1 with 32 tracker entries
+     - every 16 cycles
+     - 1712
+   * - W3
+     - as W1 with answer and crossbar queues of 8
+     - every 64 cycles
+     - 1979
+   * - W4
+     - d341248, queues of 8, 32 tracker entries
+     - every 64 cycles
+     - 1999
+   * - W5
+     - decef75
+     - every 64 cycles
+     - 2000
+   * - W6
+     - d80c754
+     - every 16 cycles
+     - 1957
+
+Records
+-------
+
+.. toctree::
+
+   p1_first_placement
+   p2_snoop_issue_path
+   p3_placed_within_budget
+   w_workload_rate
