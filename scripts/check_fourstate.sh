@@ -15,6 +15,14 @@ iverilog -g2012 -o "$out/fourstate.vvp" -s fourstate_tb \
   tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/ICGx2_ASAP7_75t_R.v \
   tests/fourstate/fourstate_tb.sv 2>&1 | tee "$out/compile.log"
 
+echo "fourstate: running the broken case, with an unknown core reset, which must fail"
+vvp -n "$out/fourstate.vvp" +broken > "$out/broken.log"
+if ! grep -q '^FOURSTATE FAIL' "$out/broken.log"; then
+  echo "fourstate: the check did not fail on the broken case, see $out/broken.log"
+  exit 1
+fi
+grep '^FOURSTATE FAIL' "$out/broken.log"
+
 echo "fourstate: running"
 vvp -n "$out/fourstate.vvp" | tee "$out/run.log"
 

@@ -63,7 +63,8 @@ module fourstate_tb;
     unknown = 0;
     $display("fourstate: reset asserted");
     repeat (8) @(posedge pclk);
-    rst_n = 1'b1;
+    // The broken case leaves the core reset unknown, which the check must report
+    rst_n = $test$plusargs("broken") ? 1'bx : 1'b1;
     presetn = 1'b1;
     $display("fourstate: reset released, checking control outputs for 600 cycles");
     // Give the synchronizers and one cycle of reset time to act
