@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements alone. Each finding below was shown with a
 concrete failing case. The table gives the fix that the specification now carries and the test or run that covers
-it. A second review of the plan added the cases R1 to R6.
+it. A second review of the plan added the cases R1 to R6, and the protocol models found M1 and M2.
 
 Findings
 --------
@@ -154,3 +154,19 @@ Findings
      - A four-phase handshake, no new request until the acknowledge is low, an access interrupted by ``rst_n`` ends
        with ``apb_pslverr``, and minimum lengths for both resets.
      - Bench runs ``reset_apb`` and ``reset_core``
+   * - M1
+     - Found by the pipeline model. Two READ misses issue in consecutive cycles. Each sees two free tracker entries
+       and crossbar slots, because the check counted only the operations in the compare and update stages and not
+       the one whose read was just captured, so the second allocates into a full partition.
+     - Serious
+     - The issue check counts the most that the captured operation and the one in the compare stage may still
+       allocate. The pipeline RTL was written with this rule.
+     - Pipeline model and its ``fault_credit`` run; bench run ``workload``, whose misses issue back to back
+   * - M2
+     - Found by the pipeline model. Two READs that both find every way pending need the one-entry replay register,
+       and a replay armed only by a move that completes after it was loaded can wait for one that has already
+       completed.
+     - Serious
+     - A cluster request is held at issue while the captured READ will replay or the one in the compare stage
+       replays, and a replay is armed by any move of its cluster that completes after its lookup.
+     - Pipeline model and its ``fault_replay`` run; bench run ``review``, five READs with a 128 KB stride
