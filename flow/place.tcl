@@ -11,6 +11,10 @@ global_placement -timing_driven -density $place_density
 # Connect the supplies of the buffers that the timing-driven placer added
 global_connect
 
+# Legalize onto the rows, so that every cell's supply pins meet the rails
+detailed_placement
+check_placement -verbose
+
 # Read timing at the slow corner
 estimate_parasitics -placement
 report_stage_timing placed
