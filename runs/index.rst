@@ -48,6 +48,16 @@ the testbench. A dash means that the stage was not reached, so the figure does n
      - -
      - -
      - 30,673 with macros
+   * - P4
+     - 5862d71
+     - Global placement, legalized
+     - 103,849
+     - -58.8
+     - -2,054
+     - -15.4
+     - -
+     - -
+     - 30,673 with macros
 
 .. list-table:: Workload runs
    :header-rows: 1

@@ -23,4 +23,19 @@ queue from the path at the cost of a cycle in the answer, and is the next change
 The placement picture shows the logic drawn into the west half of the centre region and along the cluster bands,
 with the channels between the bank macros only lightly used. Congestion has not been read yet, because the flow stops
 at global placement. The 15 ps hold violation with ideal clocks and the transition violations on outputs driven by
-tie cells far from their pins remain for the repair steps after the clock tree.
+tie cells far from their pins remain for the repair steps after the clock tree. P4 reports 1324 slew, capacitance
+and fanout violations in all, because no repair runs after placement yet.
+
+Legalized placement (run P4)
+----------------------------
+
+P3 was not legalized, and the floorplan check failed on it: 1001 cells near the west edge sat between rows, so
+their supply pins missed the rails.
+
+.. code-block:: text
+
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+   FAIL grid: VDD: PSM-0069
+
+P4 adds detailed placement after global placement (5862d71). The check then passes, and legalization costs 7.6 ps:
+WNS -58.8 ps and TNS -2054 ps, about 5.3% of the period, on the same snoop controller paths.

@@ -8,7 +8,7 @@ node over a credit-based 128-bit link. It is implemented flat as `beaminster_sf`
 
 <img src="doc/images/placement.png" width="300" alt="Placed design: cluster bands on the west edge, global banks along the north and south edges">
 
-The picture is the globally placed revision A (run P3), made by `make picture` from the flow's own report.
+The picture is the globally placed revision A (run P4), made by `make picture` from the flow's own report.
 
 **Revision A is not signed off.** The flow ends at global placement, and no whole `signoff` run has been made. What
 is open is listed below and in `signoff/pending`. Revision B, the timing ECO, has not been started.
@@ -20,15 +20,15 @@ is open is listed below and in `signoff/pending`. Revision B, the timing ECO, ha
 | Requests per 1000 cycles, sustained workload | at least 2000 | 2000 | bench `workload`, 7989652 |
 | Private hit latency | at most 6 cycles | 6 | bench `latency`, 7989652 |
 | Global lookup latency | at most 10 cycles | 10 | bench `latency`, 7989652 |
-| Setup WNS at SS with 5% OCV | 0 ps or better | -51.2 ps, placed, ideal clocks | P3, d80c754 |
+| Setup WNS at SS with 5% OCV | 0 ps or better | -58.8 ps, legalized placement, ideal clocks | P4, 5862d71 |
 | Hold at SS and FF, 5 ps uncertainty | 0 ps or better | not measured (no clock tree) | |
-| Data transition | at most 120 ps | not met at placement (tie-driven outputs) | P3 |
+| Data transition | at most 120 ps | not met: 1324 slew, capacitance and fanout violations at placement, before any repair | P4 |
 | Clock transition | at most 80 ps | not measured (no clock tree) | |
 | Clock insertion delay, skew | at most 350 ps, 80 ps | not measured | |
 | SLVT share of cells | at most 28% | 20.4% at synthesis | P3 |
 | Hold buffers, share of cell area | under 10% | not measured | |
 | Static IR drop per rail | within 3% | not analysed | |
-| Starting utilization | 53% | 53% at floorplan, 55% placed | P3 |
+| Starting utilization | 53% | 53% at floorplan, 55% placed | P4 |
 | Cells at synthesis | about 50,000 planned | 103,849 (the plan's size is corrected) | P3 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30; control bar met | 7989652 |
 | Coverage | 90% of lines and branches | not run yet | |
