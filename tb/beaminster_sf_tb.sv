@@ -369,6 +369,9 @@ module beaminster_sf_tb;
   cluster_snoop_t snoop_pending [4][$];
   cluster_snoop_t snoop_responding [4];
   int snoop_delay_max = 2;
+  int home_response_delay = -1;
+  int home_response_spacing = 0;
+  longint home_due_next [4] = '{0, 0, 0, 0};
   int snp_ready_percent = 100;
   bit [3:0] snp_hold = 4'b0000;
   int dirty_percent = 30;
@@ -431,6 +434,12 @@ module beaminster_sf_tb;
     s.held = holders(c, s.line) != 4'b0000;
     s.dirty = s.held && chance(dirty_percent);
     s.due = cycle + longint'(rand_below(snoop_delay_max));
+    // Space the answers to home snoops when asked, so that each one is due well after the one before
+    if (!s.id[4] && home_response_delay >= 0) begin
+      s.due = cycle + longint'(home_response_delay);
+      if (s.due < home_due_next[c]) s.due = home_due_next[c];
+      home_due_next[c] = s.due + longint'(home_response_spacing);
+    end
     if (s.id[4]) begin
       back_invalidations_seen++;
       if (!s.invalidate) fail($sformatf("cluster %0d back-invalidation of line %h without invalidate", c, s.line));
@@ -934,6 +943,15 @@ module beaminster_sf_tb;
     return issue(c, core, line, evict, predict(c, core, line, evict));
   endfunction
 
+  // READ miss whose way stays pending in the model until complete() is called
+  function automatic int request_pending(int c, int core, logic [33:0] line);
+    outcome_t outcome;
+    if (!model_valid) return issue(c, core, line, 1'b0, -1);
+    outcome = model.read(c, core, line, 1'b1);
+    if (outcome.result < 0) model_exact = 1'b0;
+    return issue(c, core, line, 1'b0, outcome.result);
+  endfunction
+
   function automatic bit snoop_predictable(logic [33:0] line);
     for (int c = 0; c < 4; c++) begin
       if (model.set_unknown(c, line)) return 1'b0;
@@ -1329,6 +1347,8 @@ module beaminster_sf_tb;
     logic [33:0] a;
     logic [33:0] b;
     logic [33:0] v;
+    logic [33:0] held_lines [8];
+    longint start;
     int serial;
     int it;
 
@@ -1353,6 +1373,33 @@ module beaminster_sf_tb;
     serial_read(0, 2, a);
     home_snoop(a, 1'b0);
     wait_quiet();
+
+    // Answer a back-invalidation of each cluster while every snoop table entry waits for the same cluster
+    for (int c = 0; c < 4; c++) begin
+      logic [9:0] low = {2'b00, 8'(160 + 16 * c)};
+      progress($sformatf("back-invalidation answered while eight home snoops wait for cluster %0d", c));
+      fill_global_set(c, low, v);
+      for (int k = 0; k < 8; k++) begin
+        held_lines[k] = fresh_line(161 + 16 * c + k);
+        serial_read(c, k % 4, held_lines[k]);
+      end
+      home_response_delay = 60;
+      home_response_spacing = 16;
+      foreach (held_lines[k]) home_snoop(held_lines[k], 1'b0);
+      start = cycle;
+      while (live_snoops.size() < 8 || live_snoops[7].snooped != 4'b0001 << c) begin
+        @(posedge clk);
+        if (cycle - start > 200) begin
+          fail($sformatf("bench setup: eight home snoops not sent to cluster %0d", c));
+          break;
+        end
+      end
+      void'(request(c, 1, group_line(low), 1'b0));
+      if (model.victims.size() != 1 || model.victims[0].line != v) fail("bench setup: no back-invalidation predicted");
+      wait_quiet();
+      home_response_delay = -1;
+      home_response_spacing = 0;
+    end
 
     // Snoop a line that a READ displaces
     progress("snoop of a line that a READ displaces, query snoops");
@@ -1424,6 +1471,94 @@ module beaminster_sf_tb;
       spill_line(3, b);
       invalidate_race(3, b, offset);
       it++;
+    end
+  endtask
+
+  // Hold bank 0 with transmit credits withheld. Its answer credits run out, and misses of bank 0 then fill its input
+  // queue and wait in the crossbar queues of their pipes.
+  task automatic hold_bank_zero();
+    longint start;
+    tx_withhold = 1'b1;
+    for (int k = 0; k < 32; k++) begin
+      void'(request(2, k % 4, fresh_line(128 + 4 * k), 1'b0));
+      void'(request(3, k % 4, fresh_line(128 + 4 * k), 1'b0));
+    end
+    start = cycle;
+    while (cycle - start < 300 && (cycle - last_activity < 40 || send_queue[2].size() == 0)) @(posedge clk);
+    if (send_queue[2].size() == 0 || send_queue[3].size() == 0) fail("bench setup: bank 0 misses not held up");
+  endtask
+
+  task automatic run_held_bank();
+    logic [33:0] v;
+    logic [33:0] x;
+    logic [33:0] fill [4];
+    logic [33:0] moved [3];
+    int set_v = 145;
+    int set_p = 228;
+
+    // Cluster 0 holds V in way 0 of a bank 1 set, as the next victim
+    v = fresh_line(set_v);
+    serial_read(0, 0, v);
+    for (int k = 1; k < 4; k++) serial_read(0, k, fresh_line(set_v));
+
+    // Cluster 1 fills a bank 0 set and leaves NRU set in ways 2 and 3 only
+    for (int w = 0; w < 4; w++) begin
+      fill[w] = fresh_line(set_p);
+      serial_read(1, 0, fill[w]);
+    end
+    serial_read(1, 1, fill[2]);
+    hold_bank_zero();
+
+    // Spill V behind a bank 0 lookup of the same pipe, then snoop V while the spill waits
+    void'(request(0, 0, fresh_line(224), 1'b0));
+    repeat (8) @(posedge clk);
+    x = fresh_line(set_v);
+    void'(request(0, 1, x, 1'b0));
+    if (model.private_tracks(0, v)) fail("bench setup: V not chosen as the victim");
+    repeat (8) @(posedge clk);
+    home_snoop(v, 1'b0);
+
+    // Three misses of one set while the first two stay pending. The third passes over their ways. Space them, so
+    // that only the tracker entries can mark the earlier ways pending.
+    for (int k = 0; k < 3; k++) begin
+      moved[k] = fresh_line(set_p);
+      void'(request_pending(1, 2, moved[k]));
+      repeat (8) @(posedge clk);
+    end
+    if (model.private_tracks(1, fill[2])) fail("bench setup: way 2 not chosen past the pending ways");
+    repeat (150) @(posedge clk);
+    tx_withhold = 1'b0;
+    wait_quiet();
+    foreach (moved[k]) model.complete(1, moved[k]);
+
+    // Find every line where the model put it
+    serial_evict(1, 0, fill[2]);
+    serial_read(1, 3, fill[2]);
+    serial_read(1, 3, fill[3]);
+    foreach (moved[k]) serial_read(1, 3, moved[k]);
+    home_snoop(v, 1'b0);
+    home_snoop(x, 1'b0);
+    wait_quiet();
+  endtask
+
+  // A miss right behind hits of its set takes the NRU victim, since no way of the set is pending
+  task automatic run_miss_behind_hits();
+    for (int c = 0; c < 4; c++) begin
+      for (int variant = 0; variant < 3; variant++) begin
+        logic [33:0] fill [4];
+        int set = 240 + 4 * variant + c;
+        for (int w = 0; w < 4; w++) begin
+          fill[w] = fresh_line(set);
+          serial_read(c, 0, fill[w]);
+        end
+        void'(request(c, variant == 1 ? 1 : 0, fill[3], 1'b0));
+        if (variant == 2) void'(request(c, 0, fill[3], 1'b0));
+        void'(request(c, 2, fresh_line(set), 1'b0));
+        wait_quiet();
+        if (model.private_tracks(c, fill[0])) fail("bench setup: way 0 not the victim");
+        serial_evict(c, 0, fill[0]);
+        serial_evict(c, 0, fill[1]);
+      end
     end
   endtask
 
@@ -1517,6 +1652,15 @@ module beaminster_sf_tb;
       foreach (lines[k]) home_snoop_expect(lines[k], 1'b0, 1 << c);
       wait_quiet();
     end
+
+    // Moves held up behind a bank that has run out of answer credits
+    progress("moves waiting behind a bank whose answers are held up");
+    run_held_bank();
+    check_counters();
+
+    progress("READ misses right behind hits of their set");
+    run_miss_behind_hits();
+    check_counters();
 
     // Back-invalidation against a spill
     progress("back-invalidation racing a spill of the same line");
@@ -1682,6 +1826,73 @@ module beaminster_sf_tb;
     expect_irq(1'b1, "two parity errors");
     apb_write(REG_STATUS, 32'h0000_0001);
     expect_irq(1'b0, "PARITY_ERROR cleared");
+    apb_write(REG_CONTROL, 32'h0000_0000);
+
+    // Corrupt each way of each cluster, with the ways below it allocated first
+    progress("parity error in every way of every cluster");
+    for (int c = 0; c < 4; c++) begin
+      for (int w = 0; w < 4; w++) begin
+        int set = 160 + 4 * c + w;
+        for (int k = 0; k < w; k++) serial_read(c, k, fresh_line(set));
+        @(posedge pclk);
+        apb_write(REG_CONTROL, 32'(1) << c);
+        model.inject[c] = 1'b1;
+        a = fresh_line(set);
+        serial_read(c, 0, a);
+        if (model.private_find(c, a) != w) fail($sformatf("bench setup: line %h not in way %0d", a, w));
+        serial_read(c, 1, fresh_line(set));
+        @(posedge pclk);
+        expect_parity_log($sformatf("error in way %0d of cluster %0d", w, c));
+        stop_holding(c, a);
+        serial_read(c, 2, a);
+        home_snoop(a, 1'b0);
+        wait_quiet();
+      end
+    end
+    apb_expect(REG_STATUS, 32'h0000_0101, 32'hffff_ffff, "STATUS after errors in every way");
+    apb_write(REG_STATUS, 32'h0000_0001);
+
+    // Quiet hits in every way leave the injection armed
+    progress("injection held over quiet hits in every way");
+    for (int c = 0; c < 4; c++) begin
+      logic [33:0] lines [4];
+      logic [33:0] full [4];
+      for (int w = 0; w < 3; w++) begin
+        lines[w] = fresh_line(192 + c);
+        serial_read(c, 0, lines[w]);
+      end
+      for (int w = 0; w < 4; w++) begin
+        full[w] = fresh_line(200 + c);
+        serial_read(c, 0, full[w]);
+      end
+      @(posedge pclk);
+      apb_write(REG_CONTROL, 32'(1) << c);
+      model.inject[c] = 1'b1;
+      for (int w = 0; w < 3; w++) begin
+        if (!model.quiet_hit(c, 0, lines[w])) fail($sformatf("bench setup: READ of way %0d would write", w));
+        serial_read(c, 0, lines[w]);
+      end
+      if (!model.quiet_hit(c, 0, full[3])) fail("bench setup: READ of way 3 would write");
+      serial_read(c, 0, full[3]);
+      @(posedge pclk);
+      apb_expect(REG_CONTROL, 32'(1) << c, 32'hffff_ffff, $sformatf("CONTROL after quiet hits in cluster %0d", c));
+
+      // Take the injection with a writing hit and find it with the next request
+      serial_read(c, 1, lines[1]);
+      @(posedge pclk);
+      apb_expect(REG_CONTROL, 32'h0, 32'hffff_ffff, "CONTROL after a writing hit");
+      serial_read(c, 2, fresh_line(192 + c));
+      @(posedge pclk);
+      expect_parity_log($sformatf("error written by a hit of way 1 in cluster %0d", c));
+      stop_holding(c, lines[1]);
+
+      // Refresh NRU with a hit whose core bit is set, so that the next miss passes over it
+      serial_read(c, 0, full[0]);
+      serial_read(c, 1, fresh_line(200 + c));
+      serial_read(c, 0, full[0]);
+      serial_read(c, 3, full[1]);
+    end
+    apb_write(REG_STATUS, 32'h0000_0001);
     apb_write(REG_CONTROL, 32'h0000_0000);
   endtask
 
