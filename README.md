@@ -30,7 +30,7 @@ is open is listed below and in `signoff/pending`. Revision B, the timing ECO, ha
 | Static IR drop per rail | within 3% | not analysed | |
 | Starting utilization | 53% | 53% at floorplan, 55% placed | P4 |
 | Cells at synthesis | about 50,000 planned | 103,849 (the plan's size is corrected) | P3 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30; control bar met | 7989652 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 | signoff `mutants`, 1b34251 |
 | Coverage | 90% of lines and branches | not run yet | |
 
 The figures of each run are in [runs/index.rst](runs/index.rst). The plan derives the sizes and margins in
@@ -72,7 +72,8 @@ rebuilt from the committed files.
 
 - The flow stops at global placement: scan stitching, clock tree, routing, GDS and a whole sign-off run are not done,
   and neither are the hand-off views of either revision.
-- Mutants: 23 of the 30 drawn over all modules are caught, against 26 needed.
+- Three drawn mutants survive (a refetch index bit, the pending-way match from tracker entries, the tracker's snoop
+  compare); the bench reaches them only for some tracker entries.
 - Coverage has not been run. RTL freeze has not been declared.
 - The synthesized design has 103,849 cells against the 50,000 first planned. `TRACKER_ENTRIES` is 32 rather than 24,
   which would be nearest that size, because 24 entries hold the workload below two requests a cycle.
