@@ -17,9 +17,9 @@ is open is listed below and in `signoff/pending`. Revision B, the timing ECO, ha
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Requests per 1000 cycles, sustained workload | at least 2000 | 2000 | bench `workload`, 7989652 |
-| Private hit latency | at most 6 cycles | 6 | bench `latency`, 7989652 |
-| Global lookup latency | at most 10 cycles | 10 | bench `latency`, 7989652 |
+| Requests per 1000 cycles, sustained workload | at least 2000 | 2000 | bench `workload`, 1b34251 |
+| Private hit latency | at most 6 cycles | 6 | bench `latency`, 1b34251 |
+| Global lookup latency | at most 10 cycles | 10 | bench `latency`, 1b34251 |
 | Setup WNS at SS with 5% OCV | 0 ps or better | -58.8 ps, legalized placement, ideal clocks | P4, 5862d71 |
 | Hold at SS and FF, 5 ps uncertainty | 0 ps or better | not measured (no clock tree) | |
 | Data transition | at most 120 ps | not met: 1324 slew, capacitance and fanout violations at placement, before any repair | P4 |
