@@ -12,7 +12,7 @@ MAKEFLAGS += --no-builtin-rules
 MODELS := sf_messages sf_pipeline
 FAULTS := fault_victim fault_hold fault_completion fault_credit fault_replay
 
-# Each fault run switches off one contract rule and must raise the error that rule prevents
+# Each fault run switches off one design rule and must raise the error that rule prevents
 fault_victim_MODEL := sf_messages
 fault_victim_EDIT := s/SLOT_VICTIM_RULE: true;/SLOT_VICTIM_RULE: false;/
 fault_victim_ERROR := home snoop answer misses a holder

@@ -12,7 +12,7 @@ const
   SNOOP_DEPTH: 1;
   BIQ_ENTRIES: 1;
 
-  -- Contract rules that can be switched off to show the failure each one prevents
+  -- Design rules that can be switched off to show the failure each one prevents
   SLOT_VICTIM_RULE: true;
   COMPLETION_CHECK: true;
   SNOOP_TRACKER_HOLD: true;
@@ -114,7 +114,7 @@ var
   snoop_out: array [cluster_t] of record count: 0..SNOOP_DEPTH; item: array [0..SNOOP_DEPTH-1] of snoop_t; end;
   home: home_entry_t;
 
--- Helpers
+-- Functions
 
 function holds(c: cluster_t; l: line_t): boolean;
 begin

@@ -7,7 +7,7 @@ const
   PARTITION: 3;
   XBAR_DEPTH: 2;
 
-  -- Contract rules that can be switched off to show the failure each one prevents
+  -- Design rules that can be switched off to show the failure each one prevents
   SLOT_VICTIM_RULE: true;
   SLOT_CAPTURED_RULE: true;
   COUNT_CAPTURED_ALLOCATIONS: true;
@@ -74,7 +74,7 @@ var
   holds: array [set_t] of array [tag_t] of boolean;
   allocated: array [set_t] of array [way_t] of boolean;
 
--- Helpers
+-- Functions
 
 function writes_set(o: op_t; s: set_t): boolean;
 begin
