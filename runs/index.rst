@@ -100,3 +100,7 @@ Records
    p2_snoop_issue_path
    p3_placed_within_budget
    w_workload_rate
+
+The continuous integration script, run from a fresh clone of 41ee9a5 with an empty build folder and an empty home
+folder, took 36 minutes, closed with ``ci: 5 passed, 0 failed``, and repeated P4 exactly (WNS -58.8 ps, TNS
+-2053.6 ps at 8 threads).
