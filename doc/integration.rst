@@ -191,7 +191,9 @@ Four things need care at the top:
   views give at SS (F1), and less at TT and FF. Add that margin to the block's arcs, or time the block flat from its
   netlist and SPEF.
 - The early clock-to-output. Each output arc holds the late delay only, so a hold check at a receiver that reads the
-  view counts the output as changing later than it can. The early figures are in the table below.
+  view counts the output as changing later than it can. The ``write_timing_model`` command of OpenROAD 26Q2
+  (OpenSTA 3.1.0) writes the late clock-to-output only and has no option for the early one, so no early view is
+  written either. Check hold at the receivers against the early figures in the table below.
 - The reset bounds. The constraints bound ``rst_n`` to 1111 ps and ``presetn`` to 5000 ps with
   ``set_max_delay -ignore_clock_latency`` and no hold check, because each enters only through its own synchronizer.
   The views turn these into setup arcs that count the clock latency (``rst_n`` -351.1 ps at SS, F1), which means

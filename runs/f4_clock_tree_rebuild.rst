@@ -222,3 +222,83 @@ alone reach 394.5 ps. The next attempt keeps the leaf nets on M4 to M7 and puts 
 levels of the tree on M6 and M7, which the router cannot yet do by net, so it needs either a second routing pass for
 those nets or a tree built by the flow with its own upper levels. Detailed routing has not been started on this
 tree, because the estimate misses the 320 ps and 50 ps at which it was to start.
+
+Attempt 2: a distribution built by the flow (runs C17 to C21)
+-------------------------------------------------------------
+
+The second attempt replaces the tree builder below the trunk with levels that the flow places itself, so that the
+latest registers see fewer and stronger stages. ``scripts/trial_clock_tree.tcl`` runs it on placement P8 in a
+scratch session, with the same clock gate swap, trunk and SRAM chains as the clock tree stage and without repair.
+The free registers are split by halving their count across the longer side of each group's box, a buffer is placed
+at the centre of each group, and each last-level group is split again into leaf groups of at most 16 registers.
+Each clock gate hangs on the nearest net one level above the last, so that a gated register passes as many stages
+as a free one, and the registers behind it get leaf buffers of their own. The APB clock is left to the tree builder.
+
+Run C17 is the same script with the tree builder, as the clock tree stage builds it, for comparison on the same
+placement. Every figure is the SS estimate with clock wires as M5. Each run took about five minutes at two threads.
+
+.. list-table:: Clock sinks at SS, estimated, placement P8
+   :header-rows: 1
+
+   * - Run
+     - Tree below the trunk
+     - Insertion (ps)
+     - Skew (ps)
+     - Clock buffers
+   * - C17
+     - Tree builder, as in the clock tree stage
+     - 419.9
+     - 92.2
+     - 1,911
+   * - C18
+     - Three levels of fanout 4, BUFx4 leaves, clock gates on the second level
+     - 428.1
+     - 115.1
+     - 1,444
+   * - C19
+     - Two levels of fanout 2 and two of fanout 4, clock gates on the third level
+     - 427.6
+     - 117.2
+     - 1,446
+   * - C20
+     - C19 with BUFx8 leaves and the SRAM chains three levels up
+     - 427.7
+     - 152.0
+     - 1,450
+   * - C21
+     - C19 with each clock gate moved to the centre of its registers
+     - 426.6
+     - 117.4
+     - 1,446
+
+The latest sink of C18 shows where the time goes:
+
+.. code-block:: text
+
+   145.4  clock_trunk_3/Y           4 trunk buffers over 237 um
+   218.0  clock_tree_0_2/Y          one BUFx12f driving four buffers about 125 um away
+   272.2  clock_tree_1_11/Y
+   339.9  u_replay_gate.u_icg/GCLK  clock gate of pipeline 1, 68 ps
+   421.5  clock_gate_37_leaf_3/Y    82 ps to a leaf buffer across the gate's registers
+   428.1  replay_request[6]/CLK
+
+The flow-built tree has 9 stages to the latest register against 14 for the builder's, but every stage that drives
+more than about 100 um of wire costs 50 to 95 ps at SS, against 20 to 30 ps for the builder's binary stages, which
+it sizes for their loads. The placer puts a clock gate a median 13.6 um from the centre of its registers, but up to
+78.5 um for the back-invalidation queue's entries and 72.5 um for the replay gate of pipeline 1, so those gated
+branches are the latest. Moving them to their registers (C21) moves the latest sink
+to a free register of the snoop controller and gains 1 ps. None of the four trials beats the builder, so the flow
+keeps it.
+
+Both attempts show the same floor. The trunk from the clock pin in the southwest corner to the centre of the sinks
+takes 136 to 145 ps at SS on the M5 estimate, 0.6 ps per um, and the farthest sinks lie about 250 um beyond it. At
+the same rate the distribution alone takes about 150 ps, and the leaf and clock gate stages 40 to 70 ps more, so an
+M5 estimate cannot fall below about 330 ps for any tree from this pin, over the 320 ps at which detailed routing
+was to start. Only wider or higher wire on the trunk and the upper levels lowers that rate.
+
+Detailed routing of G6 (run R3)
+-------------------------------
+
+Detailed routing was started on G6 although its tree misses the 320 ps and 50 ps at which the budget lets routing
+start, because the memory of detailed routing at the new thread count and the ECO at full size can only be measured
+on a routed database of this flow, and neither depends on the tree.
