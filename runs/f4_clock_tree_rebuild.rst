@@ -296,6 +296,30 @@ the same rate the distribution alone takes about 150 ps, and the leaf and clock 
 M5 estimate cannot fall below about 330 ps for any tree from this pin, over the 320 ps at which detailed routing
 was to start. Only wider or higher wire on the trunk and the upper levels lowers that rate.
 
+Attempt 3: only the trunk and the upper levels on M6 and M7 (run G7)
+--------------------------------------------------------------------
+
+The global router puts a clock net on the clock layers only when it drives no register, so with M6 and M7 as clock
+layers every inner net of the tree climbs there, and their via stacks sent data nets on detours (runs G3 and G4). ``scripts/trial_clock_layers.tcl`` routes the clock tree stage's database of run C16 globally, without
+repair, with the trunk and the 59 clock nets down to five stages below it on M6 and M7 and the 1,634 deeper clock
+nets, leaf nets among them, on the signal layers, as the flow could do by setting their signal type:
+
+.. code-block:: text
+
+   trunk and 59 upper clock nets on M6-M7, 1634 deeper nets as signals
+   free    6322 sinks,  345.3 to  388.9 ps
+   gated   8333 sinks,  302.3 to  385.8 ps
+   sram      16 sinks,  303.0 to  366.8 ps
+   insertion 388.9 ps, skew 86.6 ps
+   worst slack max -449.2
+
+The upper levels on M6 and M7 take 34 ps off the latest sink against run G6 (423.0 ps) and 5.7 ps off the skew
+against the M6 and M7 trial of every inner net (394.5 ps and 92.3 ps), but the worst setup slack before repair is
+-449.2 ps against -37.6 ps with the flow's M4 to M7, so data nets still detour, and the estimate stays 69 ps and
+37 ps over the 320 ps and 50 ps at which detailed routing was to start. The worst paths were not read. The global
+route took 50 minutes at two threads beside detailed routing, against about 20 minutes for the others. The flow
+keeps its clock layers.
+
 Detailed routing of G6 (run R3)
 -------------------------------
 
