@@ -242,7 +242,9 @@ signal has passed a two-flip-flop synchronizer. Every path between the clocks is
 
 The core clock enters at the southwest corner. A trunk of BUFx12f buffers, 80 um apart, runs east along the south
 edge to the channel of the southern cluster band, north through that channel, and east to the centre of the clock
-sinks, where the tree builder starts its tree. The trunk nets are routed at double width and double spacing. Clock
+sinks, where the tree builder starts its tree. The trunk nets are routed at minimum width and double spacing. The
+kit allows only the widths of each layer's width table (0.024 or 0.12 um on M4 and M5, 0.032 or 0.16 um on M6 and
+M7), and the double width that the trunk had in run F2 broke the sign-off deck's width and bend rules. Clock
 gates sit on the builder's macro tree and their flip-flops on trees of their own, and the builder delays the root of
 the register tree to balance the two. The SRAM clock pins are taken off the net before the tree is built. Each is
 then fed from the tree net three levels above the nearest leaf buffer of the register tree, through a chain of BUFx8
@@ -281,10 +283,6 @@ buffer takes about 14 ps into a light load and 20 to 23 ps into 13 to 16 fF. A w
      - 11.9 to 12.5
      - 0.15 to 0.18
      - 8 to 9
-   * - M6, M7 at double width (trunk)
-     - about 6
-     - about 0.19
-     - 5
 
 The farthest sinks, the SRAMs of bank 1 in the north-east, lie about 490 um of clock path from the pin: 237 um of
 trunk and about 250 um from the centre of the sinks. The tree builder makes binary trees. The 6,338 free registers
@@ -316,10 +314,16 @@ form about 320 leaf clusters and take 7 levels below the root, and the 199 clock
 Skew is the spread of the sums, about 50 ps between the two trees and 30 to 40 ps within each, and the SRAM
 branches must fall inside it. The builder's tree therefore estimates about 420 ps and 80 to 90 ps at SS (runs C10 and
 C12), over the 350 ps and 80 ps targets, and routing added 13 ps to the estimate of run F1. The budget is met only if
-the trunk and the upper levels run on M6 and M7, where the trunk at double width costs about 100 ps instead of 137,
-and if the distribution below the centre is built with fewer, stronger levels than the builder's binary tree. Until
-then the targets stay open. The tree is judged at the clock tree stage and at global routing, and detailed routing
-is to start only when the estimate leaves at least 30 ps on insertion and on skew.
+the trunk and the upper levels run on M6 and M7, and if the distribution below the centre is built with fewer,
+stronger levels than the builder's binary tree. Until then the targets stay open. The tree is judged at the clock
+tree stage and at global routing, and detailed routing is to start only when the estimate leaves at least 30 ps on
+insertion and on skew.
+
+Three attempts have missed that point. The tuned tree builder estimates 419.9 ps and 92.2 ps (run C17), a
+distribution built by the flow 426.6 ps and 117.4 ps (run C21), and the builder's tree with only its trunk and upper
+levels on M6 and M7 388.9 ps and 86.6 ps at global route, with data nets on detours (run G7). At 0.6 ps per um on
+the M5 estimate, no tree from the southwest pin estimates under about 330 ps. The routed tree of the flow (run F2)
+has 400.9 ps and 97.0 ps at SS on the sign-off parasitics. Both targets stay open in the sign-off's pending list.
 
 Scan
 ----

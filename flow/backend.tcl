@@ -20,7 +20,10 @@ set sram_clock_buffer BUFx8_ASAP7_75t_SL
 set sram_clock_reach 50.0
 set clock_gate_master ICGx4_ASAP7_75t_SL
 set trunk_pitch 80.0
-set trunk_ndr_width {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+# The trunk keeps the minimum width at double spacing. The kit allows only the widths of
+# each layer's width table (0.024 or 0.12 um on M4 and M5, 0.032 or 0.16 um on M6 and
+# M7), and the double width of run F2 broke the width and bend rules of sign-off's deck.
+set trunk_ndr_width {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
 set trunk_ndr_spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 
 # Routing. Clock nets stay on M4 to M7. With M5 to M7 alone, the via stacks down to the

@@ -23,7 +23,7 @@ step "$gates clock gates are $clock_gate_master"
 # Take the SRAM clock pins off the net, so that the tree builder balances registers only
 set sram_clocks [detach_sram_clocks]
 
-# Buffer a trunk from the clock pin to the centre of the sinks, at double width and spacing
+# Buffer a trunk from the clock pin to the centre of the sinks, at double spacing
 build_clock_trunk $sram_clock
 create_ndr -name clock_trunk -width $trunk_ndr_width -spacing $trunk_ndr_spacing
 set trunk_rule [$block findNonDefaultRule clock_trunk]

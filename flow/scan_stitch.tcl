@@ -123,9 +123,28 @@ dict for {chain entry} [lsort -integer -stride 2 -index 0 $chains] {
     [$inst findITerm SI] connect $previous
     set previous [pin_net $inst QN]
   }
-  set tie_net [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $previous
+
+  # Feed the chain's end into the port's own buffer, or into the port where it has none
+  set port_net [$scan_out getNet]
+  set port_buffer_input ""
+  if {$port_net ne "NULL"} {
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set port_buffer_input [[$iterm getInst] findITerm A]
+      }
+    }
+  }
+  if {$port_buffer_input ne ""} {
+    set tie_net [$port_buffer_input getNet]
+    $port_buffer_input disconnect
+    $port_buffer_input connect $previous
+    set box [$scan_out getBBox]
+    [$port_buffer_input getInst] setLocation [$box xMin] [$box yMax]
+  } else {
+    set tie_net $port_net
+    $scan_out disconnect
+    $scan_out connect $previous
+  }
   if {$tie_net ne "NULL"} { dict set tie_nets [$tie_net getName] $tie_net }
   puts $file [format "%-6d %-5s %6d  %s -> %s" $chain $root [llength $order] \
     [[lindex $order 0] getName] [[lindex $order end] getName]]

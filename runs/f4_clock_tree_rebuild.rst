@@ -319,10 +319,3 @@ against the M6 and M7 trial of every inner net (394.5 ps and 92.3 ps), but the w
 37 ps over the 320 ps and 50 ps at which detailed routing was to start. The worst paths were not read. The global
 route took 50 minutes at two threads beside detailed routing, against about 20 minutes for the others. The flow
 keeps its clock layers.
-
-Detailed routing of G6 (run R3)
--------------------------------
-
-Detailed routing was started on G6 although its tree misses the 320 ps and 50 ps at which the budget lets routing
-start, because the memory of detailed routing at the new thread count and the ECO at full size can only be measured
-on a routed database of this flow, and neither depends on the tree.

@@ -251,6 +251,36 @@ the testbench. A dash means that the stage was not reached, so the figure does n
      - 0
      - -
      - 33,251, 57%
+   * - R3
+     - 4c7e87f
+     - Detailed route of G6, 10 threads, 9,534 s, 42.1 GB peak
+     - 124,410
+     - -
+     - -
+     - -
+     - -
+     - 6
+     - -
+   * - E3
+     - 4c7e87f
+     - ECO on R3, its detailed route stopped after iteration 0 (82,431 violations)
+     - -
+     - -12.2 at its start
+     - -36.8 at its start
+     - -0.1 at its start
+     - -
+     - -
+     - -
+   * - F2
+     - 4c7e87f, final stage from R3 without the ECO
+     - Fill, extraction and GDS of R3, timed at SS alone
+     - 124,410
+     - -12.2
+     - -36.8
+     - 14.8 at SS
+     - -
+     - 6
+     - 33,251, 57%
 
 .. list-table:: Workload runs
    :header-rows: 1
@@ -300,6 +330,7 @@ Records
    f4_clock_tree_rebuild
    h1_hold_breakdown
    b1_revision_b
+   f5_second_routed_layout
 
 ``runs/signoff.csv`` holds the figures of run S5, written by ``signoff run --record``. The ``record`` check compares
 every later whole run with it.

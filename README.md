@@ -8,28 +8,30 @@ node over a credit-based 128-bit link. It is implemented flat as `beaminster_sf`
 
 <img src="doc/images/routed.png" width="360" alt="Routed revision A: SRAMs along the west, north and south edges, logic and wiring in the centre">
 
-The picture is the routed revision A (run F1), made by `make routed-picture` from the flow's own report, with the
+The picture is the routed revision A of run F2, made by `make routed-picture` from the flow's own report, with the
 power grid hidden. `make picture` gives the placed design.
 
-**Revision A is not signed off, and revision B is not built to GDS.** The last routed layout is run F1, built by the
-flow of a32dcb5. The whole `signoff` run on it (runs S4 and S5) ends in SIGNOFF OPEN: setup misses by 9.3 ps on three
-endpoints and hold by 2.6 ps on one, 99 pins miss their transition limit, 183 ports have no buffer of their own, and
-the port skew is 62.7 ps against 55.6 ps. Every other check passes, routing, DRC and LVS among them. Only SIGNOFF
-PASS is a sign-off. What is open is listed below and in `signoff/pending`.
+**Revision A is not signed off, and revision B is not built to GDS.** The last routed layout is run F2, built by the
+flow of 4c7e87f without its ECO. The whole `signoff` run on it (run S6) ends in SIGNOFF FAIL: setup misses by
+12.2 ps on six SRAM and clock gate enables and hold by 4.9 ps on two scan input endpoints, 9 pins miss their
+transition limit and 3 scan outputs have no buffer, the clock trunk breaks 4 width and bend rules of the deck and
+leaves 6 routing markers, and the static IR drop is 3.72% against 3%. The clocks item failed only on a pending row
+that no longer had a miss under it (port skew now passes), and the record item on the cell area recorded from S5.
+LVS, equivalence, gate-level simulation and the other checks pass. Only SIGNOFF PASS is a sign-off. What is open is listed below and in `signoff/pending`.
 
-The flow at this commit builds a different layout up to global routing (runs P8, C16 and G6). It buffers every port
-before placement, repairs data transitions to 90 ps, swaps the clock gates for ICGx4 SLVT, drives each SRAM clock
-through a chain of short stubs and keeps clock nets on M4 to M7. Global routing ends at WNS -5.4 ps and hold 7.6 ps with no
-overflow, and hold repair at the clock tree stage needs 4,549 cells against 13,141 before. The clock tree still
-estimates about 425 ps of insertion delay and 98 ps of skew at SS against 350 ps and 80 ps, so detailed routing has
-not been started on it, and `make final` from a clean checkout would route a tree that misses its targets. The
-runs and their causes are in [runs/f4_clock_tree_rebuild.rst](runs/f4_clock_tree_rebuild.rst).
+Against F1, F2 has 400.9 ps of insertion delay and 97.0 ps of skew at SS instead of 507.2 ps and 138.4 ps, and
+7,753 hold cells (3.50% of the cell area) instead of 16,041 (7.03%). The clock tree still misses 350 ps and 80 ps,
+after three attempts recorded in [runs/f4_clock_tree_rebuild.rst](runs/f4_clock_tree_rebuild.rst). The ECO that
+would repair the last timing misses did not complete its detailed route at full size (run E3), so `make final`
+still builds from the routed database. The flow at this commit also keeps the clock trunk at the minimum width and
+feeds each scan chain into its output port's buffer; these two changes rebuild the flow from placement and have
+not been routed. The records are in [runs/f5_second_routed_layout.rst](runs/f5_second_routed_layout.rst).
 
 Revision B has its timing ECO (`make rev-b`), its own limits and sign-off configuration
-(`signoff/beaminster_sf_b.toml`) and a size check. On F1 it adds 1,355 cells, 1.03% against the 3% allowed, and
-closes setup, hold and all but 111 transitions before routing (run B1). Its detailed routing has not completed: in
-two regions at 10 threads the first routed all 2,765 of its nets but left 182 M2 violations after 95 minutes at
-25.3 GB (run B2). B therefore has no routed timing, GDS or sign-off yet ([runs/b1_revision_b.rst](runs/b1_revision_b.rst)).
+(`signoff/beaminster_sf_b.toml`) and a size check. On F2 it needs 376 added instances, 0.30% against the 3% allowed,
+to repair to its limits (`make report-rev-b-sizing`), but `make rev-b` stopped in its first step on an assertion in
+OpenSTA, and B's detailed routing has not completed on any layout (runs B1 and B2 on F1). B therefore has no routed
+timing, GDS or sign-off yet ([runs/b1_revision_b.rst](runs/b1_revision_b.rst)).
 
 The RTL is frozen at 16ed8ff. From that commit on, RTL changes only for a reason from a report, a review or a failing
 test, and the commit names it.
@@ -38,25 +40,26 @@ test, and the commit names it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Requests per 1000 cycles, sustained workload | at least 2000 | 2000 | S4 (bench `workload`), a32dcb5 |
-| Private hit latency | at most 6 cycles | 6 | S4 (bench `latency`) |
-| Global lookup latency | at most 10 cycles | 10 | S4 (bench `latency`) |
-| Setup WNS at SS with 5% OCV | 0 ps or better | not met: -9.3 ps on 3 endpoints, extracted | S4 |
-| Hold at SS and FF, 5 ps uncertainty | 0 ps or better | not met: -2.6 ps at FF on 1 endpoint, extracted | S4 |
-| Data transition | at most 120 ps | not met: 99 pins over at SS, most between 120 and 150 ps | S4 |
-| Clock transition | at most 80 ps | not met: 203 ps at the loads of one tree net; 43.8 ps at the register clock pins at TT | S4 |
-| Clock insertion delay at SS | at most 350 ps | not met: 507.2 ps, extracted (`make check-clock-tree`); the new tree estimates 423.0 ps at global route | F1 with the parasitics of S4; G6 |
-| Clock skew at SS | at most 80 ps | not met: 138.4 ps, extracted (`make check-clock-tree`); the new tree estimates 97.7 ps at the clock tree stage | F1 with the parasitics of S4; C16 |
-| SLVT share of cells | at most 28% | 13.4% (`make check-cells`) | F1 |
-| Hold buffers, share of cell area | under 10% | 7.03%, 16,041 buffers (`make check-cells`); 4,549 inserted at the new tree's clock tree stage | F1; C16 |
-| Static IR drop per rail | within 3% | 2.88% on VDD, 2.83% on VSS | S4 |
-| Starting utilization | 53% | 53% at floorplan, 57.6% routed | S4 |
+| Requests per 1000 cycles, sustained workload | at least 2000 | 2000 | S6 (bench `workload`) |
+| Private hit latency | at most 6 cycles | 6 | S6 (bench `latency`) |
+| Global lookup latency | at most 10 cycles | 10 | S6 (bench `latency`) |
+| Setup WNS at SS with 5% OCV | 0 ps or better | not met: -12.2 ps on 6 endpoints, extracted | S6 on F2 |
+| Hold at SS and FF, 5 ps uncertainty | 0 ps or better | not met: -4.9 ps at FF on 2 endpoints, extracted | S6 on F2 |
+| Data transition | at most 120 ps | not met: 9 pins over at SS, worst `scan_out[10]` at 157.7 ps | S6 on F2 |
+| Clock transition | at most 80 ps | clock pins within the sign-off's 60 ps at TT; SS and FF not read | S6 on F2 |
+| Clock insertion delay at SS | at most 350 ps | not met: 400.9 ps, extracted (`make check-clock-tree`) | F2 with the parasitics of S6 |
+| Clock skew at SS | at most 80 ps | not met: 97.0 ps, extracted (`make check-clock-tree`) | F2 with the parasitics of S6 |
+| Port skew | within 5% of the period of the mean | met | S6 on F2 |
+| SLVT share of cells | at most 28% | 14.2% (`make check-cells`) | F2 |
+| Hold buffers, share of cell area | under 10% | 3.50%, 7,753 buffers (`make check-cells`) | F2 |
+| Static IR drop per rail | within 3% | not met: 3.72% on VDD, 3.67% on VSS | S6 on F2 |
+| Starting utilization | 53% | 53% at floorplan, 57% routed | S6 on F2 |
 | Cells at synthesis | about 50,000 planned | 103,358 (the plan's size is corrected) | S4 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (`make mutants`) | b604aaf |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | S4 |
 | Scan chains shift | every chain | 16 of 16 on the final netlist (`make check-scan`) | F1 |
-| Revision B, instances added | at most 3% | 1,355, 1.03%, before routing (`make check-eco-size` not yet run) | B1 on F1 |
-| Revision B, data pins over 90 ps | none | 111 after repair, before routing | B1 on F1 |
+| Revision B, instances added | at most 3% | 376, 0.30%, counted before repair (`make report-rev-b-sizing`) | F2 with the parasitics of S6 |
+| Revision B, data pins over 90 ps | none | 1,592 on F2 before B's repair | F2 with the parasitics of S6 |
 
 The figures of each run are in [runs/index.rst](runs/index.rst). Figures from placement and global route rest on
 estimated parasitics and on the SRAMs' typical-only Liberty, so they are estimates. The plan derives the sizes and
@@ -109,33 +112,40 @@ the full flow's placement (37 minutes) runs only outside CI.
 
 ## Open items
 
-- The clock tree misses its targets. The routed tree of F1 has 507.2 ps of insertion delay and 138.4 ps of skew at
-  SS, and the rebuilt tree estimates about 425 ps and 98 ps (runs C16 and G6). The tree builder's binary tree below
-  the centre of the sinks and the trunk from the southwest pin cost 14 stages to the latest registers, and every
-  estimate counts clock wires as M5. Clock nets only on M6 and M7 estimated 394.5 ps at global route but sent data
-  nets on long detours. The next attempt builds the upper levels of the tree in the flow and routes only those on M6
-  and M7. Detailed routing waits until the estimate is within 30 ps of both targets.
-- Timing and transition misses of run S4 on F1: setup -9.3 ps on three endpoints, hold -2.6 ps at FF on one scan
-  input, 99 transition misses and 183 ports without a buffer of their own. The flow now buffers every port before
-  placement (658 buffers in run P8) and repairs transitions to 90 ps, but no routed layout has these changes yet.
-- The ECO stage routes only the nets that it changed and keeps every other wire, clock nets included (trial T3:
-  70 nets, no violation, 1,739 clock nets unchanged). At the size of a real ECO (2,455 nets on R2, run E2) its
-  detailed routing has not completed. It needs about 32 GB in one region, or about 17 GB in four regions at more
-  than an hour, and `make final` still builds from the routed database without the ECO.
-- Detailed routing of the whole block peaked at 44.2 GB at 14 threads (run R2). The flow now routes at 10 threads,
-  which has not been run, so its peak memory is not measured.
-- Revision B is not routed, timed on routed wires, filled, streamed or signed off (run B1 stops before detailed
-  routing). Its checks have been run only on their broken cases.
+- The clock tree misses its targets: 400.9 ps of insertion delay and 97.0 ps of skew at SS on F2's sign-off
+  parasitics. Three attempts (the tuned tree builder, a distribution built by the flow, and the upper levels alone
+  on M6 and M7) estimate 388.9 to 426.6 ps. At the 0.6 ps per um that the trunk takes at SS, no tree from the
+  southwest clock pin estimates under about 330 ps (runs/f4_clock_tree_rebuild.rst).
+- Setup misses by 12.2 ps on the snoop issue line into cluster 1's SRAM enables and by 5.7 ps on pipeline 3's
+  `replay_valid` into its SRAM enables and a clock gate enable; hold misses by 4.9 ps at FF from `scan_in[7]` (S6).
+- The record of run S5 (`runs/signoff.csv`) no longer matches the cell area, since F2 has half the hold cells. It is
+  to be taken again on the next layout that is signed off whole.
+- The ECO stage routes only the nets that it changed and keeps every other wire as fixed shapes. At full size
+  (2,150 nets on R3, run E3) its detailed route left 82,431 violations after the first iteration and was stopped, so
+  `make final` still builds from the routed database without the ECO.
+- The clock trunk's double width broke 4 rules of the deck on F2. The flow now keeps the trunk at the minimum width,
+  not yet routed.
+- Three scan outputs lost their port buffer at scan stitching, and two long scan output nets reach 157.7 ps. The flow
+  now feeds each chain into its port's buffer, not yet routed.
+- Static IR drop is 3.72% on VDD and 3.67% on VSS on F2 against 3% (2.88% on F1). The worst point is an SRAM clock
+  chain buffer in a west cluster band. The cause is not analysed.
+- Detailed routing of the whole block peaked at 42.1 GB at 10 threads (run R3) and 44.2 GB at 14 (run R2). About
+  37 GB of it does not depend on the thread count, so only routing in regions can bring it to 32 GB. Routing took
+  9,534 s, of which about 70 minutes were 56 iterations that could not remove the 6 trunk markers.
+- Revision B is not routed, timed on routed wires, filled, streamed or signed off. `make rev-b` on F2 stopped in its
+  first step on an assertion in OpenSTA's `find_timing_paths`, which passed on F1. Its checks have been run only on
+  their broken cases.
 - The hand-off views of F1 agree with flat timing within 5 ps or 3% at SS, TT and FF on every port group (`make
   check-views` on F1 with the parasitics of S4, doc/integration.rst). The views carry no derate and only the late
-  clock-to-output, so a receiver's hold check on them is optimistic by up to 269.5 ps at SS, and they turn the reset
-  bounds into setup arcs. doc/integration.rst gives the figures to use instead. Revision B has no views yet, and no
-  shift-mode Liberty is written.
+  clock-to-output, because `write_timing_model` writes no early arc, so a receiver's hold check on them is optimistic
+  by up to 269.5 ps at SS. They turn the reset bounds into setup arcs. doc/integration.rst gives the figures to use
+  instead. The views have not been built on F2, revision B has none, and no shift-mode Liberty is written.
 - Two control mutants survive: cluster port 1 giving home snoops priority over back-invalidations (the specification
   sets no order there), and bank 1's initialization counter bit 5, whose change writes every row in another order and
   cannot be seen at the pins. The sign-off's proof of it ran out of time.
 - The sign-off extraction gives the same parasitics at every corner, because the kit's extraction rules hold one RC
   corner, so FF timing differs from SS only by the cells.
+- CI's placement is not timing-driven and skips repair, so the flow's placement repair runs only outside CI.
 - The home snoop in the workload comes every 64 cycles. At one every 16 cycles the rate is 1957 (run W6).
 - The message model leaves out replay and the global replacement order, and the completion check is shown only by
   its fault run (model/README.rst).
