@@ -17,19 +17,20 @@ flow of 4c7e87f without its ECO. The whole `signoff` run on it (run S6) ends in 
 transition limit and 3 scan outputs have no buffer, the clock trunk breaks 4 width and bend rules of the deck and
 leaves 6 routing markers, and the static IR drop is 3.72% against 3%. The clocks item failed only on a pending row
 that no longer had a miss under it (port skew now passes), and the record item on the cell area recorded from S5.
-LVS, equivalence, gate-level simulation and the other checks pass. Only SIGNOFF PASS is a sign-off. What is open is listed below and in `signoff/pending`.
+LVS, equivalence, gate-level simulation and the other checks pass. Only SIGNOFF PASS is a sign-off. What is open
+is listed below and in `signoff/pending`.
 
 Against F1, F2 has 400.9 ps of insertion delay and 97.0 ps of skew at SS instead of 507.2 ps and 138.4 ps, and
 7,753 hold cells (3.50% of the cell area) instead of 16,041 (7.03%). The clock tree still misses 350 ps and 80 ps,
 after three attempts recorded in [runs/f4_clock_tree_rebuild.rst](runs/f4_clock_tree_rebuild.rst). The ECO that
 would repair the last timing misses did not complete its detailed route at full size (run E3), so `make final`
 still builds from the routed database. The flow at this commit also keeps the clock trunk at the minimum width and
-feeds each scan chain into its output port's buffer; these two changes rebuild the flow from placement and have
-not been routed. The records are in [runs/f5_second_routed_layout.rst](runs/f5_second_routed_layout.rst).
+feeds each scan chain into its output port's buffer. These two changes rebuild the flow from placement and have not
+been routed. The records are in [runs/f5_second_routed_layout.rst](runs/f5_second_routed_layout.rst).
 
 Revision B has its timing ECO (`make rev-b`), its own limits and sign-off configuration
-(`signoff/beaminster_sf_b.toml`) and a size check. On F2 it needs 376 added instances, 0.30% against the 3% allowed,
-to repair to its limits (`make report-rev-b-sizing`), but `make rev-b` stopped in its first step on an assertion in
+(`signoff/beaminster_sf_b.toml`) and a size check. On F2 it is estimated to need 376 added instances, 0.30% against
+the 3% allowed, to repair to its limits (`make report-rev-b-sizing`), but `make rev-b` stopped in its first step on an assertion in
 OpenSTA, and B's detailed routing has not completed on any layout (runs B1 and B2 on F1). B therefore has no routed
 timing, GDS or sign-off yet ([runs/b1_revision_b.rst](runs/b1_revision_b.rst)).
 
