@@ -124,27 +124,18 @@ dict for {chain entry} [lsort -integer -stride 2 -index 0 $chains] {
     set previous [pin_net $inst QN]
   }
 
-  # Feed the chain's end into the port's own buffer, or into the port where it has none
-  set port_net [$scan_out getNet]
-  set port_buffer_input ""
-  if {$port_net ne "NULL"} {
-    foreach iterm [$port_net getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set port_buffer_input [[$iterm getInst] findITerm A]
-      }
-    }
-  }
-  if {$port_buffer_input ne ""} {
-    set tie_net [$port_buffer_input getNet]
-    $port_buffer_input disconnect
-    $port_buffer_input connect $previous
-    set box [$scan_out getBBox]
-    [$port_buffer_input getInst] setLocation [$box xMin] [$box yMax]
-  } else {
-    set tie_net $port_net
-    $scan_out disconnect
-    $scan_out connect $previous
-  }
+  # Drive the port from a buffer of its own beside the pin. The port was tied low, so
+  # buffering the ports before placement gave it none.
+  set tie_net [$scan_out getNet]
+  $scan_out disconnect
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+  $scan_out connect $port_net
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  set box [$scan_out getBBox]
+  $buffer setLocation [$box xMin] [$box yMax]
+  $buffer setPlacementStatus PLACED
   if {$tie_net ne "NULL"} { dict set tie_nets [$tie_net getName] $tie_net }
   puts $file [format "%-6d %-5s %6d  %s -> %s" $chain $root [llength $order] \
     [[lindex $order 0] getName] [[lindex $order end] getName]]

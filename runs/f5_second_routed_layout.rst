@@ -176,10 +176,11 @@ What is left in S6 has three causes, each found in its report:
   (``u_snoop.issue_line[11]``) into both SRAMs of cluster 1 (-12.2 and -10.3 ps), and ``replay_valid`` of pipeline 3
   into its SRAMs and into the head clock gate of its port (-5.7 to -3.0 ps), the classes of S4. The snoop controller
   sits in the centre, about 100 um from the west bands.
-- Scan outputs. The scan chains are stitched after placement, and stitching joined each chain's last flip-flop to its
-  ``scan_out`` port directly, past the buffer that the port had been given before placement, which was then removed
-  with the tie cell. Three ports (``scan_out[0]``, ``[1]`` and ``[15]``) have no buffer, and the nets of
-  ``scan_out[10]`` and ``[12]`` (116 and 112 um) reach 157.7 and 149.6 ps. These are most of the 9 transition misses.
+- Scan outputs. The scan chains are stitched after placement, and stitching joined each chain's last flip-flop to
+  its ``scan_out`` port directly. The ports were tied low until then, and buffering the ports before placement gives
+  no buffer to a port with a constant driver. Repair later buffered 13 of the 16 nets for their length, but three
+  ports (``scan_out[0]``, ``[1]`` and ``[15]``) have no buffer, and the nets of ``scan_out[10]`` and ``[12]`` (116
+  and 112 um) reach 157.7 and 149.6 ps. These are most of the 9 transition misses.
 - The clock trunk's width. The trunk's rule gave it twice the minimum width on M4 to M7, which the kit's width table
   does not allow (0.024 or 0.12 um on M4 and M5, 0.032 or 0.16 um on M6 and M7). The deck flags it where the trunk
   turns, at the same two spots as the 6 markers that detailed routing could not remove:
@@ -191,8 +192,10 @@ What is left in S6 has three causes, each found in its report:
    fail rule/M5.W.3: 1 of 'M5 horizontal width may not be an even integer multiple of its minimum width'
    fail rule/M7.W.3: 2 of 'M7 horizontal width may not be an even integer multiple of its minimum width'
 
-The flow now keeps the trunk at the minimum width with double spacing, and feeds each chain's end into its port's
-buffer, placed at the port. Both changes rebuild the flow from placement, and no routed layout has them yet.
+The flow now keeps the trunk at the minimum width with double spacing, and drives each scan output from a BUFx4 of
+its own placed at the pin, fed by the chain's last flip-flop. A scratch stitch of the floorplan database showed each
+of the 16 ports driven by its buffer. Both changes rebuild the flow from placement, and no routed layout has them
+yet.
 
 Revision B on F2
 ----------------

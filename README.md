@@ -25,7 +25,7 @@ Against F1, F2 has 400.9 ps of insertion delay and 97.0 ps of skew at SS instead
 after three attempts recorded in [runs/f4_clock_tree_rebuild.rst](runs/f4_clock_tree_rebuild.rst). The ECO that
 would repair the last timing misses did not complete its detailed route at full size (run E3), so `make final`
 still builds from the routed database. The flow at this commit also keeps the clock trunk at the minimum width and
-feeds each scan chain into its output port's buffer. These two changes rebuild the flow from placement and have not
+drives each scan output from a buffer of its own. These two changes rebuild the flow from placement and have not
 been routed. The records are in [runs/f5_second_routed_layout.rst](runs/f5_second_routed_layout.rst).
 
 Revision B has its timing ECO (`make rev-b`), its own limits and sign-off configuration
@@ -126,8 +126,8 @@ the full flow's placement (37 minutes) runs only outside CI.
   `make final` still builds from the routed database without the ECO.
 - The clock trunk's double width broke 4 rules of the deck on F2. The flow now keeps the trunk at the minimum width,
   not yet routed.
-- Three scan outputs lost their port buffer at scan stitching, and two long scan output nets reach 157.7 ps. The flow
-  now feeds each chain into its port's buffer, not yet routed.
+- Scan stitching joined three scan outputs to their chains with no buffer, and two long scan output nets reach
+  157.7 ps. The flow now drives each scan output from a buffer of its own, not yet routed.
 - Static IR drop is 3.72% on VDD and 3.67% on VSS on F2 against 3% (2.88% on F1). The worst point is an SRAM clock
   chain buffer in a west cluster band. The cause is not analysed.
 - Detailed routing of the whole block peaked at 42.1 GB at 10 threads (run R3) and 44.2 GB at 14 (run R2). About
