@@ -207,3 +207,20 @@ under 50 ps of setup slack, the least 4.0 ps at ``g_cluster[1].u_port.ready_reg`
 its first step: OpenSTA's ``find_timing_paths`` for the shared endpoints ended on an assertion of the standard
 library (``stl_vector.h:1149``, ``__n < this->size()``), which the same step had passed on F1 (run B1). It was not
 run again.
+
+Hand-off views of F2
+--------------------
+
+``make check-views`` on F2 with the parasitics of S6 failed its broken case on the expected rules and then failed on
+the real views at one port group only: the APB read data, whose view is up to 19.5 ps early at SS (``apb_prdata[22]``,
+219.2 ps flat, 199.7 ps in the view), 13.3 ps at TT and 9.4 ps at FF, against 6.6 and 5.0 ps allowed. The other 80
+compared groups and clock arrivals pass. The cause was not read.
+
+After S6 (runs G8 and P10)
+--------------------------
+
+Global route G8 rebuilt the tree from placement P9 with the trunk at the minimum width: WNS -6.8 ps, TNS -12.6 ps,
+hold 7.6 ps, 33,252 um2 (57%), against -5.4 ps, -11.0 ps and 7.6 ps for G6. Its report reads 441.0 ps for the latest
+register at SS on the global routes, against 423.0 ps for G6, so the narrower trunk costs about 18 ps there. P9 still
+left the scan outputs without a buffer of their own, which 9ff783e mends. Placement P10 (9ff783e) ended in 2,687 s at WNS
+-69.5 ps and 32,205 um2 (55%), and is the start of the next clock tree stage. CI passed on 9ff783e from a fresh clone with an empty home folder in 829 s.

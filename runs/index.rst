@@ -281,6 +281,26 @@ the testbench. A dash means that the stage was not reached, so the figure does n
      - -
      - 6
      - 33,251, 57%
+   * - G8
+     - f001ccc
+     - Global route and repair, trunk at the minimum width, from P9 (scan outputs not yet buffered)
+     - not counted
+     - -6.8
+     - -12.6
+     - 7.6
+     - 0
+     - -
+     - 33,252, 57%
+   * - P10
+     - 9ff783e
+     - Placement with a buffer on every scan output
+     - not counted
+     - -69.5
+     - -2,545.9
+     - 2.9
+     - -
+     - -
+     - 32,205, 55%
 
 .. list-table:: Workload runs
    :header-rows: 1

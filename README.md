@@ -107,8 +107,9 @@ they lie under `$FLOW_HOME`.
 | `make model` | Both Murphi models and their fault runs (outside CI) |
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a clean clone. Everything is
-rebuilt from the committed files. CI took 17.2 minutes from a fresh clone of the working tree of b604aaf with an
-empty home folder, on a machine that was running other work. Its placement is not timing-driven and skips repair, so
+rebuilt from the committed files. CI took 13.8 minutes from a fresh clone of 9ff783e with an empty home folder, on a
+machine that was running other work. Do not run a `check-*` target while flow stages are being rebuilt, because
+make then starts the changed stages again beside them. Its placement is not timing-driven and skips repair, so
 the full flow's placement (37 minutes) runs only outside CI.
 
 ## Open items
@@ -140,7 +141,8 @@ the full flow's placement (37 minutes) runs only outside CI.
   check-views` on F1 with the parasitics of S4, doc/integration.rst). The views carry no derate and only the late
   clock-to-output, because `write_timing_model` writes no early arc, so a receiver's hold check on them is optimistic
   by up to 269.5 ps at SS. They turn the reset bounds into setup arcs. doc/integration.rst gives the figures to use
-  instead. The views have not been built on F2, revision B has none, and no shift-mode Liberty is written.
+  instead. On F2 (run S6 parasitics) the APB read data views are up to 19.5 ps early at SS, over the 6.6 ps allowed,
+  and every other group passes. Revision B has no views, and no shift-mode Liberty is written.
 - Two control mutants survive: cluster port 1 giving home snoops priority over back-invalidations (the specification
   sets no order there), and bank 1's initialization counter bit 5, whose change writes every row in another order and
   cannot be seen at the pins. The sign-off's proof of it ran out of time.
