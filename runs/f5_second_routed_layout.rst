@@ -214,7 +214,7 @@ Hand-off views of F2
 ``make check-views`` on F2 with the parasitics of S6 failed its broken case on the expected rules and then failed on
 the real views at one port group only: the APB read data, whose view is up to 19.5 ps early at SS (``apb_prdata[22]``,
 219.2 ps flat, 199.7 ps in the view), 13.3 ps at TT and 9.4 ps at FF, against 6.6 and 5.0 ps allowed. The other 80
-compared groups and clock arrivals pass. The cause was not read.
+comparisons, clock arrivals among them, pass. The cause was not read.
 
 After S6 (runs G8 and P10)
 --------------------------

@@ -288,7 +288,7 @@ the testbench. A dash means that the stage was not reached, so the figure does n
      - -6.8
      - -12.6
      - 7.6
-     - 0
+     - not read
      - -
      - 33,252, 57%
    * - P10
