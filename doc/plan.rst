@@ -385,7 +385,7 @@ Power grid
      - Row pitch
    * - M5
      - Straps, and straps over each SRAM's M4 supply pins
-     - 0.12 at 10.8, over macros 0.12 at 2.16
+     - 0.12 at 5.4, over macros 0.12 at 2.16
    * - M6
      - Straps
      - 0.288 at 10.8
@@ -399,6 +399,12 @@ Power grid
 The via arrays between M6 and M7 and between M8 and M9 use a wider cut pitch than the default, because the default
 arrays break the via spacing rules. Static IR drop is to stay within 3% per rail with 2.0 mW for each 256x64 macro
 and 3.0 mW for each 256x128 macro. Run S4 measured 2.88% on VDD and 2.83% on VSS.
+
+Run S6 measured 3.72% on VDD and 3.67% on VSS. The worst points lay at the east ends of the rows in the channels west
+of the SRAMs, where the SRAM clock buffers sit next to the macros' clock pins. The core grid drops every M5 strap that
+falls inside a macro's halo, so with a 10.8 um pitch a channel row was fed from one strap up to 10 um from its end,
+through M1 and M2 rails 18 nm wide. The M5 pitch is therefore 5.4 um, which puts a strap within about 5 um of every
+channel row's end. Doubling the strap count takes about 3% more of the M5 tracks.
 
 Revision B
 ----------

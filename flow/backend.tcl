@@ -33,6 +33,7 @@ set trunk_ndr_spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set clock_layers M4-M7
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_threads 10
+set route_end_iter 30
 
 # Fill after routing, in every Vt flavour, because the placer fills each gap with its neighbours' flavour; decap cells are left out, because their metal can break spacing to routed wires
 set fill_cells {}

@@ -137,7 +137,10 @@ set pin_groups {
 set supply_pin_layer M9
 set rail_width 0.018
 set rail_pitch 0.54
-set strap(M5) {0.12 0.072 10.8}
+# M5 straps every 5.4 um: the core grid drops the straps that fall in an SRAM's
+# halo, and at 10.8 um the rails of a channel row were fed from one strap up to
+# 10 um away, so the SRAM clock buffers at their ends dropped 3.72% (run S6)
+set strap(M5) {0.12 0.072 5.4}
 set strap(M6) {0.288 0.096 10.8}
 set strap(M7) {0.544 0.096 21.6}
 set strap(M8) {1.6 0.4 32.0}
