@@ -8,28 +8,41 @@ source $root/flow/eco.tcl
 unset eco_procs_only
 file mkdir $reports
 
-# Write the hold and setup slack of the endpoints near a hold miss that have the least setup slack
-proc report_shared_endpoints {stage {names {}}} {
-  if {![llength $names]} {
-    set ranked {}
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max $::shared_hold_slack] {
-      set pin [$path_end pin]
-      set setup [get_property $pin slack_max]
-      if {![string is double -strict $setup] || [string is true [expr {$setup > 1e6}]]} continue
-      lappend ranked [list $setup [get_full_name $pin]]
-    }
-    set names [lmap item [lrange [lsort -real -index 0 $ranked] 0 $::shared_listed-1] {lindex $item 1}]
+# Return the endpoint names of find_timing_paths at once. Any later slack query or path
+# search frees the path ends it returned, and reading one after that crashes OpenSTA.
+proc endpoint_names {args} {
+  return [lmap path_end [find_timing_paths {*}$args] {get_full_name [$path_end pin]}]
+}
+
+# Return the pin of an endpoint name, a port or an instance pin
+proc endpoint_pin {name} {
+  set port [get_ports -quiet $name]
+  if {[llength $port]} { return [sta::get_port_pin $port] }
+  return [get_pins $name]
+}
+
+# Return the endpoints under the hold slack limit that have the least setup slack
+proc shared_endpoints {} {
+  set ranked {}
+  foreach name [endpoint_names -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::shared_hold_slack] {
+    set setup [get_property [endpoint_pin $name] slack_max]
+    if {![string is double -strict $setup] || $setup > 1e6} continue
+    lappend ranked [list $setup $name]
   }
+  return [lmap item [lrange [lsort -real -index 0 $ranked] 0 $::shared_listed-1] {lindex $item 1}]
+}
+
+# Write the hold and setup slack of the listed endpoints
+proc report_shared_endpoints {stage names} {
   set file [open $::reports/${stage}_shared_endpoints.txt w]
   puts $file [format "%9s %9s  %-20s %s" "Hold ps" "Setup ps" "Unit" Endpoint]
   foreach name $names {
-    set pin [get_pins $name]
+    set pin [endpoint_pin $name]
     puts $file [format "%9.1f %9.1f  %-20s %s" [get_property $pin slack_min] [get_property $pin slack_max] \
       [pin_owner $pin] $name]
   }
   close $file
-  return $names
 }
 
 # Open A's database with revision B's limits
@@ -65,7 +78,8 @@ step "rev_b_start: $slew_misses pins over the transition limit"
 # List the 20 endpoints under 5 ps of hold slack that have the least setup slack
 set shared_hold_slack 5
 set shared_listed 20
-set shared [report_shared_endpoints rev_b_start]
+set shared [shared_endpoints]
+report_shared_endpoints rev_b_start $shared
 step "rev_b_start: [llength $shared] shared endpoints listed"
 
 record_design
@@ -102,10 +116,10 @@ repair_timing -hold -hold_margin 2 -setup_margin $setup_margin -max_buffer_perce
 # up while hold misses and the endpoint's own setup slack keeps the setup margin
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set delayed {}
-foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
-  set pin [$path_end pin]
-  set name [get_full_name $pin]
-  if {[llength [get_ports -quiet $name]] || [get_property $pin slack_max] < 2 * $setup_margin} continue
+foreach name [endpoint_names -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+  if {[llength [get_ports -quiet $name]]} continue
+  set pin [get_pins $name]
+  if {[get_property $pin slack_max] < 2 * $setup_margin} continue
   set cell [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   lassign [inst_centre $cell] x y
   set delay hold_delay_[expr {[llength $delayed] / 2 + 1}]
@@ -132,10 +146,7 @@ foreach {delay name} $delayed {
     incr stepped
   }
 }
-set left 0
-foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
-  incr left
-}
+set left [llength [endpoint_names -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]]
 step "rev_b: [expr {[llength $delayed] / 2}] delay cells, $stepped stepped back for setup, $left endpoints still miss hold"
 
 # Report the size of the change against the 3% budget
