@@ -184,7 +184,7 @@ clock-to-output delay of every output as a table over its load, and the clock tr
 is no path from an input straight to an output. The views of F1 have 341 setup, 339 hold and 351 clock-to-output arcs
 at each corner. The 98 outputs that the block drives constant (reserved snoop and flit bits) have none.
 
-Four things need care at the top:
+Five things need care at the top:
 
 - Derate and uncertainty. The views are written without them. With the block's 5% derate, flat timing of the block
   needs up to 38.8 ps more on input setup, 29.8 ps more on input hold and 47.9 ps more on clock-to-output than the
@@ -200,6 +200,43 @@ Four things need care at the top:
   nothing for an asynchronous input. Bound both resets at the top in the same way as the block does.
 - The shift mode. The views are written in the ``func`` mode, which leaves ``scan_en`` and ``test_mode`` free, so
   they hold the scan shift paths as well. At the 10 ns shift period those paths have nanoseconds to spare.
+- A load that slows another output. In F2 the flip-flop ``u_apb.apb_prdata[22]$_SDFF_PN0_`` drives ``scan_out[15]``
+  straight from its QN pin, and ``apb_prdata[22]`` through an inverter and the port buffer, so the load on
+  ``scan_out[15]`` slows ``apb_prdata[22]``. A Liberty arc depends only on the load of its own pin, and
+  ``write_timing_model`` times the block with no load on any port. The ``apb_prdata[22]`` arc of the views therefore
+  holds the delay with ``scan_out[15]`` open, which is 19.5 ps early at SS against the 4 fF of the constraints. Add
+  the difference from the table below for the load that you put on ``scan_out[15]``, or time that output flat.
+
+.. list-table:: Clock-to-output of ``apb_prdata[22]`` in ps, with 4 fF on the pin itself (F2, parasitics of S6)
+   :header-rows: 1
+
+   * - Load on ``scan_out[15]``
+     - SS
+     - TT
+     - FF
+   * - Any, in the view
+     - 199.7
+     - 144.9
+     - 114.7
+   * - 0 fF, flat
+     - 200.4
+     - 145.6
+     - 115.3
+   * - 4 fF, flat
+     - 219.2
+     - 158.3
+     - 124.1
+   * - 8 fF, flat
+     - 233.4
+     - 167.8
+     - 131.0
+
+``scan_out[0]`` and ``scan_out[1]`` are also driven straight by flip-flops that feed logic inside the block
+(``u_apb.held_error`` and ``u_apb.held_read_data[21]``), and seven more scan outputs share their net with a buffer
+that repair placed in front of internal logic. On F2 no other output arc departs from flat timing beyond its
+tolerance, but these loads also move register paths inside the block, which sign-off timed at 4 fF. Keep every
+scan output at 4 fF or less, or time the block flat. The flow now drives each scan output from a buffer of its own,
+which separates these loads from the logic, but no layout with those buffers has been routed yet.
 
 .. list-table:: Earliest clock-to-output by group, from the clock pin (F1)
    :header-rows: 1
@@ -250,11 +287,11 @@ arrivals and requires every register named by ``-reference_pin`` to exist, and t
 
 An arc passes when the view is within 5 ps or 3% of flat timing, whichever is larger. The view comes from the same
 delay calculation on the same parasitics, so it can depart from flat timing only where it condenses the block: scalar
-checks taken over both edges, and output tables rebuilt from the driving cell for a load outside. 5 ps is the hold
-uncertainty of revision A, the smallest margin that sign-off allows on any path, so an error below it cannot hide a
-hold miss that the block's own sign-off would see. 3% is less than the 5% derate that sign-off applies to every path,
-so on the long clock-to-output arcs (up to 714 ps at SS) an error within it stays inside the window that the derate
-already covers.
+checks taken over both edges, output tables rebuilt from the driving cell for a load outside, and a path that the load
+of another port slows. 5 ps is the hold uncertainty of revision A, the smallest margin that sign-off allows on any
+path, so an error below it cannot hide a hold miss that the block's own sign-off would see. 3% is less than the 5%
+derate that sign-off applies to every path, so on the long clock-to-output arcs (up to 714 ps at SS) an error within
+it stays inside the window that the derate already covers.
 
 Before the real views, the check runs on a copy whose SS view has every home link setup 20 ps later, the hold of
 ``scan_en`` and ``test_mode`` removed and the cluster 1 clock-to-output shortened by 10%, and whose ``shift`` SDC
@@ -289,6 +326,13 @@ Every arc passed at every corner. A negative difference means that the view is f
 clock-to-output arcs are the only ones that differ by more than 1 ps, and they are all faster in the view. The
 closest to its tolerance is ``scan_out[11]`` at FF, 9.7 ps against 10.7 ps, on a scan output that its last
 flip-flop drives straight. No compared arc passes through an SRAM, and neither does any early clock-to-output path.
+
+On the views of F2, written with the parasitics of S6, every group passes at every corner except ``output_apb``, which
+fails on ``apb_prdata[22]`` alone. Its view is early by 19.5 ps at SS (6.6 ps allowed), 13.3 ps at TT and 9.4 ps at
+FF, while the other APB outputs are within 1.3 ps. Both sides carry the constraints' 4 fF on ``scan_out[15]``, and
+the view leaves that load out of the ``apb_prdata[22]`` arc, as described under Timing with the views. With
+``scan_out[15]`` open, flat timing gives 200.4, 145.6 and 115.3 ps, within 0.7 ps of the view. The failure is left
+in, because a Liberty view cannot carry the load of one pin into the arc of another.
 
 Resets
 ------
