@@ -70,6 +70,11 @@ while read -r cell; do
   if grep -q "^module $cell(" "$out/cells.v" || grep -q "^module $cell\b" "${models[@]}"; then
     continue
   fi
+  # Give every other clock gate size and flavour the model's function under its own name
+  if [[ $cell =~ ^ICGx[0-9]+_ASAP7_75t_(L|SL|R)$ ]]; then
+    sed "s/ICGx2_ASAP7_75t_R/$cell/g" tb/models/ICGx2_ASAP7_75t_R.v >> "$out/physical.v"
+    continue
+  fi
   # Give taps, fill and decaps empty models because they have no signal pins
   if [[ $cell =~ ^(TAPCELL|FILLER|DECAP) ]]; then
     printf 'module %s;\nendmodule\n' "$cell" >> "$out/physical.v"
