@@ -301,6 +301,66 @@ the testbench. A dash means that the stage was not reached, so the figure does n
      - -
      - -
      - 32,205, 55%
+   * - P11
+     - 7dbfcec
+     - Placement with M5 straps every 5.4 um, 2,460 s
+     - not counted
+     - -69.5
+     - -2,545.9
+     - 2.9
+     - -
+     - -
+     - 32,205, 55%
+   * - C23
+     - 7dbfcec
+     - Clock tree and repair, 490 s
+     - not counted
+     - 0.0
+     - 0.0
+     - 9.7
+     - -
+     - -
+     - 33,193, 57%
+   * - G9
+     - 7dbfcec
+     - Global route and repair, 1,121 s
+     - not counted
+     - -14.0
+     - -53.1
+     - 6.6
+     - none (no congestion report)
+     - -
+     - 33,258, 57%
+   * - R4
+     - 7dbfcec
+     - Detailed route of G9, 10 threads, 6,605 s, 41.8 GB peak, clean at iteration 7
+     - 124,498
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+   * - E4
+     - 4c7e87f
+     - Plain detailed route of E3's database, stopped by the kernel at 43.6 GB in iteration 0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - F3
+     - 7dbfcec, final stage from R4 without the ECO
+     - Fill, extraction and GDS of R4, timed at SS alone
+     - 124,498
+     - -19.1
+     - -89.4
+     - 11.8 at SS
+     - -
+     - 0
+     - not read
 
 .. list-table:: Workload runs
    :header-rows: 1
@@ -351,8 +411,9 @@ Records
    h1_hold_breakdown
    b1_revision_b
    f5_second_routed_layout
+   f6_third_routed_layout
 
-``runs/signoff.csv`` holds the figures of run S5, written by ``signoff run --record``. The ``record`` check compares
+``runs/signoff.csv`` holds the figures of run S7 on F3, written by ``signoff run --record``. The ``record`` check compares
 every later whole run with it.
 
 The continuous integration script, run from a fresh clone of 41ee9a5 with an empty build folder and an empty home

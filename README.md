@@ -8,59 +8,63 @@ node over a credit-based 128-bit link. It is implemented flat as `beaminster_sf`
 
 <img src="doc/images/routed.png" width="360" alt="Routed revision A: SRAMs along the west, north and south edges, logic and wiring in the centre">
 
-The picture is the routed revision A of run F2, made by `make routed-picture` from the flow's own report, with the
+The picture is the routed revision A of run F3, made by `make routed-picture` from the flow's own report, with the
 power grid hidden. `make picture` gives the placed design.
 
-**Revision A is not signed off, and revision B is not built to GDS.** The last routed layout is run F2, built by the
-flow of 4c7e87f without its ECO. The whole `signoff` run on it (run S6) ends in SIGNOFF FAIL: setup misses by
-12.2 ps on six SRAM and clock gate enables and hold by 4.9 ps on two scan input endpoints, 9 pins miss their
-transition limit and 3 scan outputs have no buffer, the clock trunk breaks 4 width and bend rules of the deck and
-leaves 6 routing markers, and the static IR drop is 3.72% against 3%. The clocks item failed only on a pending row
-that no longer had a miss under it (port skew now passes), and the record item on the cell area recorded from S5.
-LVS, equivalence, gate-level simulation and the other checks pass. Only SIGNOFF PASS is a sign-off. What is open
-is listed below and in `signoff/pending`.
+**Revision A is not signed off, and revision B is not built to GDS.** The last routed layout is run F3, built by the
+flow of 7dbfcec (RTL of 16ed8ff) without its ECO. The whole `signoff` run on it (run S7, from ddd85a7) ends in
+SIGNOFF FAIL. Two checks miss: setup by 19.1 ps on 12 endpoints behind the private pipelines' issue decision and
+hold by 5.9 ps at FF on one scan input endpoint (slack), and 19 data pins over 120 ps on three long nets
+(electrical). Both are open in `signoff/pending`. The drc, ir, routing and record checks failed only because their
+pending rows from F2 had nothing left under them, and those rows are removed. So the deck's judged rules, routing,
+IR drop (2.29% on VDD, 1.99% on VSS) and the record (taken again by S7) now pass, with LVS, equivalence, gate-level
+simulation, port skew and the other checks. Only SIGNOFF PASS is a sign-off.
 
-Against F1, F2 has 400.9 ps of insertion delay and 97.0 ps of skew at SS instead of 507.2 ps and 138.4 ps, and
-7,753 hold cells (3.50% of the cell area) instead of 16,041 (7.03%). The clock tree still misses 350 ps and 80 ps,
-after three attempts recorded in [runs/f4_clock_tree_rebuild.rst](runs/f4_clock_tree_rebuild.rst). The ECO that
-would repair the last timing misses did not complete its detailed route at full size (run E3), so `make final`
-still builds from the routed database. The flow at this commit also keeps the clock trunk at the minimum width and
-drives each scan output from a buffer of its own. These two changes rebuild the flow from placement and have not
-been routed. The records are in [runs/f5_second_routed_layout.rst](runs/f5_second_routed_layout.rst).
+Against F2, F3 keeps the clock trunk at the minimum width (no DRC or routing marker is left), drives each scan output
+from a buffer of its own, and has M5 power straps every 5.4 um, which took the worst static IR drop from 3.72% to
+2.29%. The clock tree still misses 350 ps and 80 ps (399.4 ps and 95.5 ps at SS), after three attempts recorded in
+[runs/f4_clock_tree_rebuild.rst](runs/f4_clock_tree_rebuild.rst). The ECO that would repair the last timing
+misses has no detailed route at full size (runs E3 and E4), so `make final` still builds from the routed database.
+The records are in [runs/f6_third_routed_layout.rst](runs/f6_third_routed_layout.rst).
+
+The RTL at 750cee6 takes the late issue decision off the endpoints that miss setup, with the same behaviour at the
+ports: the sign-off's bench and mutants pass as before. It gains 135 to 239 ps on those endpoints in ideal-clock
+timing of its netlist, and has not yet been routed, so the figures of F3 and S7 are those of the RTL of 16ed8ff.
 
 Revision B has its timing ECO (`make rev-b`), its own limits and sign-off configuration
-(`signoff/beaminster_sf_b.toml`) and a size check. On F2 it is estimated to need 376 added instances, 0.30% against
-the 3% allowed, to repair to its limits (`make report-rev-b-sizing`), but `make rev-b` stopped in its first step on an assertion in
-OpenSTA, and B's detailed routing has not completed on any layout (runs B1 and B2 on F1). B therefore has no routed
-timing, GDS or sign-off yet ([runs/b1_revision_b.rst](runs/b1_revision_b.rst)).
+(`signoff/beaminster_sf_b.toml`) and a size check. Its placement step now completes on F2 (1,015 instances added,
+0.82% of the 3% allowed, setup and hold met on estimated parasitics), and on F3 it is estimated to need 338
+instances (0.27%) to reach its limits (`make report-rev-b-sizing`). B's detailed routing has not completed on any
+layout (runs B1 and B2 on F1), so B has no routed timing, GDS or sign-off yet
+([runs/b1_revision_b.rst](runs/b1_revision_b.rst)).
 
-The RTL is frozen at 16ed8ff. From that commit on, RTL changes only for a reason from a report, a review or a failing
-test, and the commit names it.
+The RTL was frozen at 16ed8ff. From that commit on, RTL changes only for a reason from a report, a review or a failing
+test, and the commit names it. 750cee6 is such a change, for the setup misses of runs S6 and G9.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Requests per 1000 cycles, sustained workload | at least 2000 | 2000 | S6 (bench `workload`) |
-| Private hit latency | at most 6 cycles | 6 | S6 (bench `latency`) |
-| Global lookup latency | at most 10 cycles | 10 | S6 (bench `latency`) |
-| Setup WNS at SS with 5% OCV | 0 ps or better | not met: -12.2 ps on 6 endpoints, extracted | S6 on F2 |
-| Hold at SS and FF, 5 ps uncertainty | 0 ps or better | not met: -4.9 ps at FF on 2 endpoints, extracted | S6 on F2 |
-| Data transition | at most 120 ps | not met: 9 pins over at SS, worst `scan_out[10]` at 157.7 ps | S6 on F2 |
-| Clock transition | at most 80 ps | clock pins within the sign-off's 60 ps at TT; SS and FF not read | S6 on F2 |
-| Clock insertion delay at SS | at most 350 ps | not met: 400.9 ps, extracted (`make check-clock-tree`) | F2 with the parasitics of S6 |
-| Clock skew at SS | at most 80 ps | not met: 97.0 ps, extracted (`make check-clock-tree`) | F2 with the parasitics of S6 |
-| Port skew | within 5% of the period of the mean | met | S6 on F2 |
-| SLVT share of cells | at most 28% | 14.2% (`make check-cells`) | F2 |
-| Hold buffers, share of cell area | under 10% | 3.50%, 7,753 buffers (`make check-cells`) | F2 |
-| Static IR drop per rail | within 3% | not met: 3.72% on VDD, 3.67% on VSS | S6 on F2 |
-| Starting utilization | 53% | 53% at floorplan, 57% routed | S6 on F2 |
+| Requests per 1000 cycles, sustained workload | at least 2000 | 2000 | S7 (bench `workload`) |
+| Private hit latency | at most 6 cycles | 6 | S7 (bench `latency`) |
+| Global lookup latency | at most 10 cycles | 10 | S7 (bench `latency`) |
+| Setup WNS at SS with 5% OCV | 0 ps or better | not met: -19.1 ps on 12 endpoints, extracted | S7 on F3 |
+| Hold at SS and FF, 5 ps uncertainty | 0 ps or better | not met: -5.9 ps at FF on 1 endpoint, extracted | S7 on F3 |
+| Data transition | at most 120 ps | not met: 19 pins over at SS on three long nets, worst 163.8 ps | S7 on F3 |
+| Clock transition | at most 80 ps | clock pins within the sign-off's 60 ps at TT; SS and FF not read | S7 on F3 |
+| Clock insertion delay at SS | at most 350 ps | not met: 399.4 ps, extracted (`make check-clock-tree`) | F3 with the parasitics of S7 |
+| Clock skew at SS | at most 80 ps | not met: 95.5 ps, extracted (`make check-clock-tree`) | F3 with the parasitics of S7 |
+| Port skew | within 5% of the period of the mean | met | S7 on F3 |
+| SLVT share of cells | at most 28% | 14.2% (`make check-cells`) | F3 |
+| Hold buffers, share of cell area | under 10% | 3.53%, 7,839 buffers (`make check-cells`) | F3 |
+| Static IR drop per rail | within 3% | 2.29% on VDD, 1.99% on VSS | S7 on F3 |
+| Starting utilization | 53% | 53% at floorplan, 57% routed | S7 on F3 |
 | Cells at synthesis | about 50,000 planned | 103,358 (the plan's size is corrected) | S4 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (`make mutants`) | b604aaf |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | S4 |
-| Scan chains shift | every chain | 16 of 16 on the final netlist (`make check-scan`) | F1 |
-| Revision B, instances added | at most 3% | 376, 0.30%, counted before repair (`make report-rev-b-sizing`) | F2 with the parasitics of S6 |
-| Revision B, data pins over 90 ps | none | 1,592 on F2 before B's repair | F2 with the parasitics of S6 |
+| Scan chains shift | every chain | 16 of 16 on the final netlist (`make check-scan`, 5c07ac9) | F3 |
+| Revision B, instances added | at most 3% | 338, 0.27%, counted before repair (`make report-rev-b-sizing`); 1,015, 0.82%, placed by `make rev-b`'s first step on F2 | F3 with the parasitics of S7; F2 |
+| Revision B, data pins over 90 ps | none | 1,651 on F3 before B's repair; 29 after B's placement step on F2, estimated | F3 with the parasitics of S7; F2 |
 
 The figures of each run are in [runs/index.rst](runs/index.rst). Figures from placement and global route rest on
 estimated parasitics and on the SRAMs' typical-only Liberty, so they are estimates. The plan derives the sizes and
@@ -107,42 +111,42 @@ they lie under `$FLOW_HOME`.
 | `make model` | Both Murphi models and their fault runs (outside CI) |
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a clean clone. Everything is
-rebuilt from the committed files. CI took 13.8 minutes from a fresh clone of 9ff783e with an empty home folder, on a
+rebuilt from the committed files. CI took 16.5 minutes from a fresh clone of 86d2a0c with an empty home folder, on a
 machine that was running other work. Do not run a `check-*` target while flow stages are being rebuilt, because
 make then starts the changed stages again beside them. Its placement is not timing-driven and skips repair, so
-the full flow's placement (37 minutes) runs only outside CI.
+the full flow's placement (41 minutes in run P11) runs only outside CI.
 
 ## Open items
 
-- The clock tree misses its targets: 400.9 ps of insertion delay and 97.0 ps of skew at SS on F2's sign-off
+- The clock tree misses its targets: 399.4 ps of insertion delay and 95.5 ps of skew at SS on F3's sign-off
   parasitics. Three attempts (the tuned tree builder, a distribution built by the flow, and the upper levels alone
   on M6 and M7) estimate 388.9 to 426.6 ps. At the 0.6 ps per um that the trunk takes at SS, no tree from the
   southwest clock pin estimates under about 330 ps (runs/f4_clock_tree_rebuild.rst).
-- Setup misses by 12.2 ps on the snoop issue line into cluster 1's SRAM enables and by 5.7 ps on pipeline 3's
-  `replay_valid` into its SRAM enables and a clock gate enable; hold misses by 4.9 ps at FF from `scan_in[7]` (S6).
-- The record of run S5 (`runs/signoff.csv`) no longer matches the cell area, since F2 has half the hold cells. It is
-  to be taken again on the next layout that is signed off whole.
-- The ECO stage routes only the nets that it changed and keeps every other wire as fixed shapes. At full size
-  (2,150 nets on R3, run E3) its detailed route left 82,431 violations after the first iteration and was stopped, so
-  `make final` still builds from the routed database without the ECO.
-- The clock trunk's double width broke 4 rules of the deck on F2. The flow now keeps the trunk at the minimum width,
-  not yet routed.
-- Scan stitching joined three scan outputs to their chains with no buffer, and two long scan output nets reach
-  157.7 ps. The flow now drives each scan output from a buffer of its own, not yet routed.
-- Static IR drop is 3.72% on VDD and 3.67% on VSS on F2 against 3% (2.88% on F1). The worst point is an SRAM clock
-  chain buffer in a west cluster band. The cause is not analysed.
-- Detailed routing of the whole block peaked at 42.1 GB at 10 threads (run R3) and 44.2 GB at 14 (run R2). About
-  37 GB of it does not depend on the thread count, so only routing in regions can bring it to 32 GB. Routing took
-  9,534 s, of which about 70 minutes were 56 iterations that could not remove the 6 trunk markers.
-- Revision B is not routed, timed on routed wires, filled, streamed or signed off. `make rev-b` on F2 stopped in its
-  first step on an assertion in OpenSTA's `find_timing_paths`, which passed on F1. Its checks have been run only on
-  their broken cases.
-- The hand-off views of F1 agree with flat timing within 5 ps or 3% at SS, TT and FF on every port group (`make
-  check-views` on F1 with the parasitics of S4, doc/integration.rst). The views carry no derate and only the late
-  clock-to-output, because `write_timing_model` writes no early arc, so a receiver's hold check on them is optimistic
-  by up to 269.5 ps at SS. They turn the reset bounds into setup arcs. doc/integration.rst gives the figures to use
-  instead. On F2 (run S6 parasitics) the APB read data views are up to 19.5 ps early at SS, over the 6.6 ps allowed,
-  and every other group passes. Revision B has no views, and no shift-mode Liberty is written.
+- Setup misses by 19.1 ps on 12 endpoints: `replay_valid` of the private pipelines through about 30 levels of the
+  issue decision into the cluster port's head and skid clock gate enables, its ready register and the SRAM enables.
+  Hold misses by 5.9 ps at FF from `scan_in[7]` (S7). The RTL of 750cee6 addresses the setup misses and has not been
+  routed.
+- 19 data pins exceed 120 ps at SS (worst 163.8 ps) on three nets that placement buffers drive over 110 to 131 um.
+  The global routes' estimate put them at 120.2 ps or less, and the flow repairs transition before its last global
+  route, not after it.
+- The ECO stage has no detailed route at full size. Its held-wire route left 82,431 violations after iteration 0
+  (run E3), and a plain detailed route of the ECO database grew to 43.6 GB at a fifth of iteration 0 and was stopped
+  by the kernel (run E4). `make final` therefore builds from the routed database without the ECO.
+- Detailed routing of the whole block peaks at 41.8 GB at 10 threads (runs R3 and R4), against the aim of about
+  32 GB. About 37 GB of it does not depend on the thread count, and fixing glibc's mmap threshold did not change it
+  (run E4). Routing took 6,605 s on R4 and ended with no violation at iteration 7.
+- The drc check ran the deck on 126 of the die's 630 windows, as the sign-off does by default, and does not judge
+  17 rules that stock blocks also break (51,552 markers on F3).
+- Revision B is not routed, timed on routed wires, filled, streamed or signed off. Its placement step completes on
+  F2 since ddd85a7, and its route has the same memory limit as the ECO's. Its checks have been run only on their
+  broken cases.
+- The hand-off views of F2 agree with flat timing within 5 ps or 3% at SS, TT and FF on every port group except
+  `apb_prdata[22]`, whose view is 19.5 ps early at SS because `scan_out[15]` hung on the same flip-flop output and a
+  Liberty arc cannot carry another port's load (doc/integration.rst). F3 drives each scan output from a buffer of its
+  own. The views carry no derate and only the late clock-to-output, because `write_timing_model` writes no early
+  arc, so a receiver's hold check on them is optimistic by up to 269.5 ps at SS. They turn the reset bounds into
+  setup arcs. doc/integration.rst gives the figures to use instead. Revision B has no views, and no shift-mode
+  Liberty is written.
 - Two control mutants survive: cluster port 1 giving home snoops priority over back-invalidations (the specification
   sets no order there), and bank 1's initialization counter bit 5, whose change writes every row in another order and
   cannot be seen at the pins. The sign-off's proof of it ran out of time.
