@@ -28,6 +28,16 @@ global_connect
 check_placement -verbose
 global_route -congestion_report_file $reports/congestion_repaired.rpt -allow_congestion
 
+# Repair transition once more on the new routes. After setup and hold repair and the
+# second route, three long nets were at 120 ps on the estimate again, and 164 ps once
+# routed (run S7).
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+global_connect
+check_placement -verbose
+global_route -congestion_report_file $reports/congestion_final.rpt -allow_congestion
+
 estimate_parasitics -global_routing
 report_clock_tree grt
 report_stage_timing grt $repair_corners propagated
