@@ -236,7 +236,7 @@ Five things need care at the top:
 that repair placed in front of internal logic. On F2 no other output arc departs from flat timing beyond its
 tolerance, but these loads also move register paths inside the block, which sign-off timed at 4 fF. Keep every
 scan output at 4 fF or less, or time the block flat. The flow now drives each scan output from a buffer of its own,
-which separates these loads from the logic, but no layout with those buffers has been routed yet.
+which separates these loads from the logic. On F3, which has those buffers, every output agrees with flat timing.
 
 .. list-table:: Earliest clock-to-output by group, from the clock pin (F1)
    :header-rows: 1
@@ -333,6 +333,10 @@ FF, while the other APB outputs are within 1.3 ps. Both sides carry the constrai
 the view leaves that load out of the ``apb_prdata[22]`` arc, as described under Timing with the views. With
 ``scan_out[15]`` open, flat timing gives 200.4, 145.6 and 115.3 ps, within 0.7 ps of the view. The failure is left
 in, because a Liberty view cannot carry the load of one pin into the arc of another.
+
+F3 drives every scan output from a buffer of its own. On its views, written with the parasitics of S7, all 83
+comparisons pass at SS, TT and FF after the broken case fails as it must. The APB outputs are within 1.2 ps of flat
+timing (``apb_prdata[29]`` at SS, 194.1 ps flat and 193.0 ps view) and the scan outputs within 0.4 ps.
 
 Resets
 ------

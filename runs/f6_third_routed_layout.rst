@@ -235,3 +235,9 @@ data pins over 90 ps at SS (1,420 of them under 100 ps), and 338 instances (0.27
 4,395 (3.53%) with another 10 ps of margin. Three of the endpoints under 10 ps of hold have under 50 ps of setup
 (``g_cluster[1].u_port.request_count[1]`` at 11.7 ps, ``u_snoop.issue_line[22]`` at 39.6 ps and
 ``u_snoop.issue_invalidate`` at 41.5 ps).
+
+The hand-off views of F3 (``make check-views`` with the parasitics of S7) pass all 83 comparisons at SS, TT and FF
+after the broken case fails on its four rules. On F2 the view of ``apb_prdata[22]`` was 19.5 ps early at SS, because
+``scan_out[15]`` hung on the flip-flop output that also fed ``apb_prdata[22]``, and a Liberty arc cannot carry the
+load of another port. With its own buffer on every scan output, F3's APB outputs lie within 1.2 ps of flat timing
+(``apb_prdata[29]`` at SS, 194.1 ps flat and 193.0 ps view).

@@ -140,10 +140,10 @@ the full flow's placement (41 minutes in run P11) runs only outside CI.
 - Revision B is not routed, timed on routed wires, filled, streamed or signed off. Its placement step completes on
   F2 since ddd85a7, and its route has the same memory limit as the ECO's. Its checks have been run only on their
   broken cases.
-- The hand-off views of F2 agree with flat timing within 5 ps or 3% at SS, TT and FF on every port group except
-  `apb_prdata[22]`, whose view is 19.5 ps early at SS because `scan_out[15]` hung on the same flip-flop output and a
-  Liberty arc cannot carry another port's load (doc/integration.rst). F3 drives each scan output from a buffer of its
-  own. The views carry no derate and only the late clock-to-output, because `write_timing_model` writes no early
+- The hand-off views of F3 agree with flat timing within 5 ps or 3% at SS, TT and FF on every port group (`make
+  check-views` on F3 with the parasitics of S7). On F2 `apb_prdata[22]` was 19.5 ps early at SS because
+  `scan_out[15]` hung on the same flip-flop output and a Liberty arc cannot carry another port's load
+  (doc/integration.rst); F3 drives each scan output from a buffer of its own. The views carry no derate and only the late clock-to-output, because `write_timing_model` writes no early
   arc, so a receiver's hold check on them is optimistic by up to 269.5 ps at SS. They turn the reset bounds into
   setup arcs. doc/integration.rst gives the figures to use instead. Revision B has no views, and no shift-mode
   Liberty is written.
