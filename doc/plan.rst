@@ -404,7 +404,8 @@ Run S6 measured 3.72% on VDD and 3.67% on VSS. The worst points lay at the east 
 of the SRAMs, where the SRAM clock buffers sit next to the macros' clock pins. The core grid drops every M5 strap that
 falls inside a macro's halo, so with a 10.8 um pitch a channel row was fed from one strap up to 10 um from its end,
 through M1 and M2 rails 18 nm wide. The M5 pitch is therefore 5.4 um, which puts a strap within about 5 um of every
-channel row's end. Doubling the strap count takes about 3% more of the M5 tracks.
+channel row's end. Doubling the strap count takes about 3% more of the M5 tracks. Run S7 measured 2.29% on VDD and
+1.99% on VSS with the denser grid.
 
 Revision B
 ----------
