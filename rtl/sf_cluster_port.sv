@@ -50,69 +50,50 @@ module sf_cluster_port
   logic accept;
   logic skid_valid;
   logic [1:0] request_count;
-  logic [1:0] count_kept;
-  logic [1:0] count_popped;
-  logic head_open;
-  logic head_take;
-  logic skid_open;
+  logic [1:0] request_count_next;
+  logic head_load;
+  logic skid_load;
   logic head_clk;
   logic skid_clk;
   request_t skid;
 
   assign req_ready = ready_reg & rst_n;
   assign accept = req_valid & req_ready;
-
-  // Count both outcomes ahead of head_pop, which comes late from the pipe's issue decision
-  assign count_kept = request_count + {1'b0, accept};
-  assign count_popped = count_kept - 2'd1;
+  assign request_count_next = request_count + {1'b0, accept} - {1'b0, head_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_count <= '0;
       ready_reg <= 1'b0;
-    end else if (head_pop) begin
-      request_count <= count_popped;
-      ready_reg <= init_done & (count_popped != 2'd2);
     end else begin
-      request_count <= count_kept;
-      ready_reg <= init_done & (count_kept != 2'd2);
+      request_count <= request_count_next;
+      ready_reg <= init_done & (request_count_next != 2'd2);
     end
   end
 
   assign head_valid = request_count != 2'd0;
   assign skid_valid = request_count == 2'd2;
 
-  // Open both clock gates on any load that is possible before head_pop is known. The head holds through its data
-  // mux when it is not taken, and the spare entry is read only while skid_valid, so a load into it that the same
-  // cycle's pop makes unnecessary is never seen. A full buffer accepts nothing, since req_ready is then low.
-  assign head_open = skid_valid | accept;
-  assign head_take = ~head_valid | head_pop;
-  assign skid_open = accept & head_valid;
+  // Refill the head from the spare entry first, so requests stay in order
+  assign head_load = (~head_valid | head_pop) & (skid_valid | accept);
+  assign skid_load = accept & head_valid & (skid_valid | ~head_pop);
 
   sf_clock_gate u_head_gate (
     .clk(clk),
-    .enable(head_open),
+    .enable(head_load),
     .test_enable(test_enable),
     .gated_clk(head_clk)
   );
 
   sf_clock_gate u_skid_gate (
     .clk(clk),
-    .enable(skid_open),
+    .enable(skid_load),
     .test_enable(test_enable),
     .gated_clk(skid_clk)
   );
 
-  // Refill the head from the spare entry first, so requests stay in order. Keep the refill choice apart, so that
-  // head_pop meets only the hold mux.
-  (* keep *) request_t head_next;
-
-  assign head_next = skid_valid ? skid : incoming;
-
   always_ff @(posedge head_clk) begin
-    if (head_take) begin
-      head <= head_next;
-    end
+    head <= skid_valid ? skid : incoming;
   end
 
   always_ff @(posedge skid_clk) begin

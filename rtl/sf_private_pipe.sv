@@ -241,9 +241,11 @@ module sf_private_pipe
   logic port_free;
   request_t source;
   logic source_valid;
+  logic cluster_ready;
   logic cluster_issue;
   logic refetch_issue;
   logic snoop_go;
+  logic issue;
   operation_t issue_op;
 
   assign port_free = init_done && !s3_write;
@@ -251,23 +253,13 @@ module sf_private_pipe
   assign source_valid = replay_valid ? replay_armed : req_valid;
   assign check_line = source.line;
 
-  // Settle everything but the late inputs first. Synthesis maps each unit on its own and takes every input as
-  // early, so without these cuts it buries check_hold and snoop_want deep in the issue logic, where they missed
-  // setup at the port's clock gates and at the SRAM enables (runs G9 and S6).
-  (* keep *) logic snoop_open;
-  (* keep *) logic cluster_open;
-  (* keep *) logic pop_open;
-  (* keep *) logic enable_early;
-
-  assign snoop_open = port_free && !refetch_want;
-  assign cluster_open = snoop_open && answer_credits != 4'd0 && room && !replay_risk && source_valid;
-  assign pop_open = cluster_open && !replay_valid;
-  assign enable_early = !init_done || s3_write || refetch_want;
-
   assign refetch_issue = port_free && refetch_want;
-  assign snoop_go = snoop_issue && snoop_open;
-  assign cluster_issue = cluster_open && !snoop_want && !check_hold;
-  assign req_pop = pop_open && !snoop_want && !check_hold;
+  assign snoop_go = snoop_issue && port_free && !refetch_want;
+  assign cluster_ready = port_free && !refetch_want && !snoop_want && answer_credits != 4'd0 && room
+                      && !replay_risk && source_valid;
+  assign cluster_issue = cluster_ready && !check_hold;
+  assign req_pop = cluster_issue && !replay_valid;
+  assign issue = refetch_issue || snoop_go || cluster_issue;
 
   // Select the operation fields with early selects, so check_hold gates only the enables
   always_comb begin
@@ -287,10 +279,8 @@ module sf_private_pipe
     end
   end
 
-  // SRAM port. Enable a read for every snoop that wants to issue, whether or not all four pipes offer their slot,
-  // so that the enable does not wait for the round trip through the snoop controller. Such a read that does not
-  // issue writes nothing and its row is never used.
-  assign sram_enable = enable_early || (snoop_open && snoop_want) || (cluster_open && !snoop_want && !check_hold);
+  // SRAM port
+  assign sram_enable = !init_done || s3_write || issue;
   assign sram_write = !init_done || s3_write;
   assign sram_write_data = init_done ? s3_row : '0;
 

@@ -99,46 +99,17 @@ module sf_snoop_ctrl
   logic [ENTRIES-1:0][3:0] pipe_next;
   logic [ENTRIES-1:0] bank_next;
 
-  // Next entry to issue, kept in its own register so that the tracker and BIQ compares start at a flop. Both
-  // candidates are read ahead of issue, which comes late from the pipes' slots, and issue picks one last.
-  logic [3:0] step_pointer;
-  logic [LINE_W-1:0] stay_line;
-  logic [LINE_W-1:0] step_line;
-  logic stay_invalidate;
-  logic step_invalidate;
+  // Next entry to issue, kept in its own register so that the tracker and BIQ compares start at a flop
   logic [LINE_W-1:0] issue_line;
   logic issue_invalidate;
-  logic [3:0] issue_bank;
 
-  assign step_pointer = issue_pointer + 4'd1;
-
-  always_comb begin
-    if (issue_pointer == tail) begin
-      stay_line = home_line;
-      stay_invalidate = home_invalidate;
-    end else begin
-      stay_line = entry_line[issue_pointer[2:0]];
-      stay_invalidate = entry_invalidate[issue_pointer[2:0]];
-    end
-    if (step_pointer == tail) begin
-      step_line = home_line;
-      step_invalidate = home_invalidate;
-    end else begin
-      step_line = entry_line[step_pointer[2:0]];
-      step_invalidate = entry_invalidate[step_pointer[2:0]];
-    end
-  end
-
-  // Register the bank decoded as well, so that want does not wait for the tracker and BIQ loads of issue_line
   always_ff @(posedge clk) begin
-    if (issue) begin
-      issue_line <= step_line;
-      issue_invalidate <= step_invalidate;
-      issue_bank <= 4'b0001 << step_line[1:0];
+    if (next_issue == tail) begin
+      issue_line <= home_line;
+      issue_invalidate <= home_invalidate;
     end else begin
-      issue_line <= stay_line;
-      issue_invalidate <= stay_invalidate;
-      issue_bank <= 4'b0001 << stay_line[1:0];
+      issue_line <= entry_line[next_issue[2:0]];
+      issue_invalidate <= entry_invalidate[next_issue[2:0]];
     end
   end
 
@@ -161,7 +132,7 @@ module sf_snoop_ctrl
     end
   end
 
-  assign want = pending & check_valid & check_clear & (|(bank_ready & issue_bank)) & init_done;
+  assign want = pending & check_valid & check_clear & bank_ready[issue_line[1:0]] & init_done;
   assign issue = want & (&slot);
   assign line = issue_line;
   assign invalidate = issue_invalidate;
