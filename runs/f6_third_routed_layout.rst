@@ -241,3 +241,60 @@ after the broken case fails on its four rules. On F2 the view of ``apb_prdata[22
 ``scan_out[15]`` hung on the flip-flop output that also fed ``apb_prdata[22]``, and a Liberty arc cannot carry the
 load of another port. With its own buffer on every scan output, F3's APB outputs lie within 1.2 ps of flat timing
 (``apb_prdata[29]`` at SS, 194.1 ps flat and 193.0 ps view).
+
+An RTL change for the setup misses (runs P12, C24, G10)
+-------------------------------------------------------
+
+The misses of G9 and S7 all leave ``replay_valid`` of a private pipeline, which selects between the replay register
+and the port's head request, and cross the issue decision (``room``, ``check_hold``, ``cluster_issue``) into the
+port's head and skid clock gate enables, its ready register and the SRAM enables. 750cee6 restructured that logic
+with the same behaviour at the ports: the port's gates open on any possible load and the head holds through a data
+mux, the count and ready register are formed for both pop outcomes, the issue logic is cut at four kept wires so
+that ``check_hold`` and ``snoop_want`` enter only the last gates, and the snoop controller forms both next lines
+ahead of ``issue``. The sign-off's design, bench and mutant checks passed as on the old RTL (30 of 30 mutants,
+18 of 20 in control, the same two survivors), the four-state check passed, and a lockstep simulation of the old and
+new RTL (8 seeds of 20,000 cycles, run outside the repository) found no difference at the ports. In ideal-clock
+timing of the synthesized netlist at SS those endpoints gained 135 to 239 ps, for 0.79% more cells.
+
+The flow of 7490dfa (with the second transition repair) was run on it in its own folder at 8 threads:
+
+.. list-table:: The RTL of 750cee6 against that of F3
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Old RTL (P11, C23, G9)
+   * - P12, placement, 2,751 s
+     - -136.6
+     - -68,391.7
+     - 1.3
+     - -69.5, -2,545.9, 2.9
+   * - C24, clock tree and repair, 553 s
+     - -0.2
+     - -0.4
+     - 9.7
+     - 0.0, 0.0, 9.7
+   * - G10 before repair
+     - -28.1
+     - -3,641.3
+     - 2.8
+     - -30.1, -3,849.5, 2.0
+   * - G10, 1,222 s
+     - -15.5
+     - -272.9
+     - 6.8
+     - -14.0, -53.1, 6.6
+
+P12's worst paths are the scan enable's buffer tree with ideal clocks, which the clock tree stage repairs. At global
+route the late decision no longer ends at the clock gates but at the port's head register inputs (``replay_valid``
+of pipeline 1 to ``head[20]``, -28.1 ps before repair, -10.7 ps after on pipeline 2), through the same buffered
+fanout of ``replay_valid`` into the request select whose line the conflict compares read, and a path from the snoop
+controller's ``head`` to the port's snoop entries leads at -15.5 ps. The ideal-clock gains came from logic depth,
+while the placed design spends its time in buffering across the die. The change was reverted (0c6e6eb). A fix must
+make the conflict compares independent of ``replay_valid``, for example by comparing both request sources and
+selecting last.
+
+G10's final estimate had no pin over the 120 ps limit, against 16 in G9 (10 of them clock leaf buffer inputs),
+with the second transition repair of 7490dfa. The two changes were not run apart, so G10's larger TNS cannot be assigned to one of them.

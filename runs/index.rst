@@ -361,6 +361,36 @@ the testbench. A dash means that the stage was not reached, so the figure does n
      - -
      - 0
      - not read
+   * - P12
+     - 750cee6 (reverted), 7490dfa
+     - Placement of the restructured RTL, 2,751 s
+     - not counted
+     - -136.6
+     - -68,391.7
+     - 1.3
+     - -
+     - -
+     - 32,237, 55%
+   * - C24
+     - 750cee6 (reverted), 7490dfa
+     - Clock tree and repair, 553 s
+     - not counted
+     - -0.2
+     - -0.4
+     - 9.7
+     - -
+     - -
+     - not read
+   * - G10
+     - 750cee6 (reverted), 7490dfa
+     - Global route and repair with the second transition repair, 1,222 s
+     - not counted
+     - -15.5
+     - -272.9
+     - 6.8
+     - none (no congestion report)
+     - -
+     - 33,311, 57%
 
 .. list-table:: Workload runs
    :header-rows: 1

@@ -27,9 +27,10 @@ from a buffer of its own, and has M5 power straps every 5.4 um, which took the w
 misses has no detailed route at full size (runs E3 and E4), so `make final` still builds from the routed database.
 The records are in [runs/f6_third_routed_layout.rst](runs/f6_third_routed_layout.rst).
 
-The RTL at 750cee6 takes the late issue decision off the endpoints that miss setup, with the same behaviour at the
-ports: the sign-off's bench and mutants pass as before. It gains 135 to 239 ps on those endpoints in ideal-clock
-timing of its netlist, and has not yet been routed, so the figures of F3 and S7 are those of the RTL of 16ed8ff.
+An RTL change that took the late issue decision off the missing endpoints (750cee6) gained 135 to 239 ps on them in
+ideal-clock timing of its netlist, but at global route (run G10) the misses only moved to the cluster port's head
+register inputs, with WNS -15.5 ps against G9's -14.0 ps, so it was reverted (0c6e6eb). The RTL at HEAD is that of
+F3.
 
 Revision B has its timing ECO (`make rev-b`), its own limits and sign-off configuration
 (`signoff/beaminster_sf_b.toml`) and a size check. Its placement step now completes on F2 (1,015 instances added,
@@ -39,7 +40,8 @@ layout (runs B1 and B2 on F1), so B has no routed timing, GDS or sign-off yet
 ([runs/b1_revision_b.rst](runs/b1_revision_b.rst)).
 
 The RTL was frozen at 16ed8ff. From that commit on, RTL changes only for a reason from a report, a review or a failing
-test, and the commit names it. 750cee6 is such a change, for the setup misses of runs S6 and G9.
+test, and the commit names it. 750cee6 was such a change, for the setup misses of runs S6 and G9, and 0c6e6eb
+reverts it on the report of G10.
 
 ## Targets
 
@@ -124,11 +126,13 @@ the full flow's placement (41 minutes in run P11) runs only outside CI.
   southwest clock pin estimates under about 330 ps (runs/f4_clock_tree_rebuild.rst).
 - Setup misses by 19.1 ps on 12 endpoints: `replay_valid` of the private pipelines through about 30 levels of the
   issue decision into the cluster port's head and skid clock gate enables, its ready register and the SRAM enables.
-  Hold misses by 5.9 ps at FF from `scan_in[7]` (S7). The RTL of 750cee6 addresses the setup misses and has not been
-  routed.
+  Hold misses by 5.9 ps at FF from `scan_in[7]` (S7). Moving the decision to the last gates in the RTL (750cee6,
+  reverted) only moved the misses to the port's head register inputs (G10), because `replay_valid` selects the
+  request whose line the conflict compares read. The compares would have to stop waiting for that select.
 - 19 data pins exceed 120 ps at SS (worst 163.8 ps) on three nets that placement buffers drive over 110 to 131 um.
-  The global routes' estimate put them at 120.2 ps or less, and the flow repairs transition before its last global
-  route, not after it.
+  The global routes' estimate put them at 120.2 ps or less, and the flow repaired transition before its last global
+  route, not after it. It now repairs after it as well (7490dfa), which left no pin over the limit at global route
+  in G10, not yet routed.
 - The ECO stage has no detailed route at full size. Its held-wire route left 82,431 violations after iteration 0
   (run E3), and a plain detailed route of the ECO database grew to 43.6 GB at a fifth of iteration 0 and was stopped
   by the kernel (run E4). `make final` therefore builds from the routed database without the ECO.
