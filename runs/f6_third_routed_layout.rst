@@ -219,8 +219,8 @@ removed, the checks that would still fail are slack and electrical, which stay o
      - 16,166, 105.9
      - 16,174, 106.0
 
-The setup misses are the late issue decision of G9, now 5 ps worse after routing. The RTL of 750cee6 moves that
-decision off these endpoints and is not yet laid out. The 19 transition misses sit on three nets that placement
+The setup misses are the late issue decision of G9, now 5 ps worse after routing. An RTL change for them is recorded
+below. The 19 transition misses sit on three nets that placement
 buffers drive over 110 to 131 um (net20653, net21635 and net22407): on the global routes' estimate they were at
 120.2 ps or less, and the flow repairs transition before its last global route, not after it.
 
