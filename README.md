@@ -25,7 +25,8 @@ from a buffer of its own, and has M5 power straps every 5.4 um, which took the w
 2.29%. The clock tree still misses 350 ps and 80 ps (399.4 ps and 95.5 ps at SS), after three attempts recorded in
 [runs/f4_clock_tree_rebuild.rst](runs/f4_clock_tree_rebuild.rst). The ECO that would repair the last timing
 misses has no detailed route at full size (runs E3 and E4), so `make final` still builds from the routed database.
-The records are in [runs/f6_third_routed_layout.rst](runs/f6_third_routed_layout.rst).
+The flow at HEAD also repairs transition after its last global route (7490dfa), which G10 ran and no routed layout
+has yet. The records are in [runs/f6_third_routed_layout.rst](runs/f6_third_routed_layout.rst).
 
 An RTL change that took the late issue decision off the missing endpoints (750cee6) gained 135 to 239 ps on them in
 ideal-clock timing of its netlist, but at global route (run G10) the misses only moved to the cluster port's head
