@@ -4,6 +4,8 @@
 set repair_corners {SS FF}
 set setup_margin 5
 set hold_margin 10
+# More hold margin on the scan inputs at global route, see grt.tcl
+set port_hold_margin 15
 # A cap on the count of hold buffers, against runaway repair; their area is judged separately
 set max_hold_buffer_percent 25
 

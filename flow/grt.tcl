@@ -22,7 +22,20 @@ report_stage_timing grt_pre_repair $repair_corners propagated
 # of 65535), so the moved cells are legalized and everything is routed again.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Repair the scan inputs' hold against arrivals earlier than the constraints by
+# $port_hold_margin ps, in this stage only. Each runs through buffers alone to the SI
+# pin of a chain's first register, and routing took about 18 ps of hold at FF from
+# the global routes' estimate on scan_in[7] (runs G9 and S7: 11.8 ps estimated at SS
+# and about 12 ps at FF, -5.9 ps at FF on the sign-off parasitics). The written
+# constraints keep the arrivals of the SDC, whose reference pins are reused here.
+set scan_in_clk {}
+for {set chain 0} {$chain < 15} {incr chain} { lappend scan_in_clk "scan_in\[$chain\]" }
+set_input_delay {*}$clk_outside -min -$port_hold_margin [get_ports $scan_in_clk]
+set_input_delay {*}$pclk_outside -min -$port_hold_margin [get_ports {scan_in[15]}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_hold_buffer_percent
+set_input_delay {*}$clk_outside -min 0 [get_ports $scan_in_clk]
+set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[15]}]
 detailed_placement
 global_connect
 check_placement -verbose
@@ -33,6 +46,11 @@ global_route -congestion_report_file $reports/congestion_repaired.rpt -allow_con
 # routed (run S7).
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# Win back the setup that those buffers cost: without this, the scan enable nets that
+# they split ended 15 ps short and the TNS grew from -53.1 to -254.9 ps (runs G9 and
+# G11). Then mend the hold that setup repair takes.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_hold_buffer_percent
 detailed_placement
 global_connect
 check_placement -verbose
