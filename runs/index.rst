@@ -391,6 +391,56 @@ the testbench. A dash means that the stage was not reached, so the figure does n
      - none (no congestion report)
      - -
      - 33,311, 57%
+   * - G11
+     - 7490dfa and the scan input margin of 0a52994, on C23
+     - Global route and repair with the second transition repair and no repair after it, 6 threads, 970 s
+     - not counted
+     - -19.9
+     - -254.9
+     - 4.4
+     - none (no congestion report)
+     - -
+     - 33,267, 57%
+   * - P13
+     - a copy of ``replay_valid`` for the check select (not kept), 8 threads
+     - Placement, 1,856 s
+     - not counted
+     - -217.1
+     - -104,788.1
+     - 2.6
+     - -
+     - -
+     - 32,145, 55%
+   * - C25
+     - as P13
+     - Clock tree and repair, 325 s
+     - not counted
+     - 0.0
+     - 0.0
+     - 9.2
+     - -
+     - -
+     - 33,199, 57%
+   * - G12
+     - as P13, flow of 7490dfa with the scan input margin
+     - Global route and repair, 839 s
+     - not counted
+     - -17.0
+     - -1,627.3
+     - 6.1
+     - none (no congestion report)
+     - -
+     - 33,256, 57%
+   * - G13
+     - 0a52994, on C23
+     - Global route and repair, with setup and hold repair after the second transition repair, 6 threads, 1,014 s
+     - not counted
+     - -3.8
+     - -3.8
+     - 6.2
+     - none (no congestion report)
+     - -
+     - 33,273, 57%
 
 .. list-table:: Workload runs
    :header-rows: 1
@@ -442,6 +492,7 @@ Records
    b1_revision_b
    f5_second_routed_layout
    f6_third_routed_layout
+   f7_fourth_routed_layout
 
 ``runs/signoff.csv`` holds the figures of run S7 on F3, written by ``signoff run --record``. The ``record`` check compares
 every later whole run with it.
