@@ -55,7 +55,7 @@ clock tree starts at each pin. Balance the mesh stop and the L3 slice to the blo
 below. The arrivals are measured from the pin with no driver, so your own clock driver comes on top. They carry no
 derate.
 
-.. list-table:: Clock arrival at the register and SRAM clock pins (F1)
+.. list-table:: Clock arrival at the register and SRAM clock pins in ps (F4 with the parasitics of S8)
    :header-rows: 1
 
    * - Clock
@@ -65,50 +65,52 @@ derate.
      - Reference register
    * - ``clk``
      - SS
-     - 324.0
-     - 468.9
-     - 381.3
+     - 264.2
+     - 368.9
+     - 333.6
    * - ``clk``
      - TT
-     - 257.1
-     - 386.2
-     - 304.9
+     - 212.6
+     - 301.5
+     - 264.7
    * - ``clk``
      - FF
-     - 222.5
-     - 343.6
-     - 266.0
+     - 185.4
+     - 267.6
+     - 228.9
    * - ``pclk``
      - SS
-     - 80.3
-     - 92.7
-     - 89.4
+     - 73.5
+     - 82.7
+     - 103.4
    * - ``pclk``
      - TT
-     - 63.1
-     - 69.8
-     - 67.4
+     - 57.4
+     - 64.7
+     - 77.5
    * - ``pclk``
      - FF
-     - 52.7
-     - 57.7
+     - 49.2
      - 55.7
+     - 63.9
 
-The reference register is the one that the ``func`` constraints count their port budgets from
-(``g_cluster[2].u_pipe.s2_row[1]$_DFF_P_/CLK`` for ``clk``, ``u_apb.held_address[2]$_DFF_P_/CLK`` for ``pclk``). The
-constraints chose it, when they were read on the layout, as the register nearest the mean arrival at every corner.
-The Liberty views give the earliest and latest arrival as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
-clock pin. With the block's 5% derate and the input driver of its constraints, ``make check-clock-tree`` measured
-507.2 ps of insertion delay and 138.4 ps of skew at SS (F1 with the parasitics of S4), against targets of 350 ps and
-80 ps. The clock tree of revision A is being rebuilt with its nets on the upper layers, so these arrivals will
-change.
+The earliest and latest arrivals are those of the Liberty views, ``min_clock_tree_path`` and ``max_clock_tree_path``
+on each clock pin, from the pin with no driver (``make check-views`` on F4, which finds flat timing equal to them).
+The reference register is the one that the hand-off ``func`` constraints count their port budgets from
+(``g_cluster[3].u_pipe.release_index[2]$_DFF_P_/CLK`` for ``clk``, ``u_apb.apb_prdata[18]$_SDFF_PN0_/CLK`` for
+``pclk``); the constraints chose it, when they were read on the layout, as the register nearest the mean arrival at
+every corner. Its arrival in the table is the mean of its early and late arrival in flat timing with the
+constraints' BUFx2 driver on the clock pin and no derate, so it can lie above the driverless latest arrival, as for
+``pclk``. With the block's 5% derate and that driver, ``make check-clock-tree`` measured 402.3 ps of insertion delay
+and 97.7 ps of skew at SS (F4 with the parasitics of S8), against targets of 350 ps and 80 ps, which the block does
+not meet.
 
 Port budgets and loads
 ----------------------
 
 Each budget is a share of the period of the port's clock, and counts from the clock arrival at the reference
 register. An input with a 444.4 ps budget must therefore settle at the pin no later than 444.4 ps after the clock edge
-reaches the reference register, which at SS is 381.3 + 444.4 = 825.7 ps after the edge at the ``clk`` pin (F1). The
+reaches the reference register, which at SS is 333.6 + 444.4 = 778.0 ps after the edge at the ``clk`` pin (F4). The
 minimum input and output delays are 0 ps against the same register, so an input must hold until the clock edge has
 reached it, and an output may change as soon as the edge has reached it.
 

@@ -101,3 +101,135 @@ reduction and the issue logic, and the clock gate's clock pin is 150 ps earlier 
 the second repair that G12 did not have, the RTL of F3 reaches -3.8 ps at global route (G13), so the copy was not
 kept and the RTL at 0a52994 is that of F3. A change that would remove the cause must shorten the wire between the
 pipes and the tracker or end the decision at a register instead of a clock gate.
+
+Detailed routing and final database (runs R5 and F4)
+----------------------------------------------------
+
+R5 routed G13 at 10 threads in 6,646 s (``make final`` from the worktree of 0a52994) and ended with no violation at
+iteration 7, as R4 did:
+
+.. list-table:: Detailed routing at 10 threads, violations and memory (R5 against R4)
+   :header-rows: 1
+
+   * - Iteration
+     - R5 violations
+     - R5 minutes
+     - R4 violations
+   * - 0
+     - 33,443
+     - 26.0
+     - 33,983
+   * - 1
+     - 5,076
+     - 39.8
+     - 5,184
+   * - 2
+     - 3,758
+     - 23.3
+     - 3,847
+   * - 3
+     - 136
+     - 12.8
+     - 195
+   * - 4 to 7
+     - 7, 3, 3, 0
+     - 3.2
+     - down to 0
+
+The peak was 41,030 MB (R4: 41,798 MB), reached in iteration 1; after iteration 0 the router holds 36.6 GB and keeps
+it to the end. Iteration 0's violations are almost all in the lower layers, 63% of them on M2, and none is of a
+macro pin class:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0    405      0    337      0     10      0      6
+   EOL                  0   1768      0    660      0    201      0     19      0      1      0
+   Metal Spacing      462    948      0   1748      0    476      0    206      0      8      0
+   Recheck             31   4075      0   2709      0    756      0    135      0      7      0
+   Short                0   3495    152   1313     24    408     34    214      3     10      0
+   eolKeepOut           0   9831      0   2073      0    852      0     63      0      3      0
+
+Memory rose with the share of iteration 0 that was done (13.4 GB at 10%, 23.7 GB at 20%, 29.5 GB at 50%, 36.0 GB
+at 90%), which fits data that grows with the routed wires and vias (890,601 um and 1,321,443 vias after
+iteration 0), not with the violations, of which there were none at 20%.
+
+The final stage (142 s) and stream (23 s) followed. On the flow's own extraction at SS:
+
+.. code-block:: text
+
+   Stage final, corners SS, mode func, clocks propagated
+   setup WNS -10.8 ps
+   setup TNS -22.0 ps
+   worst hold slack 20.0 ps
+
+Four endpoints miss. Three are ``answer_credits`` of pipeline 2, from the head register of cluster port 2
+(``head[8]``) through the tracker compare and the issue decision (-10.8, -8.5 and -1.7 ps), with the launch clock
+at 362.7 ps and the capture clock at 325.6 ps; the fourth is the snoop issue line into an SRAM enable of pipeline
+3 (-1.0 ps). The replay paths, which F3 missed by up to 19.1 ps, meet by 3.0 ps or more. Six data pins are over
+120 ps (worst 127.7 ps on ``place22727/A``; F3: 19, worst 163.8 ps). On the same extraction at FF, with the
+functional constraints read after the parasitics, the worst hold is -0.6 ps on one endpoint
+(``g_cluster[0].u_pipe.s1_op[9]`` D) and ``scan_in[7]`` meets. The same FF session on F3's database gives -5.9 ps at
+``scan_in[7]``, S7's figure, so the session predicts the sign-off's hold at FF.
+
+Sign-off of F4 (run S8)
+-----------------------
+
+The whole sign-off ran on F4 from the worktree of 0a52994 with ``--record`` in 3,144 s and ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN beaminster_sf (not signed off): 26 passed; open: slack, electrical; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+   fail setup/func/SS: -0.010806 ns (at least 0), g_cluster[2].u_port.head[8]$_DFF_P_/QN to
+        g_cluster[2].u_pipe.answer_credits[2]$_SDFF_PN0_/D; 4 of 46085 endpoints miss, by 0.02198 ns in all
+   fail hold/func/FF: -0.000606 ns (at least 0), g_cluster[0].u_port.head[0]$_DFF_P_/QN to
+        g_cluster[0].u_pipe.s1_op[9]$_SDFF_PP0_/D; 1 of 46019 endpoints miss, by 0.000606 ns in all
+   fail slew/func/SS: 6 pins over; worst place22727/A 0.1277 ns (at most 0.12), _173217_/A 0.1275 ns (at most 0.12)
+
+So both open checks stand as the flow's own extraction predicted. Every other check passed, with the pending rows
+of slack and electrical from S7, which S8's misses still sit under; the rows now carry S8's figures. The drc check
+ran the deck on 126 of 630 windows and left 51,438 markers in the 17 rules that it does not judge. IR drop is
+2.29% on VDD and 1.99% on VSS, as on F3, and power 106 mW on the workload at TT. The record in
+``runs/signoff.csv`` is S8's: setup -10.806 ps, hold -0.606 ps, cell area 16,188.5 um2, wire length 886,895 um,
+power 105.979 mW.
+
+The project's checks on F4, with the parasitics of S8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-cells``
+     - PASS: SLVT 14.2% (17,686 of 124,649 cells), hold buffers 3.57% of cell area (7,937 cells); broken case fails
+   * - ``make check-clock-tree``
+     - FAIL: insertion 402.3 ps and skew 97.7 ps at SS (FF 287.9 ps and 80.0 ps, TT 326.4 ps and 84.8 ps); in
+       ``signoff/pending``
+   * - ``make check-scan``
+     - PASS: 16 of 16 chains shift, 14,717 scan flops; broken case fails
+   * - ``make handoff``, ``make check-views``
+     - PASS: 83 of 83 comparisons at SS, TT and FF; broken case fails on its 4 rules
+   * - ``make report-rev-b-sizing``
+     - 3,597 scan shift, 93 flop D, 45 port D and 174 SRAM data endpoints under 10 ps of hold at FF at B's limits
+       (6 under 0 ps), none at SS; 1,484 data pins over 90 ps (6 over 120 ps); 319 instances (0.26%) to reach
+       0 ps, 4,226 (3.39%) to reach 10 ps
+
+Revision B's placement step on F4
+---------------------------------
+
+``make build/rev_b/eco_placed.odb`` with ``REV_B_START`` and ``REV_B_SPEF_DIR`` set to F4 and S8's parasitics ran
+at 4 threads in 261 s:
+
+.. code-block:: text
+
+   [flow] rev_b_start: WNS -10.8 ps, TNS -22.0 ps, worst hold -5.6 ps
+   [flow] rev_b_start: 1500 pins over the transition limit
+   [INFO RSZ-0038] Inserted 931 buffers in 670 nets.
+   [INFO RSZ-0032] Inserted 33 hold buffers.
+   [flow] rev_b: 964 cells added to 132569, 0.73% of 3%
+   [flow] eco: 2265 nets changed, 1301 routed nets stripped, 0 changed cells without stored pin access
+   [flow] rev_b_placed: WNS -11.8 ps, TNS -106.6 ps, worst hold 2.0 ps
+   [flow] rev_b_placed: 18 pins over the transition limit
+
+The figures rest on the placement estimate for the changed nets. B was not routed.

@@ -8,36 +8,38 @@ node over a credit-based 128-bit link. It is implemented flat as `beaminster_sf`
 
 <img src="doc/images/routed.png" width="360" alt="Routed revision A: SRAMs along the west, north and south edges, logic and wiring in the centre">
 
-The picture is the routed revision A of run F3, made by `make routed-picture` from the flow's own report, with the
+The picture is the routed revision A of run F4, made by `make routed-picture` from the flow's own report, with the
 power grid hidden. `make picture` gives the placed design.
 
-**Revision A is not signed off, and revision B is not built to GDS.** The last routed layout is run F3, built by the
-flow of 7dbfcec (RTL of 16ed8ff) without its ECO. The whole `signoff` run on it (run S7, from ddd85a7) ends in
-SIGNOFF FAIL. Two checks miss: setup by 19.1 ps on 12 endpoints behind the private pipelines' issue decision and
-hold by 5.9 ps at FF on one scan input endpoint (slack), and 19 data pins over 120 ps on three long nets
-(electrical). Both are open in `signoff/pending`. The drc, ir, routing and record checks failed only because their
-pending rows from F2 had nothing left under them, and those rows are removed. So the deck's judged rules, routing,
-IR drop (2.29% on VDD, 1.99% on VSS) and the record (taken again by S7) now pass, with LVS, equivalence, gate-level
-simulation, port skew and the other checks. Only SIGNOFF PASS is a sign-off.
+**Revision A is not signed off, and revision B is not built to GDS.** The last routed layout is run F4, built by the
+flow of 0a52994 (RTL of 16ed8ff, the same as F3's) without its ECO. The whole `signoff` run on it (run S8, with
+`--record`) ends in SIGNOFF OPEN, which is not a sign-off. Two checks miss, both open in `signoff/pending`: setup
+by 10.8 ps on 4 endpoints behind the private pipelines' issue decision and hold by 0.6 ps at FF on one endpoint
+(slack), and 6 data pins over 120 ps, worst 127.7 ps, all on one 110 um net (electrical). Every other check of the
+command passes, among them DRC in the deck's judged rules, routing, LVS, equivalence, gate-level simulation, IR
+drop and the record. Only SIGNOFF PASS is a sign-off.
 
-Against F2, F3 keeps the clock trunk at the minimum width (no DRC or routing marker is left), drives each scan output
-from a buffer of its own, and has M5 power straps every 5.4 um, which took the worst static IR drop from 3.72% to
-2.29%. The clock tree still misses 350 ps and 80 ps (399.4 ps and 95.5 ps at SS), after three attempts recorded in
-[runs/f4_clock_tree_rebuild.rst](runs/f4_clock_tree_rebuild.rst). The ECO that would repair the last timing
-misses has no detailed route at full size (runs E3 and E4), so `make final` still builds from the routed database.
-The flow at HEAD also repairs transition after its last global route (7490dfa), which G10 ran and no routed layout
-has yet. The records are in [runs/f6_third_routed_layout.rst](runs/f6_third_routed_layout.rst).
+Against F3 (run S7: setup -19.1 ps on 12 endpoints, hold -5.9 ps, 19 pins over 120 ps up to 163.8 ps), F4 gains
+from two flow changes at global route (0a52994): setup and hold are repaired again after the second transition
+repair, which brought global route to -3.8 ps on one endpoint (run G13, against G9's -14.0 ps), and the scan
+inputs' hold is repaired with 15 ps more margin, which closed S7's hold miss at `scan_in[7]`. The replay paths that
+F3 missed now meet. The clock tree still misses 350 ps and 80 ps (402.3 ps and 97.7 ps at SS on F4), after three
+attempts recorded in [runs/f4_clock_tree_rebuild.rst](runs/f4_clock_tree_rebuild.rst). The ECO that would repair
+the last timing misses has no detailed route at full size (runs E3 and E4), so `make final` still builds from the
+routed database. The records are in [runs/f7_fourth_routed_layout.rst](runs/f7_fourth_routed_layout.rst).
 
-An RTL change that took the late issue decision off the missing endpoints (750cee6) gained 135 to 239 ps on them in
-ideal-clock timing of its netlist, but at global route (run G10) the misses only moved to the cluster port's head
-register inputs, with WNS -15.5 ps against G9's -14.0 ps, so it was reverted (0c6e6eb). The RTL at HEAD is that of
-F3.
+Two RTL changes for the issue decision were tried and not kept. The first (750cee6, reverted in 0c6e6eb) moved the
+decision to the last gates and only moved the misses to the cluster port's head register inputs at global route
+(run G10). The second gave the check select a register of its own and gained nothing before repair at global route
+(run G12: -32.1 ps against -30.1 ps), because the path's time is in the wire from the pipes to the tracker and back
+and in the clock gate's early clock; comparing both request sources in the tracker would have added 12,451 cells
+and outgrown the outline. The RTL at HEAD is that of F3 and F4.
 
 Revision B has its timing ECO (`make rev-b`), its own limits and sign-off configuration
-(`signoff/beaminster_sf_b.toml`) and a size check. Its placement step now completes on F2 (1,015 instances added,
-0.82% of the 3% allowed, setup and hold met on estimated parasitics), and on F3 it is estimated to need 338
-instances (0.27%) to reach its limits (`make report-rev-b-sizing`). B's detailed routing has not completed on any
-layout (runs B1 and B2 on F1), so B has no routed timing, GDS or sign-off yet
+(`signoff/beaminster_sf_b.toml`) and a size check. Its placement step on F4 adds 964 instances (0.73% of the 3%
+allowed) and ends at setup -11.8 ps, hold +2.0 ps and 18 pins over 90 ps on estimated parasitics, and on F4 it is
+estimated to need 319 instances (0.26%) to reach its limits (`make report-rev-b-sizing`). B's detailed routing has
+not completed on any layout (runs B1 and B2 on F1), so B has no routed timing, GDS or sign-off yet
 ([runs/b1_revision_b.rst](runs/b1_revision_b.rst)).
 
 The RTL was frozen at 16ed8ff. From that commit on, RTL changes only for a reason from a report, a review or a failing
@@ -48,26 +50,26 @@ reverts it on the report of G10.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Requests per 1000 cycles, sustained workload | at least 2000 | 2000 | S7 (bench `workload`) |
-| Private hit latency | at most 6 cycles | 6 | S7 (bench `latency`) |
-| Global lookup latency | at most 10 cycles | 10 | S7 (bench `latency`) |
-| Setup WNS at SS with 5% OCV | 0 ps or better | not met: -19.1 ps on 12 endpoints, extracted | S7 on F3 |
-| Hold at SS and FF, 5 ps uncertainty | 0 ps or better | not met: -5.9 ps at FF on 1 endpoint, extracted | S7 on F3 |
-| Data transition | at most 120 ps | not met: 19 pins over at SS on three long nets, worst 163.8 ps | S7 on F3 |
-| Clock transition | at most 80 ps | clock pins within the sign-off's 60 ps at TT; SS and FF not read | S7 on F3 |
-| Clock insertion delay at SS | at most 350 ps | not met: 399.4 ps, extracted (`make check-clock-tree`) | F3 with the parasitics of S7 |
-| Clock skew at SS | at most 80 ps | not met: 95.5 ps, extracted (`make check-clock-tree`) | F3 with the parasitics of S7 |
-| Port skew | within 5% of the period of the mean | met | S7 on F3 |
-| SLVT share of cells | at most 28% | 14.2% (`make check-cells`) | F3 |
-| Hold buffers, share of cell area | under 10% | 3.53%, 7,839 buffers (`make check-cells`) | F3 |
-| Static IR drop per rail | within 3% | 2.29% on VDD, 1.99% on VSS | S7 on F3 |
-| Starting utilization | 53% | 53% at floorplan, 57% routed | S7 on F3 |
+| Requests per 1000 cycles, sustained workload | at least 2000 | 2000 | S8 (bench `workload`) |
+| Private hit latency | at most 6 cycles | 6 | S8 (bench `latency`) |
+| Global lookup latency | at most 10 cycles | 10 | S8 (bench `latency`) |
+| Setup WNS at SS with 5% OCV | 0 ps or better | not met: -10.8 ps on 4 endpoints, extracted | S8 on F4 |
+| Hold at SS and FF, 5 ps uncertainty | 0 ps or better | not met: -0.6 ps at FF on 1 endpoint, extracted | S8 on F4 |
+| Data transition | at most 120 ps | not met: 6 pins over at SS on one 110 um net, worst 127.7 ps | S8 on F4 |
+| Clock transition | at most 80 ps | clock pins within the sign-off's 60 ps at TT; SS and FF not read | S8 on F4 |
+| Clock insertion delay at SS | at most 350 ps | not met: 402.3 ps, extracted (`make check-clock-tree`) | F4 with the parasitics of S8 |
+| Clock skew at SS | at most 80 ps | not met: 97.7 ps, extracted (`make check-clock-tree`) | F4 with the parasitics of S8 |
+| Port skew | within 5% of the period of the mean | met | S8 on F4 |
+| SLVT share of cells | at most 28% | 14.2% (`make check-cells`) | F4 |
+| Hold buffers, share of cell area | under 10% | 3.57%, 7,937 buffers (`make check-cells`) | F4 |
+| Static IR drop per rail | within 3% | 2.29% on VDD, 1.99% on VSS | S8 on F4 |
+| Starting utilization | 53% | 53% at floorplan, 57% routed | S8 on F4 |
 | Cells at synthesis | about 50,000 planned | 103,358 (the plan's size is corrected) | S4 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (`make mutants`) | b604aaf |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | S4 |
-| Scan chains shift | every chain | 16 of 16 on the final netlist (`make check-scan`, 5c07ac9) | F3 |
-| Revision B, instances added | at most 3% | 338, 0.27%, counted before repair (`make report-rev-b-sizing`); 1,015, 0.82%, placed by `make rev-b`'s first step on F2 | F3 with the parasitics of S7; F2 |
-| Revision B, data pins over 90 ps | none | 1,651 on F3 before B's repair; 29 after B's placement step on F2, estimated | F3 with the parasitics of S7; F2 |
+| Scan chains shift | every chain | 16 of 16 on the final netlist (`make check-scan`) | F4 |
+| Revision B, instances added | at most 3% | 319, 0.26%, counted before repair (`make report-rev-b-sizing`); 964, 0.73%, placed by `make rev-b`'s first step on F4 | F4 with the parasitics of S8 |
+| Revision B, data pins over 90 ps | none | 1,484 on F4 before B's repair; 18 after B's placement step on F4, estimated | F4 with the parasitics of S8 |
 
 The figures of each run are in [runs/index.rst](runs/index.rst). Figures from placement and global route rest on
 estimated parasitics and on the SRAMs' typical-only Liberty, so they are estimates. The plan derives the sizes and
@@ -121,32 +123,32 @@ the full flow's placement (41 minutes in run P11) runs only outside CI.
 
 ## Open items
 
-- The clock tree misses its targets: 399.4 ps of insertion delay and 95.5 ps of skew at SS on F3's sign-off
-  parasitics. Three attempts (the tuned tree builder, a distribution built by the flow, and the upper levels alone
-  on M6 and M7) estimate 388.9 to 426.6 ps. At the 0.6 ps per um that the trunk takes at SS, no tree from the
-  southwest clock pin estimates under about 330 ps (runs/f4_clock_tree_rebuild.rst).
-- Setup misses by 19.1 ps on 12 endpoints: `replay_valid` of the private pipelines through about 30 levels of the
-  issue decision into the cluster port's head and skid clock gate enables, its ready register and the SRAM enables.
-  Hold misses by 5.9 ps at FF from `scan_in[7]` (S7). Moving the decision to the last gates in the RTL (750cee6,
-  reverted) only moved the misses to the port's head register inputs (G10), because `replay_valid` selects the
-  request whose line the conflict compares read. The compares would have to stop waiting for that select.
-- 19 data pins exceed 120 ps at SS (worst 163.8 ps) on three nets that placement buffers drive over 110 to 131 um.
-  The global routes' estimate put them at 120.2 ps or less, and the flow repaired transition before its last global
-  route, not after it. It now repairs after it as well (7490dfa), which left no pin over the limit at global route
-  in G10, not yet routed.
+- The clock tree misses its targets: 402.3 ps of insertion delay and 97.7 ps of skew at SS on F4's sign-off
+  parasitics (F3: 399.4 ps and 95.5 ps). Three attempts (the tuned tree builder, a distribution built by the flow,
+  and the upper levels alone on M6 and M7) estimate 388.9 to 426.6 ps. At the 0.6 ps per um that the trunk takes at
+  SS, no tree from the southwest clock pin estimates under about 330 ps (runs/f4_clock_tree_rebuild.rst).
+- Setup misses by 10.8 ps on 4 endpoints (S8): `answer_credits` of pipeline 2 from cluster port 2's head register
+  through the tracker compare and the issue decision, and the snoop issue line into an SRAM enable of pipeline 3.
+  Hold misses by 0.6 ps at FF on `s1_op[9]` of pipeline 0. The path of the issue decision spends about 270 ps on the
+  wire from a pipe to the tracker and about 240 ps coming back, and ends at a clock gate whose clock is about 150 ps
+  earlier than the registers' (run G12). Two RTL attempts that kept the tracker where it is did not shorten it.
+- 6 data pins exceed 120 ps at SS (worst 127.7 ps), all on one 110 um net (S8). The flow's last transition repair
+  left none over the limit at global route (G13); routing added the rest, which only the ECO could repair.
 - The ECO stage has no detailed route at full size. Its held-wire route left 82,431 violations after iteration 0
   (run E3), and a plain detailed route of the ECO database grew to 43.6 GB at a fifth of iteration 0 and was stopped
   by the kernel (run E4). `make final` therefore builds from the routed database without the ECO.
-- Detailed routing of the whole block peaks at 41.8 GB at 10 threads (runs R3 and R4), against the aim of about
-  32 GB. About 37 GB of it does not depend on the thread count, and fixing glibc's mmap threshold did not change it
-  (run E4). Routing took 6,605 s on R4 and ended with no violation at iteration 7.
+- Detailed routing of the whole block peaks at 41.0 GB at 10 threads (run R5; R4: 41.8 GB), against the aim of
+  about 32 GB. About 37 GB of it does not depend on the thread count, fixing glibc's mmap threshold did not change it
+  (run E4), and it grows with the share of iteration 0 that is routed, before any violation appears (R5). Iteration
+  0's 33,443 violations are spacing, end-of-line and short markers in the lower layers, 63% of them on M2, none of
+  a macro pin class. Routing took 6,646 s on R5 and ended with no violation at iteration 7.
 - The drc check ran the deck on 126 of the die's 630 windows, as the sign-off does by default, and does not judge
-  17 rules that stock blocks also break (51,552 markers on F3).
+  17 rules that stock blocks also break (51,438 markers on F4).
 - Revision B is not routed, timed on routed wires, filled, streamed or signed off. Its placement step completes on
-  F2 since ddd85a7, and its route has the same memory limit as the ECO's. Its checks have been run only on their
+  F2 and F4, and its route has the same memory limit as the ECO's. Its checks have been run only on their
   broken cases.
-- The hand-off views of F3 agree with flat timing within 5 ps or 3% at SS, TT and FF on every port group (`make
-  check-views` on F3 with the parasitics of S7). On F2 `apb_prdata[22]` was 19.5 ps early at SS because
+- The hand-off views of F4 agree with flat timing within 5 ps or 3% at SS, TT and FF on every port group, 83 of 83
+  comparisons (`make check-views` on F4 with the parasitics of S8; F3 also passed). On F2 `apb_prdata[22]` was 19.5 ps early at SS because
   `scan_out[15]` hung on the same flip-flop output and a Liberty arc cannot carry another port's load
   (doc/integration.rst); F3 drives each scan output from a buffer of its own. The views carry no derate and only the late clock-to-output, because `write_timing_model` writes no early
   arc, so a receiver's hold check on them is optimistic by up to 269.5 ps at SS. They turn the reset bounds into
