@@ -211,7 +211,7 @@ The project's checks on F4, with the parasitics of S8:
    * - ``make handoff``, ``make check-views``
      - PASS: 83 of 83 comparisons at SS, TT and FF; broken case fails on its 4 rules
    * - ``make report-rev-b-sizing``
-     - 3,597 scan shift, 93 flop D, 45 port D and 174 SRAM data endpoints under 10 ps of hold at FF at B's limits
+     - 3,597 scan shift, 93 flop D, 45 port D and 174 SRAM input endpoints under 10 ps of hold at FF at B's limits
        (6 under 0 ps), none at SS; 1,484 data pins over 90 ps (6 over 120 ps); 319 instances (0.26%) to reach
        0 ps, 4,226 (3.39%) to reach 10 ps
 
