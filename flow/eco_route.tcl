@@ -3,12 +3,17 @@ source [file join [file dirname [info script]] load.tcl]
 source $root/flow/backend.tcl
 set script [file normalize [info script]]
 
-# Regions routed one at a time, and the reach of the held wires around each.
-# Four regions kept revision B's route near 16 GB at 4 threads, but each one
-# costs a first iteration over the whole die (8 minutes for a quarter of B).
+# Regions routed one at a time, and the reach of the kept wires around each.
+# Four regions kept revision B's route near 16 GB at 4 threads with held wires,
+# but each one costs a first iteration over the whole die (8 minutes for a
+# quarter of B).
 set route_passes 1
 if {[info exists ::env(ECO_ROUTE_REGIONS)]} { set route_passes $::env(ECO_ROUTE_REGIONS) }
 set route_margin 10.0
+if {[info exists ::env(ECO_ROUTE_ALL)]} { set route_passes 1 }
+
+# Checks after the route, each followed by a route of the nets of its markers
+set route_repairs 3
 
 # Return a digest of a net's wire encoding, or "none" for a net without wire
 proc wire_digest {net} {
@@ -184,10 +189,17 @@ proc read_design {path} {
 }
 
 # Route the nets of one region, in a session of its own so that the router
-# starts from a clean state and a stop can be retried. The routed wires near
-# the region are held as special nets, and every other wire, and the guides of
-# every net not routed now, are set aside: with every wire held, the router grew
-# past 23 GB in the first iteration of revision B's route.
+# starts from a clean state and a stop can be retried. Signal wires near the
+# region stay ordinary routed wires: the router keeps a net with wires through
+# its first three iterations and may reroute it after them only to clear a
+# marker, and it checks every rule between ordinary wires. Clock wires near the
+# region are held as special nets, so that no clock wire changes. Every other
+# wire, and the guides of every net not routed now, are set aside: with every
+# wire held, the router grew past 23 GB in the first iteration of revision B's
+# route. Held special wires were the earlier way for every net, and the router
+# does not hold a new wire to the corner spacing of a held via (run S9: 13
+# corner spacing markers beside 27 routed nets; run E10: 13, 8 and 9 markers
+# after each round of routing the markers' nets again).
 if {[info exists ::env(ECO_ROUTE_PASS)]} {
   set pass $::env(ECO_ROUTE_PASS)
   set start [clock seconds]
@@ -247,20 +259,27 @@ if {[info exists ::env(ECO_ROUTE_PASS)]} {
   lassign $window wx1 wy1 wx2 wy2
   set window [list [expr {$wx1 - $margin}] [expr {$wy1 - $margin}] [expr {$wx2 + $margin}] [expr {$wy2 + $margin}]]
   set kept_guides [dict create]
-  foreach net [concat [dict keys $boxes] $waiting] { dict set kept_guides $net [take_guides $net] }
   set held {}
   set hidden {}
+  set near 0
+  foreach net $waiting { dict set kept_guides $net [take_guides $net] }
   dict for {net box} $boxes {
     if {[boxes_meet $box $window]} {
+      if {[$net getSigType] ne "CLOCK"} {
+        incr near
+        continue
+      }
+      dict set kept_guides $net [take_guides $net]
       lappend held $net [hold_net $net]
     } else {
+      dict set kept_guides $net [take_guides $net]
       set wire [$net getWire]
       $wire detach
       lappend hidden $net $wire
     }
   }
-  step [format "eco route: region %d, %d nets to route, %d wires held, %d set aside, window %.0f x %.0f um" $pass \
-    [expr {[llength $routing] / 2}] [expr {[llength $held] / 2}] [expr {[llength $hidden] / 2}] \
+  step [format "eco route: region %d, %d nets to route, %d wires kept, %d wires held, %d set aside, window %.0f x %.0f um" \
+    $pass [expr {[llength $routing] / 2}] $near [expr {[llength $held] / 2}] [expr {[llength $hidden] / 2}] \
     [ord::dbu_to_microns [expr {$wx2 - $wx1 + 2 * $margin}]] [ord::dbu_to_microns [expr {$wy2 - $wy1 + 2 * $margin}]]]
 
   detailed_route -output_drc $reports/eco_drc_$pass.rpt -verbose 1 -no_pin_access
@@ -277,6 +296,75 @@ if {[info exists ::env(ECO_ROUTE_PASS)]} {
   step "eco route: region $pass left $markers violations and $unrouted unrouted nets in\
     [expr {[clock seconds] - $start}] s at $threads threads"
   write_db $::env(ECO_ROUTE_OUT)
+  exit 0
+}
+
+# Check the routed nets with the router's own checker, every wire in place,
+# since the route sees held clock wires only as fixed shapes. Both nets of each
+# marker whose sources include a routed net lose their wires, a clock net
+# excepted, and the next pass routes them together.
+if {[info exists ::env(ECO_ROUTE_CHECK)]} {
+  set start [clock seconds]
+  set block [read_design $::env(ECO_ROUTE_IN)]
+  set_thread_count $threads
+  set before [odb::dbDatabase_create]
+  odb::read_db $before $build/eco_placed.odb
+  set placed [[$before getChip] getBlock]
+
+  # The nets that the ECO routed, and the window of their wires
+  set routed [dict create]
+  foreach net [$placed getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    set now [$block findNet [$net getName]]
+    if {[$now getWire] ne "NULL"} { dict set routed [$net getName] [wire_box $now] }
+  }
+  foreach name $::env(ECO_ROUTE_REPAIRED) {
+    set now [$block findNet $name]
+    if {[$now getWire] ne "NULL"} { dict set routed $name [wire_box $now] }
+  }
+  set window {}
+  dict for {name box} $routed {
+    lassign $box x1 y1 x2 y2
+    if {![llength $window]} { set window $box }
+    lassign $window wx1 wy1 wx2 wy2
+    set window [list [expr {min($wx1, $x1)}] [expr {min($wy1, $y1)}] [expr {max($wx2, $x2)}] [expr {max($wy2, $y2)}]]
+  }
+  set margin [ord::microns_to_dbu $route_margin]
+  lassign $window wx1 wy1 wx2 wy2
+  set window [list [expr {$wx1 - $margin}] [expr {$wy1 - $margin}] [expr {$wx2 + $margin}] [expr {$wy2 + $margin}]]
+  set rpt $reports/eco_check_$::env(ECO_ROUTE_CHECK).rpt
+  drt::check_drc -box $window -output_file $rpt -marker_name eco_check
+
+  # Read the markers; keep those with a routed net among their sources
+  set file [open $rpt]
+  set text [read $file]
+  close $file
+  set kept 0
+  set strip {}
+  foreach {all type sources layer} [regexp -all -inline \
+    {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = [^\n]* on Layer (\S+)} $text] {
+    set names {}
+    foreach source $sources {
+      if {[string match net:* $source]} { lappend names [string map {\\ {}} [string range $source 4 end]] }
+    }
+    set ours 0
+    foreach name $names { if {[dict exists $routed $name]} { set ours 1 } }
+    if {!$ours} continue
+    incr kept
+    step "eco route: check $::env(ECO_ROUTE_CHECK) marker $type on $layer between [join $names {, }]"
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      if {$name ni $strip} { lappend strip $name }
+    }
+  }
+  foreach name $strip { odb::dbWire_destroy [[$block findNet $name] getWire] }
+  set file [open $reports/eco_check_$::env(ECO_ROUTE_CHECK).nets w]
+  puts $file [join $strip \n]
+  close $file
+  step "eco route: check $::env(ECO_ROUTE_CHECK) found $kept markers on [dict size $routed] routed nets,\
+    [llength $strip] nets to route again, in [expr {[clock seconds] - $start}] s"
+  if {[llength $strip]} { write_db $::env(ECO_ROUTE_OUT) }
   exit 0
 }
 
@@ -351,16 +439,12 @@ proc run_session {} {
   return $stopped
 }
 
-# Route the regions one after another. After a stop on a pin without access
-# point, strip that pin's net when it kept its wire, or else run a full pin
-# access, and route the region again.
-if {![info exists ::env(ECO_START_DB)]} { set ::env(ECO_START_DB) $build/routed.odb }
-set started [clock seconds]
-set input $build/eco_placed.odb
-for {set pass 0} {$pass < $route_passes} {incr pass} {
+# Route one pass: a region, or with ECO_ROUTE_ALL every net without wire. After
+# a stop on a pin without access point, strip that pin's net when it kept its
+# wire, or else run a full pin access, and route the pass again.
+proc route_pass {pass input output} {
   set strip {}
   set access stored
-  set output $build/eco_route_$pass.odb
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     set ::env(ECO_ROUTE_PASS) $pass
     set ::env(ECO_ROUTE_IN) $input
@@ -373,14 +457,51 @@ for {set pass 0} {$pass < $route_passes} {incr pass} {
     set iterm [[ord::get_db_block] findITerm $stopped]
     set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { lappend strip [$net getName] } else { set access full }
-    step "eco route: region $pass stopped at $stopped, attempt [expr {$attempt + 1}] with pin access $access\
+    step "eco route: pass $pass stopped at $stopped, attempt [expr {$attempt + 1}] with pin access $access\
       and [llength $strip] more nets stripped"
   }
-  if {$attempt > 3} { error "eco route: region $pass stopped three times" }
+  unset ::env(ECO_ROUTE_PASS)
+  if {$attempt > 3} { error "eco route: pass $pass stopped three times" }
+}
+
+# Route the regions one after another
+if {![info exists ::env(ECO_START_DB)]} { set ::env(ECO_START_DB) $build/routed.odb }
+set started [clock seconds]
+set input $build/eco_placed.odb
+for {set pass 0} {$pass < $route_passes} {incr pass} {
+  set output $build/eco_route_$pass.odb
+  route_pass $pass $input $output
   if {$input ne "$build/eco_placed.odb"} { file delete $input }
   set input $output
 }
-unset ::env(ECO_ROUTE_PASS)
+
+# Check, and route both nets of each marker again, up to route_repairs times
+set repaired {}
+for {set check 1} {1} {incr check} {
+  set output $build/eco_check_$check.odb
+  file delete $output
+  set ::env(ECO_ROUTE_CHECK) $check
+  set ::env(ECO_ROUTE_IN) $input
+  set ::env(ECO_ROUTE_OUT) $output
+  set ::env(ECO_ROUTE_REPAIRED) $repaired
+  run_session
+  unset ::env(ECO_ROUTE_CHECK)
+  if {![file exists $output]} break
+  if {$check > $route_repairs} {
+    file delete $output
+    step "eco route: markers are left after $route_repairs repairs"
+    break
+  }
+  set file [open $reports/eco_check_$check.nets]
+  lappend repaired {*}[split [string trim [read $file]] \n]
+  close $file
+  set ::env(ECO_ROUTE_ALL) 1
+  route_pass 0 $output $build/eco_repair_$check.odb
+  unset ::env(ECO_ROUTE_ALL)
+  file delete $output
+  if {$input ne "$build/eco_placed.odb"} { file delete $input }
+  set input $build/eco_repair_$check.odb
+}
 set ::env(ECO_ROUTE_IN) $input
 set ::env(ECO_ROUTE_REPORT) 1
 run_session
