@@ -3,17 +3,21 @@ source [file join [file dirname [info script]] load.tcl]
 source $root/flow/backend.tcl
 set script [file normalize [info script]]
 
-# Regions routed one at a time, and the reach of the kept wires around each.
-# Four regions kept revision B's route near 16 GB at 4 threads with held wires,
-# but each one costs a first iteration over the whole die (8 minutes for a
-# quarter of B).
+# Regions routed one at a time, and the reach of the held wires around each.
+# Four regions kept revision B's route near 16 GB at 4 threads, but each one
+# costs a first iteration over the whole die (8 minutes for a quarter of B).
 set route_passes 1
 if {[info exists ::env(ECO_ROUTE_REGIONS)]} { set route_passes $::env(ECO_ROUTE_REGIONS) }
 set route_margin 10.0
 if {[info exists ::env(ECO_ROUTE_ALL)]} { set route_passes 1 }
 
-# Checks after the route, each followed by a route of the nets of its markers
+# Checks after the route, each followed by a route of the nets of its markers,
+# the width of the checker's strips, the band added on each side, and the
+# checker's grid cell
 set route_repairs 3
+set check_strip 30.0
+set check_band 3.0
+set check_gcell 2.4
 
 # Return a digest of a net's wire encoding, or "none" for a net without wire
 proc wire_digest {net} {
@@ -30,7 +34,10 @@ proc wire_digest {net} {
 # Copy a routed net's wire into special wires, which the router keeps as fixed
 # shapes, and put the wire aside. Segments take the width of their non-default
 # rule where they have one. Patches (opcode 14 in the raw encoding) are read
-# from the encoding, because the decoder cannot return them.
+# from the encoding, because the decoder cannot return them. Each box carries
+# its ends already, so it takes a shape type other than NONE: the router
+# extends a special box of shape NONE by half its width at both ends, which
+# moved every held line end and corner outward (runs S9 and E10 to E12).
 proc hold_net {net} {
   set wire [$net getWire]
   set rects {}
@@ -74,11 +81,11 @@ proc hold_net {net} {
         if {$horizontal} {
           if {$x0 > $x} { lassign [list $x $x0 $ext1 $ext0] x0 x ext0 ext1 }
           odb::dbSBox_create $swire $layer [expr {$x0 - $ext0}] [expr {$y - $half}] [expr {$x + $ext1}] \
-            [expr {$y + $half}] NONE
+            [expr {$y + $half}] COREWIRE
         } else {
           if {$y0 > $y} { lassign [list $y $y0 $ext1 $ext0] y0 y ext0 ext1 }
           odb::dbSBox_create $swire $layer [expr {$x - $half}] [expr {$y0 - $ext0}] [expr {$x + $half}] \
-            [expr {$y + $ext1}] NONE
+            [expr {$y + $ext1}] COREWIRE
         }
       }
       set last [list $x $y $ext]
@@ -93,7 +100,7 @@ proc hold_net {net} {
       set rects [lassign $rects rect]
       lassign $rect x1 y1 x2 y2
       lassign $last x y
-      odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+      odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] COREWIRE
     }
   }
   $wire detach
@@ -189,17 +196,10 @@ proc read_design {path} {
 }
 
 # Route the nets of one region, in a session of its own so that the router
-# starts from a clean state and a stop can be retried. Signal wires near the
-# region stay ordinary routed wires: the router keeps a net with wires through
-# its first three iterations and may reroute it after them only to clear a
-# marker, and it checks every rule between ordinary wires. Clock wires near the
-# region are held as special nets, so that no clock wire changes. Every other
-# wire, and the guides of every net not routed now, are set aside: with every
-# wire held, the router grew past 23 GB in the first iteration of revision B's
-# route. Held special wires were the earlier way for every net, and the router
-# does not hold a new wire to the corner spacing of a held via (run S9: 13
-# corner spacing markers beside 27 routed nets; run E10: 13, 8 and 9 markers
-# after each round of routing the markers' nets again).
+# starts from a clean state and a stop can be retried. The routed wires near
+# the region are held as special nets, and every other wire, and the guides of
+# every net not routed now, are set aside: with every wire held, the router grew
+# past 23 GB in the first iteration of revision B's route.
 if {[info exists ::env(ECO_ROUTE_PASS)]} {
   set pass $::env(ECO_ROUTE_PASS)
   set start [clock seconds]
@@ -259,27 +259,20 @@ if {[info exists ::env(ECO_ROUTE_PASS)]} {
   lassign $window wx1 wy1 wx2 wy2
   set window [list [expr {$wx1 - $margin}] [expr {$wy1 - $margin}] [expr {$wx2 + $margin}] [expr {$wy2 + $margin}]]
   set kept_guides [dict create]
+  foreach net [concat [dict keys $boxes] $waiting] { dict set kept_guides $net [take_guides $net] }
   set held {}
   set hidden {}
-  set near 0
-  foreach net $waiting { dict set kept_guides $net [take_guides $net] }
   dict for {net box} $boxes {
     if {[boxes_meet $box $window]} {
-      if {[$net getSigType] ne "CLOCK"} {
-        incr near
-        continue
-      }
-      dict set kept_guides $net [take_guides $net]
       lappend held $net [hold_net $net]
     } else {
-      dict set kept_guides $net [take_guides $net]
       set wire [$net getWire]
       $wire detach
       lappend hidden $net $wire
     }
   }
-  step [format "eco route: region %d, %d nets to route, %d wires kept, %d wires held, %d set aside, window %.0f x %.0f um" \
-    $pass [expr {[llength $routing] / 2}] $near [expr {[llength $held] / 2}] [expr {[llength $hidden] / 2}] \
+  step [format "eco route: region %d, %d nets to route, %d wires held, %d set aside, window %.0f x %.0f um" $pass \
+    [expr {[llength $routing] / 2}] [expr {[llength $held] / 2}] [expr {[llength $hidden] / 2}] \
     [ord::dbu_to_microns [expr {$wx2 - $wx1 + 2 * $margin}]] [ord::dbu_to_microns [expr {$wy2 - $wy1 + 2 * $margin}]]]
 
   detailed_route -output_drc $reports/eco_drc_$pass.rpt -verbose 1 -no_pin_access
@@ -299,10 +292,10 @@ if {[info exists ::env(ECO_ROUTE_PASS)]} {
   exit 0
 }
 
-# Check the routed nets with the router's own checker, every wire in place,
-# since the route sees held clock wires only as fixed shapes. Both nets of each
-# marker whose sources include a routed net lose their wires, a clock net
-# excepted, and the next pass routes them together.
+# Check the routed nets with the router's own checker, every wire in place
+# as an ordinary wire, since the route saw the held wires only as fixed shapes.
+# Both nets of each marker whose sources include a routed net lose their wires,
+# a clock net excepted, and the next pass routes them together.
 if {[info exists ::env(ECO_ROUTE_CHECK)]} {
   set start [clock seconds]
   set block [read_design $::env(ECO_ROUTE_IN)]
@@ -311,16 +304,15 @@ if {[info exists ::env(ECO_ROUTE_CHECK)]} {
   odb::read_db $before $build/eco_placed.odb
   set placed [[$before getChip] getBlock]
 
-  # The nets that the ECO routed, and the window of their wires
+  # The nets whose wires the route made or changed, and the window of their wires
   set routed [dict create]
   foreach net [$placed getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[$net isSpecial]} continue
     set now [$block findNet [$net getName]]
-    if {[$now getWire] ne "NULL"} { dict set routed [$net getName] [wire_box $now] }
-  }
-  foreach name $::env(ECO_ROUTE_REPAIRED) {
-    set now [$block findNet $name]
-    if {[$now getWire] ne "NULL"} { dict set routed $name [wire_box $now] }
+    if {[$now getWire] eq "NULL"} continue
+    if {[$net getWire] eq "NULL" || [wire_digest $net] ne [wire_digest $now]} {
+      dict set routed [$net getName] [wire_box $now]
+    }
   }
   set window {}
   dict for {name box} $routed {
@@ -332,20 +324,45 @@ if {[info exists ::env(ECO_ROUTE_CHECK)]} {
   set margin [ord::microns_to_dbu $route_margin]
   lassign $window wx1 wy1 wx2 wy2
   set window [list [expr {$wx1 - $margin}] [expr {$wy1 - $margin}] [expr {$wx2 + $margin}] [expr {$wy2 + $margin}]]
-  set rpt $reports/eco_check_$::env(ECO_ROUTE_CHECK).rpt
-  drt::check_drc -box $window -output_file $rpt -marker_name eco_check
+  # Check the window in strips, each widened on both sides by a band whose
+  # markers belong to the next strip, since the checker reports false markers
+  # at the edges of its box, on a grid of coarse cells, since its memory grows
+  # with the cells in its box (35 GB for the whole die at 4 threads on the
+  # router's grid). The grid is not written back.
+  set die [$block getDieArea]
+  set grid [$block getGCellGrid]
+  set step [ord::microns_to_dbu $check_gcell]
+  $grid resetGrid
+  $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step
+  $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step
+  lassign $window wx1 wy1 wx2 wy2
+  set width [ord::microns_to_dbu $check_strip]
+  set band [ord::microns_to_dbu $check_band]
+  set count [expr {max(1, int(ceil(double($wx2 - $wx1) / $width)))}]
+  for {set i 0} {$i < $count} {incr i} {
+    set x1 [expr {$wx1 + $i * $width}]
+    set x2 [expr {min($wx2, $x1 + $width)}]
+    set rpt $reports/eco_check_$::env(ECO_ROUTE_CHECK)_$i.rpt
+    drt::check_drc -box [list [expr {$x1 - $band}] $wy1 [expr {$x2 + $band}] $wy2] -output_file $rpt \
+      -marker_name eco_check_$i
+    set file [open $rpt]
+    foreach {all type sources mx1 my1 mx2 my2 layer} [regexp -all -inline \
+      {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+      [read $file]] {
+      set mx [ord::microns_to_dbu [expr {($mx1 + $mx2) / 2.0}]]
+      if {$mx >= $x1 && ($mx < $x2 || $i == $count - 1)} { lappend markers [list $type $sources $layer] }
+    }
+    close $file
+  }
 
-  # Read the markers; keep those with a routed net among their sources
-  set file [open $rpt]
-  set text [read $file]
-  close $file
+  # Keep the markers with a routed net among their sources
   set kept 0
   set strip {}
-  foreach {all type sources layer} [regexp -all -inline \
-    {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = [^\n]* on Layer (\S+)} $text] {
+  foreach marker $markers {
+    lassign $marker type sources layer
     set names {}
-    foreach source $sources {
-      if {[string match net:* $source]} { lappend names [string map {\\ {}} [string range $source 4 end]] }
+    foreach source [split [string trim $sources] " "] {
+      if {[string match net:* $source]} { lappend names [string range $source 4 end] }
     }
     set ours 0
     foreach name $names { if {[dict exists $routed $name]} { set ours 1 } }
@@ -358,13 +375,11 @@ if {[info exists ::env(ECO_ROUTE_CHECK)]} {
       if {$name ni $strip} { lappend strip $name }
     }
   }
-  foreach name $strip { odb::dbWire_destroy [[$block findNet $name] getWire] }
-  set file [open $reports/eco_check_$::env(ECO_ROUTE_CHECK).nets w]
+  set file [open $::env(ECO_ROUTE_OUT) w]
   puts $file [join $strip \n]
   close $file
   step "eco route: check $::env(ECO_ROUTE_CHECK) found $kept markers on [dict size $routed] routed nets,\
     [llength $strip] nets to route again, in [expr {[clock seconds] - $start}] s"
-  if {[llength $strip]} { write_db $::env(ECO_ROUTE_OUT) }
   exit 0
 }
 
@@ -442,8 +457,7 @@ proc run_session {} {
 # Route one pass: a region, or with ECO_ROUTE_ALL every net without wire. After
 # a stop on a pin without access point, strip that pin's net when it kept its
 # wire, or else run a full pin access, and route the pass again.
-proc route_pass {pass input output} {
-  set strip {}
+proc route_pass {pass input output {strip {}}} {
   set access stored
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     set ::env(ECO_ROUTE_PASS) $pass
@@ -476,29 +490,24 @@ for {set pass 0} {$pass < $route_passes} {incr pass} {
 }
 
 # Check, and route both nets of each marker again, up to route_repairs times
-set repaired {}
 for {set check 1} {1} {incr check} {
-  set output $build/eco_check_$check.odb
-  file delete $output
   set ::env(ECO_ROUTE_CHECK) $check
   set ::env(ECO_ROUTE_IN) $input
-  set ::env(ECO_ROUTE_OUT) $output
-  set ::env(ECO_ROUTE_REPAIRED) $repaired
+  set ::env(ECO_ROUTE_OUT) $reports/eco_check_$check.nets
+  file delete $::env(ECO_ROUTE_OUT)
   run_session
   unset ::env(ECO_ROUTE_CHECK)
-  if {![file exists $output]} break
+  set file [open $::env(ECO_ROUTE_OUT)]
+  set nets [split [string trim [read $file]] \n]
+  close $file
+  if {![llength $nets]} break
   if {$check > $route_repairs} {
-    file delete $output
     step "eco route: markers are left after $route_repairs repairs"
     break
   }
-  set file [open $reports/eco_check_$check.nets]
-  lappend repaired {*}[split [string trim [read $file]] \n]
-  close $file
   set ::env(ECO_ROUTE_ALL) 1
-  route_pass 0 $output $build/eco_repair_$check.odb
+  route_pass 0 $input $build/eco_repair_$check.odb $nets
   unset ::env(ECO_ROUTE_ALL)
-  file delete $output
   if {$input ne "$build/eco_placed.odb"} { file delete $input }
   set input $build/eco_repair_$check.odb
 }
