@@ -47,9 +47,12 @@ $(REV_B_BUILD)/eco_placed.odb: $(REV_B_BUILD)/rev_b_place.inputs
 	  $(if $(REV_B_SPEF_DIR),REV_B_SPEF_DIR=$(REV_B_SPEF_DIR)) $(OPENROAD) -no_init -exit flow/rev_b.tcl)
 	@mv $(REV_B_BUILD)/eco_placed.odb.tmp $@
 
-# Route the changed nets in detail with every other wire held
+# Route the changed nets in detail with every other wire held, in four regions
+# at 4 threads: in one region the router passed 29 GB within its first
+# iteration (run B5)
 $(REV_B_BUILD)/eco.odb: $(REV_B_BUILD)/rev_b_route.inputs
-	$(call rev_b_stage,rev_b_route,env ECO_START_DB=$(REV_B_START) $(OPENROAD) -no_init -exit flow/eco_route.tcl)
+	$(call rev_b_stage,rev_b_route,env ECO_START_DB=$(REV_B_START) ECO_ROUTE_REGIONS=4 FLOW_THREADS=4 \
+	  $(OPENROAD) -no_init -exit flow/eco_route.tcl)
 	@mv $(REV_B_BUILD)/eco.odb.tmp $@
 
 # Time the routed wires with B's limits
