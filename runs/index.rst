@@ -1,8 +1,9 @@
 Runs
 ====
 
-Each run below was made from the commit named. Flow runs are stages of the flow at 8 threads (detailed routing at
-14), timed in the ``func`` mode with uncertainty and derates, at the slow corner with ideal clocks up to placement
+Each run below was made from the commit named. Flow runs are stages of the flow at 8 threads unless their record
+says otherwise (detailed routing at 14 up to R2 and at 10 from R3, global routing at 6 from G13, revision B's route at
+4), timed in the ``func`` mode with uncertainty and derates, at the slow corner with ideal clocks up to placement
 and at the slow and fast corners with propagated clocks from the clock tree on. All figures before detailed routing
 rest on estimated parasitics. Cells are the placed instances without taps and fill; area is the cell and macro area
 and its share of the core. Bench runs are the ``workload`` run of
@@ -525,6 +526,79 @@ the testbench. A dash means that the stage was not reached, so the figure does n
      - -
      - -
 
+   * - E10
+     - before dfbbbe0, on E8's placement
+     - E8's route with a check after it and the markers' nets routed again; 13, 8 and 9 markers at three checks;
+       stopped
+     - 124,652
+     - 0.0 (estimated)
+     - 0.0
+     - 2.5
+     - -
+     - 13, 8, 9 (check)
+     - -
+   * - E11
+     - dfbbbe0, on E8's placement
+     - ECO route with kept signal wires ordinary: 27 nets, 179 kept nets rerouted by the router, 24.4 GB
+     - 124,652
+     - 0.0 (estimated)
+     - 0.0
+     - 2.5
+     - -
+     - 0
+     - -
+   * - F7
+     - dfbbbe0, on E11
+     - Final stage of E11; its sign-off S11 found shorts at the window's edges; not kept
+     - 124,652
+     - 0.0 (+2.9 worst)
+     - 0.0
+     - 20.1 (SS)
+     - -
+     - 20 shorts (S11)
+     - -
+   * - E12
+     - before 93da207, on E8's placement
+     - Kept wires ordinary only where they meet the routed nets' guides; 2,302 violations after iteration 0; stopped
+     - 124,652
+     - -
+     - -
+     - -
+     - -
+     - 2,302
+     - -
+   * - E14
+     - 93da207, on E8's placement
+     - ECO route with held boxes of shape COREWIRE: 27 nets in 171 s, check clean, no kept wire changed
+     - 124,652
+     - 0.0 (estimated)
+     - 0.0
+     - 2.5
+     - -
+     - 0
+     - -
+   * - F8
+     - 93da207, on E14
+     - Final stage: fill, extraction, netlist and GDS
+     - 124,652
+     - 0.0 (+3.1 worst)
+     - 0.0
+     - 20.0 (SS)
+     - -
+     - 0 (S12)
+     - -
+   * - B6, B7
+     - before dfbbbe0 and dfbbbe0, on B5's placement
+     - B's route in four regions: B6 stopped by the kernel for memory beside E10 and E11; B7 with ordinary kept wires
+       reached 27.9 GB at half of iteration 0 at 4 threads; stopped
+     - not counted
+     - -
+     - -
+     - -
+     - -
+     - 3,982 (B7, half of iteration 0)
+     - -
+
 .. list-table:: Workload runs
    :header-rows: 1
 
@@ -577,8 +651,9 @@ Records
    f6_third_routed_layout
    f7_fourth_routed_layout
    f8_closing_eco
+   f9_held_wire_shapes
 
-``runs/signoff.csv`` holds the figures of run S9 on F5, written by ``signoff run --record``. The ``record`` check compares
+``runs/signoff.csv`` holds the figures of run S12 on F8, written by ``signoff run --record``. The ``record`` check compares
 every later whole run with it.
 
 The continuous integration script, run from a fresh clone of 41ee9a5 with an empty build folder and an empty home

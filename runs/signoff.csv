@@ -16,8 +16,8 @@ beaminster_sf,exceptions,18
 beaminster_sf,hold_slack_ns,0.002499
 beaminster_sf,max_delays_ns,16.111
 beaminster_sf,period_ns,1.111
-beaminster_sf,power_mw,105.98
-beaminster_sf,setup_slack_ns,0.003121
+beaminster_sf,power_mw,105.979
+beaminster_sf,setup_slack_ns,0.003113
 beaminster_sf,synth_cells,103358
 beaminster_sf,timed_endpoints,77956
-beaminster_sf,wire_length_um,886913
+beaminster_sf,wire_length_um,886910
