@@ -8,40 +8,41 @@ node over a credit-based 128-bit link. It is implemented flat as `beaminster_sf`
 
 <img src="doc/images/routed.png" width="360" alt="Routed revision A: SRAMs along the west, north and south edges, logic and wiring in the centre">
 
-The picture is the routed revision A of run F5, drawn from its final database with the power grid hidden, as
+The picture is the routed revision A of run F8, drawn from its final database with the power grid hidden, as
 `make routed-picture` draws it from the flow's own report. `make picture` gives the placed design.
 
-**Revision A is not signed off, and revision B is not built to GDS.** The last layout is run F5: the flow of
-f0f68c2 (RTL of 16ed8ff) with its ECO, which is now a stage of the chain to GDS (`make final` builds from the ECO's
-database). The ECO repaired F4's last timing and transition misses with 3 Vt swaps in place and 3 buffers, and
-routed the 27 nets that it changed with every other wire kept, the 1,718 clock nets among them (run E8). The whole
-`signoff` run on F5 (run S9, with `--record`) passes slack and electrical (setup +3.1 ps at SS, hold +2.5 ps at FF,
-no data pin over 120 ps) and every other check but two, and ends in SIGNOFF FAIL: the ECO's rerouted nets left 13
-corner spacing markers against held neighbours (routing) and 3 in the deck (drc). The router does not keep a wire
-that it routes clear of the corners of a held wire; copying the held vias as plain boxes did not cure it (runs E9
-and S10 on F6, not kept). Only SIGNOFF PASS is a sign-off.
+**Revision A is signed off: the whole `signoff` run on run F8 (run S12, with `--record`) ends in SIGNOFF PASS**, with
+28 checks passed and none pending. F8 is the flow of 93da207 (RTL of 16ed8ff) built to GDS with its ECO, which is a
+stage of the chain (`make final` builds from the ECO's database). The ECO repaired the last timing and transition
+misses of the routed database with 3 Vt swaps in place and 3 buffers, and routed the 27 nets that it changed with
+every other wire kept, the 1,718 clock nets among them (run E14). S12 measured setup +3.1 ps at SS, hold +2.5 ps at
+FF, no data pin over 120 ps, 0 routing violations, shorts or opens, a clean deck and trace, IR drop 2.29% and port
+skew 50.4 ps. This layout was built stage by stage in the working build folder; `make signoff` from a clean checkout
+has not yet run end to end.
 
-The ECO's route had failed at full size since run E3 because the ECO extracted parasitics in the session that wrote
-its database, and extraction rewrites every wire, so the held copies were not the router's metal. It now extracts
-in a session of its own ([runs/f8_closing_eco.rst](runs/f8_closing_eco.rst)). The project's own checks still miss
-on the clock tree: insertion 402.3 ps and skew 97.7 ps at SS against 350 ps and 80 ps, and clock transition
-117.3 ps at the inputs of 14 leaf buffers and 2 SRAM clock pins against 80 ps, which the clock tree check reads
-from this commit on. These are open in `signoff/pending`.
+The ECO's route holds the wires near the nets that it routes as special wires. Until 93da207 it made each held box
+with its ends in it and gave it the shape NONE, which the router extends by half its width at both ends, so every
+held line end and corner stood outward of the real wire: that left the 13 corner spacing markers of run S9 and
+stalled revision B's route. The boxes now take the shape COREWIRE, and a check with the router's checker follows
+the route ([runs/f9_held_wire_shapes.rst](runs/f9_held_wire_shapes.rst)). The project's own clock tree check still
+misses on F8 with S12's parasitics: insertion 402.3 ps and skew 97.7 ps at SS against 350 ps and 80 ps, and clock
+transition 117.3 ps at the inputs of 14 leaf buffers and 2 SRAM clock pins against 80 ps. These are open in
+`signoff/pending`; the sign-off's own clock checks pass.
 
 Two RTL changes for the issue decision were tried and not kept. The first (750cee6, reverted in 0c6e6eb) moved the
 decision to the last gates and only moved the misses to the cluster port's head register inputs at global route
 (run G10). The second gave the check select a register of its own and gained nothing before repair at global route
 (run G12: -32.1 ps against -30.1 ps), because the path's time is in the wire from the pipes to the tracker and back
 and in the clock gate's early clock; comparing both request sources in the tracker would have added 12,451 cells
-and outgrown the outline. The RTL at HEAD is that of F3, F4 and F5.
+and outgrown the outline. The RTL at HEAD is that of F3 to F8.
 
 Revision B has its timing ECO (`make rev-b`), its own limits and sign-off configuration
-(`signoff/beaminster_sf_b.toml`) and a size check. On F5 its placement step adds 959 instances (0.72% of the 3%
-allowed), changes 2,236 nets and strips 5,540 more that cross a changed cell, and ends at setup -11.8 ps, hold
-+2.1 ps and 18 pins over 90 ps on estimated parasitics. Its route in four regions ran at 16 GB at 4 threads, where
-one region of 7,786 nets had reached 29.7 GB at a third of the first iteration, but the first region stalled at 24
-to 29 violations from its tenth iteration on, and it was stopped (run B5). B has no routed timing, GDS or sign-off
-yet.
+(`signoff/beaminster_sf_b.toml`) and a size check. On F8 its placement step adds 959 instances (0.72% of the 3%
+allowed), changes 2,236 nets and strips 5,539 more that cross a changed cell, and ends at setup -11.8 ps, hold
++2.1 ps and 18 pins over 90 ps on estimated parasitics (run B8). Its route in four regions at 4 threads routed the
+first region's 3,097 nets to no violation in 1,610 s with a peak of 17.4 GB, where B5's first region on F5 had stalled at
+24 to 29 violations with the held boxes of shape NONE; at this commit the other three regions had not finished.
+B has no routed timing, GDS or sign-off yet.
 
 The RTL was frozen at 16ed8ff. From that commit on, RTL changes only for a reason from a report, a review or a failing
 test, and the commit names it. 750cee6 was such a change, for the setup misses of runs S6 and G9, and 0c6e6eb
@@ -51,26 +52,26 @@ reverts it on the report of G10.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Requests per 1000 cycles, sustained workload | at least 2000 | 2000 | S9 (bench `workload`) |
-| Private hit latency | at most 6 cycles | 6 | S9 (bench `latency`) |
-| Global lookup latency | at most 10 cycles | 10 | S9 (bench `latency`) |
-| Setup WNS at SS with 5% OCV | 0 ps or better | met: worst slack +3.1 ps, extracted | S9 on F5 |
-| Hold at SS and FF, 5 ps uncertainty | 0 ps or better | met: worst slack +2.5 ps at FF, +20.0 ps at SS, extracted | S9 on F5 |
-| Data transition | at most 120 ps | met: no pin over | S9 on F5 |
-| Clock transition | at most 80 ps | not met: 117.3 ps at SS and FF, 115.2 ps at TT, 16 of 17,251 clock network pins over (`make check-clock-tree`) | F5 with the parasitics of S9 |
-| Clock insertion delay at SS | at most 350 ps | not met: 402.3 ps, extracted (`make check-clock-tree`) | F5 with the parasitics of S9 |
-| Clock skew at SS | at most 80 ps | not met: 97.7 ps, extracted (`make check-clock-tree`) | F5 with the parasitics of S9 |
-| Port skew | within 5% of the period of the mean | met: 50.4 ps | S9 on F5 |
-| SLVT share of cells | at most 28% | 14.2% (`make check-cells`) | F5 |
-| Hold buffers, share of cell area | under 10% | 3.58%, 7,939 buffers (`make check-cells`) | F5 |
-| Static IR drop per rail | within 3% | 2.29% on the worse rail, 106.0 mW | S9 on F5 |
-| Starting utilization | 53% | 53% at floorplan, 57% routed | S9 on F5 |
+| Requests per 1000 cycles, sustained workload | at least 2000 | 2000 | S12 (bench `workload`) |
+| Private hit latency | at most 6 cycles | 6 | S12 (bench `latency`) |
+| Global lookup latency | at most 10 cycles | 10 | S12 (bench `latency`) |
+| Setup WNS at SS with 5% OCV | 0 ps or better | met: worst slack +3.1 ps, extracted | S12 on F8 |
+| Hold at SS and FF, 5 ps uncertainty | 0 ps or better | met: worst slack +2.5 ps at FF, +20.0 ps at SS, extracted | S12 on F8 |
+| Data transition | at most 120 ps | met: no pin over | S12 on F8 |
+| Clock transition | at most 80 ps | not met: 117.3 ps at SS and FF, 115.2 ps at TT, 16 of 17,251 clock network pins over (`make check-clock-tree`) | F8 with the parasitics of S12 |
+| Clock insertion delay at SS | at most 350 ps | not met: 402.3 ps, extracted (`make check-clock-tree`) | F8 with the parasitics of S12 |
+| Clock skew at SS | at most 80 ps | not met: 97.7 ps, extracted (`make check-clock-tree`) | F8 with the parasitics of S12 |
+| Port skew | within 5% of the period of the mean | met: 50.4 ps | S12 on F8 |
+| SLVT share of cells | at most 28% | 14.2% (`make check-cells`) | F8 |
+| Hold buffers, share of cell area | under 10% | 3.58%, 7,939 buffers (`make check-cells`) | F8 |
+| Static IR drop per rail | within 3% | 2.29% on the worse rail, 106.0 mW | S12 on F8 |
+| Starting utilization | 53% | 53% at floorplan, 57% routed (33,273 um2 of cells and macros) | P6; F8 |
 | Cells at synthesis | about 50,000 planned | 103,358 (the plan's size is corrected) | S4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (`make mutants`) | b604aaf |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | S4 |
-| Scan chains shift | every chain | 16 of 16 on the final netlist (`make check-scan`) | F5 |
-| Revision B, instances added | at most 3% | 959, 0.72%, placed by `make rev-b`'s first step; not routed | B5 on F5 |
-| Revision B, data pins over 90 ps | none | 1,495 on F5 before B's repair; 18 after B's placement step, estimated | B5 on F5 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (`make mutants`) | S12 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | S12 |
+| Scan chains shift | every chain | 16 of 16 on the final netlist (`make check-scan`) | F8 |
+| Revision B, instances added | at most 3% | 959, 0.72%, placed by `make rev-b`'s first step | B8 on F8 |
+| Revision B, data pins over 90 ps | none | 1,494 on F8 before B's repair; 18 after B's placement step, estimated | B8 on F8 |
 
 The figures of each run are in [runs/index.rst](runs/index.rst). Figures from placement and global route rest on
 estimated parasitics and on the SRAMs' typical-only Liberty, so they are estimates. The plan derives the sizes and
@@ -103,7 +104,7 @@ they lie under `$FLOW_HOME`.
 | `make bench`, `make coverage`, `make mutants` | The twelve testbench runs, their line and branch coverage, or the mutant runs, through `signoff` (`SIGNOFF_JOBS=N` sets its thread count) |
 | `make fourstate` | Icarus simulation in which no control output may be unknown after reset |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | Flow stages; each restarts from the saved database of the stage before and reruns only when its inputs change. `final` writes the filled database, DEF, netlist, SPEF and GDS of the ECO's database |
-| `make eco` | The timing ECO on the routed database, part of the chain to GDS: extraction in its own session, Vt swaps in place, then buffers for what is left, incremental global route, and detailed routing of the changed nets only, with every other wire held as fixed shapes |
+| `make eco` | The timing ECO on the routed database, part of the chain to GDS: extraction in its own session, Vt swaps in place, then buffers for what is left, incremental global route, and detailed routing of the changed nets only, with every other wire held as fixed shapes, then the router's checker on the routed window and a route again of the nets of any marker |
 | `make rev-b` | Revision B, the timing ECO at B's limits on A's final database, through its own routing, fill and GDS in `build/rev_b` |
 | `make rev-b-checks`, `make signoff-b` | B's own checks (added instances, cell shares, clock tree, scan) and B's sign-off |
 | `make report-hold-cells`, `make report-rev-b-sizing` | Hold cells by endpoint class, and what revision B would have to add, on a routed database |
@@ -125,22 +126,20 @@ the full flow's placement (41 minutes in run P11) runs only outside CI.
 
 ## Open items
 
-- The clock tree misses its targets: 402.3 ps of insertion delay and 97.7 ps of skew at SS on F5's sign-off
-  parasitics (F3: 399.4 ps and 95.5 ps), and 117.3 ps of clock transition at the inputs of 14 leaf buffers on one
-  distribution net and at 2 SRAM clock pins. Three attempts (the tuned tree builder, a distribution built by the flow,
-  and the upper levels alone on M6 and M7) estimate 388.9 to 426.6 ps. At the 0.6 ps per um that the trunk takes at
-  SS, no tree from the southwest clock pin estimates under about 330 ps (runs/f4_clock_tree_rebuild.rst).
-- The ECO's route leaves corner spacing markers between the nets that it reroutes and held neighbours: 13 in the
-  routing check and 3 in the deck on F5 (S9), and 19 and 5 on F6 (S10), where the held vias were copied as plain
-  boxes. Every timing and transition miss of F4 is closed on F5. `make signoff` from a clean checkout has not
-  been run end to end.
+- The clock tree misses its targets: 402.3 ps of insertion delay and 97.7 ps of skew at SS on F8's sign-off
+  parasitics (S12; F3: 399.4 ps and 95.5 ps), and 117.3 ps of clock transition at the inputs of 14 leaf buffers on
+  one distribution net and at 2 SRAM clock pins. Three attempts (the tuned tree builder, a distribution built by the
+  flow, and the upper levels alone on M6 and M7) estimate 388.9 to 426.6 ps. At the 0.6 ps per um that the trunk
+  takes at SS, no tree from the southwest clock pin estimates under about 330 ps (runs/f4_clock_tree_rebuild.rst).
+- `make signoff` from a clean checkout has not been run end to end. A clean clone of 7ff08c7 is being built stage by
+  stage in a folder of its own, so that a later session can finish it from its saved stages.
 - Detailed routing of the whole block peaks at 41.0 GB at 10 threads (run R5; R4: 41.8 GB), against the aim of
   about 32 GB. About 37 GB of it does not depend on the thread count, fixing glibc's mmap threshold did not change it
   (run E4), and it grows with the share of iteration 0 that is routed, before any violation appears (R5). Iteration
   0's 33,443 violations are spacing, end-of-line and short markers in the lower layers, 63% of them on M2, none of
   a macro pin class. Routing took 6,646 s on R5 and ended with no violation at iteration 7.
 - The drc check ran the deck on 126 of the die's 630 windows, as the sign-off does by default, and does not judge
-  17 rules that stock blocks also break (51,451 markers on F5).
+  17 rules that stock blocks also break (51,451 markers on F8, run S12).
 - Revision B is not routed, timed on routed wires, filled, streamed or signed off. Its placement step completes on
   F5 (run B5). Its route as one region of 7,786 nets reached 29.7 GB at 4 threads a third of the way through the
   first iteration and was stopped; in four regions the first region ran at about 17 GB but stalled at 24 to 29
