@@ -1,5 +1,5 @@
-Held wires of their true size (runs E10 to E14, F7, F8, S11, S12, B6, B7)
-=========================================================================
+Held wires of their true size (runs E10 to E14, F7, F8, S11, S12, B6 to B8)
+==========================================================================
 
 Every ECO route below starts from E8's placement (``eco_placed.odb`` of F5, made at f0f68c2 from run R5's routed
 database) at 8 threads, unless a row says otherwise. F7 and F8 are the final stages of E11 and E14, and S11 and S12
@@ -123,4 +123,41 @@ it for memory in the first iteration of its first region. B7 routed the same pla
 (dfbbbe0): its first region (3,098 nets, 67,111 kept wires) reached 27.9 GB at half of the first iteration with
 3,982 violations at 4 threads and was stopped so that S11 could finish. Ordinary kept wires were dropped with
 E11.
+
+B8 is revision B on F8, at 7ff08c7 (``make build/rev_b/eco.odb``). Its placement step, at B's limits from WNS
+0.0 ps, hold -2.5 ps and 1,494 pins over 90 ps, took 286 s and gave what B5 gave on F5 but for one crossing net:
+
+.. code-block:: text
+
+   [flow] rev_b: 959 cells added to 132572, 0.72% of 3%
+   [flow] eco: 2236 nets changed, 1277 routed nets stripped, 0 changed cells without stored pin access
+   [flow] eco: 5539 signal nets crossing 1146 changed cells on M1 to M3 stripped, 181 clock nets crossing them kept
+   [flow] rev_b_placed: WNS -11.8 ps, TNS -106.1 ps, worst hold 2.1 ps
+   [flow] rev_b_placed: 18 pins over the transition limit
+
+Its route in four regions at 4 threads, with the held boxes of shape COREWIRE:
+
+.. list-table:: B8's route by region
+   :header-rows: 1
+
+   * - Region
+     - Nets routed
+     - Wires held
+     - Violations after each iteration
+     - Outcome
+   * - 0
+     - 3,097
+     - 68,104 (window 149 x 191 um)
+     - 6,556, 1,819, 1,399, 80, 19, 14, 14, 0
+     - routed in 1,610 s, peak 17.4 GB (B5's first region stalled at 24 to 29 from its tenth iteration)
+   * - 1
+     - 1,313
+     - 58,574 (window 132 x 190 um)
+     - 3,581, 1,165, 977, 160, 58, 47, 45, 45, 35, 32, 32, 28, 28, 28, 28
+     - stopped after 15 iterations, about 8 minutes each from the ninth, peak 18.6 GB
+
+The last iterations of region 1 left 22 shorts on M2, 1 on M3, 3 end-of-line keep-out, 1 end-of-line and 1
+spacing marker. The router writes its markers only at its end, so where they lie was not read. The route was stopped
+to give the machine's memory to a clean rebuild of revision A, and regions 2 and 3 did not start. The database of
+region 0 is kept in the build folder; B has no routed timing, GDS or sign-off yet.
 

@@ -598,6 +598,17 @@ the testbench. A dash means that the stage was not reached, so the figure does n
      - -
      - 3,982 (B7, half of iteration 0)
      - -
+   * - B8
+     - 7ff08c7, on F8
+     - B's placement step (959 instances added, 0.72%) and route in four regions at 4 threads: region 0 routed to
+       no violation in 1,610 s at 17.4 GB; region 1 stalled at 28 and was stopped after 15 iterations
+     - not counted
+     - -11.8 (estimated)
+     - -106.1
+     - 2.1
+     - -
+     - 28 (region 1)
+     - -
 
 .. list-table:: Workload runs
    :header-rows: 1

@@ -140,14 +140,14 @@ the full flow's placement (41 minutes in run P11) runs only outside CI.
   a macro pin class. Routing took 6,646 s on R5 and ended with no violation at iteration 7.
 - The drc check ran the deck on 126 of the die's 630 windows, as the sign-off does by default, and does not judge
   17 rules that stock blocks also break (51,451 markers on F8, run S12).
-- Revision B is not routed, timed on routed wires, filled, streamed or signed off. Its placement step completes on
-  F5 (run B5). Its route as one region of 7,786 nets reached 29.7 GB at 4 threads a third of the way through the
-  first iteration and was stopped; in four regions the first region ran at about 17 GB but stalled at 24 to 29
-  violations from its tenth iteration on, and was stopped. 5,540 of the nets are ones that only cross a new cell,
+- Revision B is not routed, timed on routed wires, filled, streamed or signed off. On F8 (run B8) its placement step
+  completes and the first of its four route regions routes its 3,097 nets to no violation, but the second region
+  (1,313 nets) stalled at 28 violations, 22 of them shorts on M2, over its last four iterations of about 8 minutes
+  each, and was stopped; where the shorts lie was not read. 5,539 of B's nets are ones that only cross a new cell,
   and 181 clock nets that cross new cells are held. Its checks have been run only on their broken cases.
-- The hand-off views of F5, now with timing models of the `shift` mode, agree with flat timing within 5 ps or 3% at
-  SS, TT and FF on every port group and on the scan ports in shift, 113 of 113 rules (`make check-views` on F5 with
-  the parasitics of S9). The `shift` sessions hold SE of every clock gate low, because OpenSTA passes no clock
+- The hand-off views of F8, with timing models of the `shift` mode, agree with flat timing within 5 ps or 3% at
+  SS, TT and FF on every port group and on the scan ports in shift, 113 of 113 rules (`make check-views` on F8 with
+  the parasitics of S12, after its broken case failed on its 8 listed rules). The `shift` sessions hold SE of every clock gate low, because OpenSTA passes no clock
   through a gate whose SE is held high, and so they also time the gates' enable checks, which do not exist in shift.
   The views carry no derate and only the late clock-to-output, because `write_timing_model` writes no early arc, so
   a receiver's hold check on them is optimistic; doc/integration.rst gives the margins to add, from tables that
