@@ -417,7 +417,9 @@ will read A's routed database and extracted parasitics, repair hold with delay c
 and near the crossbar endpoints, resize for the tighter transition limit, legalize only new and resized cells, and
 reroute the changed nets. Revision A must therefore leave free rows in the SRAM pin channels and setup margin on the
 tag compares, which share endpoints with those hold paths. Revision A already ends with an ECO stage of the same form
-(``make eco``), which mends clock nets and ports and repairs the last setup, hold and transition misses on the
-extracted parasitics. Revision B's script will start from revision A's final database with its own limits. At global
+(``make eco``), which repairs the last transition, setup and hold misses on its own extraction of the routed wires,
+by Vt swaps in place first and buffers for what is left, and routes only the nets that it changed with every other
+wire held and no clock wire changed (run E14). Revision B's script starts from revision A's final database with its
+own limits and uses the same route. At global
 route (run G1) the cells fill 58% of the core, and the worst setup paths are the scan enable and one clock gate enable,
 not the tag compares.
