@@ -1,5 +1,5 @@
-Held wires of their true size (runs E10 to E14, F7, F8, S11, S12, B6 to B8)
-==========================================================================
+Held wires of their true size (runs E10 to E14, F7 to F9, S11 to S13, B6 to B8)
+===============================================================================
 
 Every ECO route below starts from E8's placement (``eco_placed.odb`` of F5, made at f0f68c2 from run R5's routed
 database) at 8 threads, unless a row says otherwise. F7 and F8 are the final stages of E11 and E14, and S11 and S12
@@ -161,3 +161,43 @@ spacing marker. The router writes its markers only at its end, so where they lie
 to give the machine's memory to a clean rebuild of revision A, and regions 2 and 3 did not start. The database of
 region 0 is kept in the build folder; B has no routed timing, GDS or sign-off yet.
 
+Clean rebuild of revision A (run F9)
+------------------------------------
+
+F9 is revision A built from a fresh clone of 7ff08c7 with an empty build folder, by ``make grt`` and then
+``make final`` (the flow's own thread counts: 8, global routing 6, detailed routing 10). Its stages took:
+
+.. code-block:: text
+
+   [flow] synth done in 97 s
+   [flow] floorplan done in 23 s
+   [flow] place done in 1981 s
+   [flow] cts done in 340 s
+   [flow] grt done in 1062 s
+   [flow] route done in 5214 s
+   [flow] eco_place done in 258 s
+   [flow] eco_route done in 305 s
+   [flow] finish done in 118 s
+   [flow] stream done in 19 s
+   [flow] final: WNS 0.0 ps, TNS 0.0 ps, worst hold 20.0 ps
+
+Its synthesis netlist, placed, clock tree, global route, routed, ECO and final databases, final netlist and DEF are
+byte for byte those of F8 (SHA-256 compared). The detailed route repeated R5's violations by iteration (33,443,
+5,076, 3,758, 136, 7, 3, 3, 0), and the ECO repeated E14 (27 nets, check clean, no kept wire changed). The two GDS
+files have the same length and differ in 1,020 bytes, all of them in the date fields of the library and structure
+headers (BGNLIB and BGNSTR records), read with a record parser; the layout is the same.
+
+Run S13, the whole sign-off of F9 in the clone's own folder, without ``--record``, ended in SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 345 s
+   PASS  drc          3 of 3 items passed, 748 s
+   PASS  slack        36 of 36 items passed, 902 s
+   PASS  routing      6 of 6 items passed, 2222 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS beaminster_sf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its ``lock`` check had nothing to compare, because the clone stood in a folder without the specification's lock
+beside it; its ``record`` check compared its figures with the record of 7ff08c7 (S9's) and passed. This is the
+rebuild of revision A alone: ``make signoff`` also builds revision B and was not run.

@@ -609,6 +609,17 @@ the testbench. A dash means that the stage was not reached, so the figure does n
      - -
      - 28 (region 1)
      - -
+   * - F9
+     - 7ff08c7, fresh clone
+     - Revision A from an empty build folder to GDS: every database, the netlist and the DEF byte for byte F8's, the
+       GDS the same but for its header dates
+     - 124,652
+     - 0.0 (+3.1 worst)
+     - 0.0
+     - 20.0 (SS)
+     - -
+     - 0 (S13)
+     - -
 
 .. list-table:: Workload runs
    :header-rows: 1

@@ -17,8 +17,9 @@ stage of the chain (`make final` builds from the ECO's database). The ECO repair
 misses of the routed database with 3 Vt swaps in place and 3 buffers, and routed the 27 nets that it changed with
 every other wire kept, the 1,718 clock nets among them (run E14). S12 measured setup +3.1 ps at SS, hold +2.5 ps at
 FF, no data pin over 120 ps, 0 routing violations, shorts or opens, a clean deck and trace, IR drop 2.29% and port
-skew 50.4 ps. This layout was built stage by stage in the working build folder; `make signoff` from a clean checkout
-has not yet run end to end.
+skew 50.4 ps. A fresh clone of 7ff08c7 with an empty build folder rebuilt revision A to GDS with `make grt` and
+`make final` (run F9, 9,417 s of stages): every database, the netlist and the DEF are byte for byte F8's, and the
+GDS differs only in the dates of its record headers. Its whole sign-off (run S13) also ends in SIGNOFF PASS.
 
 The ECO's route holds the wires near the nets that it routes as special wires. Until 93da207 it made each held box
 with its ends in it and gave it the shape NONE, which the router extends by half its width at both ends, so every
@@ -131,8 +132,8 @@ the full flow's placement (41 minutes in run P11) runs only outside CI.
   one distribution net and at 2 SRAM clock pins. Three attempts (the tuned tree builder, a distribution built by the
   flow, and the upper levels alone on M6 and M7) estimate 388.9 to 426.6 ps. At the 0.6 ps per um that the trunk
   takes at SS, no tree from the southwest clock pin estimates under about 330 ps (runs/f4_clock_tree_rebuild.rst).
-- `make signoff` from a clean checkout has not been run end to end. A clean clone of 7ff08c7 is being built stage by
-  stage in a folder of its own, so that a later session can finish it from its saved stages.
+- `make signoff` from a clean checkout has not been run end to end, because it includes revision B, whose route does
+  not finish. Revision A alone was rebuilt from a fresh clone to F8's layout (run F9).
 - Detailed routing of the whole block peaks at 41.0 GB at 10 threads (run R5; R4: 41.8 GB), against the aim of
   about 32 GB. About 37 GB of it does not depend on the thread count, fixing glibc's mmap threshold did not change it
   (run E4), and it grows with the share of iteration 0 that is routed, before any violation appears (R5). Iteration
