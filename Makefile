@@ -76,7 +76,7 @@ signoff-full: $(FLOW_BUILD)/final.gds
 signoff: $(FLOW_BUILD)/final.gds
 	@passed=0; failed=0; \
 	for step in signoff-full handoff check-views fourstate check-floorplan check-cells check-clock-tree check-scan \
-	  signoff-b rev-b-checks; do \
+	  signoff-b rev-b-checks handoff-b check-views-b; do \
 	  echo "[signoff] $$step"; \
 	  if $(MAKE) --no-print-directory $$step CHECK_SPEF_DIR=build/signoff/full/parasitics; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "[signoff] $$step failed"; fi; \
 	done; \

@@ -11,6 +11,18 @@ if {[info exists ::env(ECO_ROUTE_REGIONS)]} { set route_passes $::env(ECO_ROUTE_
 set route_margin 10.0
 if {[info exists ::env(ECO_ROUTE_ALL)]} { set route_passes 1 }
 
+# The router's last iteration when the route runs in regions, for the regions
+# and for the repairs after them. A region's wires can take the room beside
+# the pins of a later region's nets: in run B8 the first region reached no
+# violation at its iteration 7, and the second kept 28 from its iteration 11
+# to 16, at 9 minutes for each of its search iterations, every marker lying
+# between a net that it routed and a held wire. The check after the regions
+# routes both nets of each such marker again together. ECO_ROUTE_END_ITER
+# sets another last iteration.
+set end_iter {}
+if {[info exists ::env(ECO_ROUTE_REGIONS)] && $::env(ECO_ROUTE_REGIONS) > 1} { set end_iter 8 }
+if {[info exists ::env(ECO_ROUTE_END_ITER)]} { set end_iter $::env(ECO_ROUTE_END_ITER) }
+
 # Checks after the route, each followed by a route of the nets of its markers,
 # the width of the checker's strips, the band added on each side, and the
 # checker's grid cell
@@ -275,7 +287,8 @@ if {[info exists ::env(ECO_ROUTE_PASS)]} {
     [expr {[llength $routing] / 2}] [expr {[llength $held] / 2}] [expr {[llength $hidden] / 2}] \
     [ord::dbu_to_microns [expr {$wx2 - $wx1 + 2 * $margin}]] [ord::dbu_to_microns [expr {$wy2 - $wy1 + 2 * $margin}]]]
 
-  detailed_route -output_drc $reports/eco_drc_$pass.rpt -verbose 1 -no_pin_access
+  set last_iter [expr {[llength $end_iter] ? [list -droute_end_iter $end_iter] : {}}]
+  detailed_route -output_drc $reports/eco_drc_$pass.rpt -verbose 1 -no_pin_access {*}$last_iter
   set markers [detailed_route_num_drvs]
 
   # Put everything back

@@ -12,6 +12,7 @@ HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_FINAL := $(HANDOFF_BUILD)/final.gds
+# Constraints of each mode, one file or several read in order
 HANDOFF_SDC_FUNC ?= constraints/beaminster_sf_func.sdc
 HANDOFF_SDC_SHIFT ?= constraints/beaminster_sf_shift.sdc
 VIEWS_TCL := flow/views.tcl $(FLOW_TCL)
@@ -67,10 +68,10 @@ $(HANDOFF_DIR)/beaminster_sf_%.spef: $(HANDOFF_FINAL) $(call HANDOFF_SPEF_SOURCE
 HANDOFF_SDC_INPUTS := $(HANDOFF_FINAL) $(VIEWS_TCL) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/beaminster_sf_$(corner).spef)
 
 $(HANDOFF_DIR)/beaminster_sf_func.sdc: $(HANDOFF_SDC_FUNC) $(HANDOFF_SDC_INPUTS)
-	$(call run_view,sdc_func,VIEW_STEP=sdc VIEW_MODE=func VIEW_SDC=$(abspath $(HANDOFF_SDC_FUNC)))
+	$(call run_view,sdc_func,VIEW_STEP=sdc VIEW_MODE=func VIEW_SDC="$(abspath $(HANDOFF_SDC_FUNC))")
 
 $(HANDOFF_DIR)/beaminster_sf_shift.sdc: $(HANDOFF_SDC_SHIFT) $(HANDOFF_SDC_INPUTS)
-	$(call run_view,sdc_shift,VIEW_STEP=sdc VIEW_MODE=shift VIEW_SDC=$(abspath $(HANDOFF_SDC_SHIFT)))
+	$(call run_view,sdc_shift,VIEW_STEP=sdc VIEW_MODE=shift VIEW_SDC="$(abspath $(HANDOFF_SDC_SHIFT))")
 
 # Timing models of each mode, one corner a session
 $(HANDOFF_FUNC_LIBS): $(HANDOFF_DIR)/beaminster_sf_%.lib: $(HANDOFF_DIR)/beaminster_sf_func.sdc $(HANDOFF_DIR)/beaminster_sf_%.spef $(VIEWS_TCL)

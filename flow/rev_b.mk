@@ -1,6 +1,6 @@
 # Revision B, a timing ECO on revision A's final database
 
-.PHONY: rev-b check-eco-size check-cells-b check-clock-tree-b check-scan-b rev-b-checks signoff-b
+.PHONY: rev-b check-eco-size check-cells-b check-clock-tree-b check-scan-b rev-b-checks signoff-b handoff-b check-views-b
 
 REV_B_BUILD := build/rev_b
 REV_B_LOGS := $(REV_B_BUILD)/logs
@@ -8,6 +8,9 @@ REV_B_START ?= $(FLOW_BUILD)/final.odb
 REV_B_SDC := constraints/beaminster_sf_b.sdc
 REV_B_SIGNOFF := signoff/beaminster_sf_b.toml
 REV_B_SPEF_DIR ?=
+# B's own sign-off parasitics, which the checks and views of B read
+REV_B_SIGNOFF_OUT := build/signoff/b
+REV_B_CHECK_SPEF := $(REV_B_SIGNOFF_OUT)/parasitics
 
 rev_b_place_INPUTS := $(REV_B_START) flow/rev_b.tcl flow/eco.tcl flow/extract.tcl flow/clock_rules.tcl flow/report.tcl $(BACKEND_TCL) \
   $(FUNC_SDC) $(REV_B_SDC)
@@ -93,6 +96,7 @@ check-eco-size: $(REV_B_BUILD)/final.odb $(REV_B_START)
 check-cells-b check-clock-tree-b: CASES := $(REV_B_BUILD)/cases
 check-cells-b check-clock-tree-b: FLOW_LOGS := $(REV_B_LOGS)
 check-cells-b check-clock-tree-b: CHECK_DB := $(REV_B_BUILD)/final.odb
+check-cells-b check-clock-tree-b: override CHECK_SPEF_DIR := $(REV_B_CHECK_SPEF)
 
 check-cells-b: $(REV_B_BUILD)/final.odb $(REV_B_BUILD)/routed.odb
 	$(call check_broken,broken_cells,$(REV_B_BUILD)/routed.odb,check_cells)
@@ -117,4 +121,9 @@ rev-b-checks:
 
 # Whole sign-off of revision B
 signoff-b: $(REV_B_BUILD)/final.gds
-	signoff run $(REV_B_SIGNOFF) --out build/signoff/b
+	signoff run $(REV_B_SIGNOFF) --out $(REV_B_SIGNOFF_OUT)
+
+# Hand-off views of revision B with its own constraints and sign-off parasitics, and their check
+handoff-b check-views-b: $(REV_B_BUILD)/final.gds
+	$(MAKE) --no-print-directory $(@:-b=) HANDOFF_BUILD=$(REV_B_BUILD) HANDOFF_SPEF_DIR=$(REV_B_CHECK_SPEF) \
+	  HANDOFF_SDC_FUNC="$(FUNC_SDC) $(REV_B_SDC)" HANDOFF_SDC_SHIFT="constraints/beaminster_sf_shift.sdc $(REV_B_SDC)"

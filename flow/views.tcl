@@ -17,7 +17,7 @@ if {$step eq "sdc"} {
     read_spef -corner $corner $handoff/${design}_$corner.spef
   }
   set ::clock_tree_built 1
-  read_sdc $::env(VIEW_SDC)
+  foreach sdc $::env(VIEW_SDC) { read_sdc $sdc }
   write_sdc -no_timestamp $work/${design}_$mode.raw.sdc
 
   # Drop the derate lines repeated once for each corner's copy of the SRAM Liberty
