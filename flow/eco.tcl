@@ -320,6 +320,164 @@ proc strip_crossing_nets {cells} {
     $clocks clock nets crossing them kept"
 }
 
+# Keep the clock tree as it is, its cells and its nets, and keep the cells
+# that it clocks at their size, so that they keep their places and their clock
+# pins stay at the ends of the frozen clock wires. In run B8 the repair resized
+# 113 registers and the legalizer moved 104 of them off the ends of their clock
+# wires. The clocked cells' families are barred from the repair rather than the
+# cells themselves, since the repair inserts no buffer ahead of a pin of a cell
+# that it may not touch.
+proc keep_clock_tree {} {
+  set block [ord::get_db_block]
+  set clock_cells 0
+  set clocked_families [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal]} continue
+      incr clock_cells
+      # A clock gate keeps its size by its family, since the repair inserts no
+      # buffer ahead of the enable of a cell that it may not touch (RSZ-3006)
+      set master [[$inst getMaster] getName]
+      if {[regexp {^ICG} $master]} {
+        dict set clocked_families [regsub {x[0-9p]+[a-z]*_ASAP7_75t_(L|SL|R)$} $master {}] 1
+      } else {
+        $inst setDoNotTouch 1
+      }
+    }
+  }
+  set other_cells {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch] || $master in $::macro_masters} continue
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} {
+        dict set clocked_families [regsub {x[0-9p]+[a-z]*_ASAP7_75t_(L|SL|R)$} $master {}] 1
+      } else {
+        # A cell whose input only is on a clock net, whose output net the tree
+        # does not mark as a clock net
+        $inst setDoNotTouch 1
+        lappend other_cells "[$inst getName] ($master)"
+      }
+    }
+  }
+  foreach family [dict keys $clocked_families] {
+    set_dont_use [get_lib_cells */${family}x*]
+  }
+  step "rev_b: $clock_cells clock cells and their nets kept, clock gate and register families\
+    [join [dict keys $clocked_families] {, }] kept at their size, [llength $other_cells] other clocked cells kept:\
+    [join $other_cells {, }]"
+}
+
+# Move each new or resized cell that lies under a clock wire on M1 or M2 to
+# the nearest free place in its own or a nearby row that no such wire crosses
+# and whose pin access class has stored access. The clock wires are frozen, and
+# a pin under one could be reached only through a short: in run B8 the route
+# of the second region kept M2 shorts between two clock nets and the inputs of
+# two new buffers beneath them.
+proc clear_clock_wires {} {
+  set block [ord::get_db_block]
+  set bin 5000
+  set clock_boxes [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    foreach box [low_wire_boxes $net 2] {
+      lassign $box x1 y1 x2 y2
+      for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+        for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} { dict lappend clock_boxes $bx,$by $box }
+      }
+    }
+  }
+  # Return true when a clock wire box meets the inside of a cell box
+  proc under_clock {boxes bin x1 y1 x2 y2} {
+    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+      for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+        if {![dict exists $boxes $bx,$by]} continue
+        foreach box [dict get $boxes $bx,$by] {
+          lassign $box cx1 cy1 cx2 cy2
+          if {$cx1 < $x2 && $x1 < $cx2 && $cy1 < $y2 && $y1 < $cy2} { return 1 }
+        }
+      }
+    }
+    return 0
+  }
+  # The rows of each row level, which the macros cut into several
+  set first [lindex [$block getRows] 0]
+  set row_height [[$first getSite] getHeight]
+  set site [[$first getSite] getWidth]
+  set row_y0 [[$block getCoreArea] yMin]
+  set levels [dict create]
+  foreach row [$block getRows] {
+    dict lappend levels [expr {([[$row getBBox] yMin] - $row_y0) / $row_height}] $row
+  }
+  # The spans taken in each row level
+  set spans [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set r [expr {max(0, ([$box yMin] - $row_y0) / $row_height)}]} {$row_y0 + $r * $row_height < [$box yMax]} {incr r} {
+      dict lappend spans $r [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+  set moved 0
+  set blocked 0
+  set left {}
+  foreach inst [changed_cells] {
+    if {[vt_swapped $inst] || [$inst isFixed]} continue
+    set box [$inst getBBox]
+    if {![under_clock $clock_boxes $bin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
+    incr blocked
+    set width [$box getDX]
+    set row0 [expr {([$box yMin] - $row_y0) / $row_height}]
+    set done 0
+    foreach dr {0 1 -1 2 -2 3 -3} {
+      set r [expr {$row0 + $dr}]
+      if {![dict exists $levels $r]} continue
+      set y [expr {$row_y0 + $r * $row_height}]
+      set taken [expr {[dict exists $spans $r] ? [dict get $spans $r] : {}}]
+      for {set step 0} {$step <= 40 && !$done} {incr step} {
+        foreach sign [expr {$step ? {1 -1} : {1}}] {
+          if {!$step && !$dr} continue
+          set x [expr {[$box xMin] + $sign * $step * $site}]
+          set row ""
+          foreach candidate [dict get $levels $r] {
+            set rbox [$candidate getBBox]
+            if {$x >= [$rbox xMin] && $x + $width <= [$rbox xMax]} { set row $candidate }
+          }
+          if {$row eq ""} continue
+          set free 1
+          foreach span $taken {
+            lassign $span sx1 sx2 other
+            if {$other ne $inst && $sx1 < $x + $width && $x < $sx2} { set free 0; break }
+          }
+          if {!$free || [under_clock $clock_boxes $bin $x $y [expr {$x + $width}] [expr {$y + $row_height}]]} continue
+          set orient [$inst getOrient]
+          lassign [$inst getLocation] old_x old_y
+          $inst setOrient [$row getOrient]
+          $inst setLocation $x $y
+          if {![dict exists $::access_classes [access_class $inst]]} {
+            $inst setOrient $orient
+            $inst setLocation $old_x $old_y
+            continue
+          }
+          dict lappend spans $r [list $x [expr {$x + $width}] $inst]
+          set done 1
+          incr moved
+          break
+        }
+      }
+      if {$done} break
+    }
+    if {!$done} { lappend left [$inst getName] }
+  }
+  step "rev_b: $blocked changed cells under clock wires on M1 or M2, $moved moved clear, [llength $left] left:\
+    [join $left {, }]"
+  check_placement -verbose
+}
+
 if {[info exists ::eco_procs_only]} { return }
 
 file mkdir $reports
@@ -341,6 +499,10 @@ foreach corner $repair_corners {
 }
 set ::clock_tree_built 1
 load_timing
+# Constraints read after the mode's own, such as revision B's limits
+if {[info exists ::env(ECO_SDC_EXTRA)]} {
+  foreach sdc $::env(ECO_SDC_EXTRA) { read_sdc $root/$sdc }
+}
 set_propagated_clock [all_clocks]
 report_stage_timing eco_start $repair_corners propagated
 step "eco_start: [sta::max_slew_violation_count] pins over the transition limit"
@@ -406,6 +568,10 @@ set eco_cap_margin 0
 set eco_setup_margin 2
 set eco_hold_margin 2
 
+# Revision B freezes the clock tree and the registers that it clocks
+set frozen_clock [info exists ::env(ECO_FROZEN_CLOCK)]
+if {$frozen_clock} { keep_clock_tree }
+
 # Open the global routes for incremental change
 set_routing_layers -signal $min_signal_layer-$max_layer -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
@@ -437,6 +603,7 @@ foreach inst [$block getInsts] {
 step "eco: [llength [changed_cells]] cells new, resized or moved, $added of them new,\
   [expr {[llength [changed_cells]] - [llength [rewired_cells]]}] only swapped to another Vt in place"
 legalize_changed
+if {$frozen_clock} { clear_clock_wires }
 strip_changed_nets
 strip_crossing_nets [rewired_cells]
 

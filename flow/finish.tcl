@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] load.tcl]
 source $root/flow/backend.tcl
 source $root/flow/report.tcl
 source $root/flow/clock_rules.tcl
-# Revision A finishes from its ECO's database, revision B from its own routed one
+# Revision A finishes from its ECO's database, revision B from the database of its own timing ECO
 set finish_from routed
 if {[info exists ::env(FINISH_FROM)]} { set finish_from $::env(FINISH_FROM) }
 open_stage $finish_from $synth_corner

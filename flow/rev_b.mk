@@ -16,7 +16,12 @@ rev_b_place_INPUTS := $(REV_B_START) flow/rev_b.tcl flow/eco.tcl flow/extract.tc
   $(FUNC_SDC) $(REV_B_SDC)
 rev_b_route_INPUTS := $(REV_B_BUILD)/eco_placed.odb flow/eco_route.tcl $(BACKEND_TCL)
 rev_b_timing_INPUTS := $(REV_B_BUILD)/eco.odb flow/rev_b_route.tcl flow/report.tcl $(BACKEND_TCL) $(FUNC_SDC) $(REV_B_SDC)
-rev_b_final_INPUTS := $(REV_B_BUILD)/routed.odb flow/finish.tcl flow/stream.sh flow/clock_rules.tcl flow/report.tcl \
+# The ECO of revision A's flow on B's routed database, in a folder of its own
+REV_B_ECO := $(REV_B_BUILD)/timing_eco
+rev_b_eco_place_INPUTS := $(REV_B_BUILD)/routed.odb flow/eco.tcl flow/extract.tcl flow/report.tcl $(BACKEND_TCL) \
+  $(FUNC_SDC) $(REV_B_SDC)
+rev_b_eco_route_INPUTS := $(REV_B_ECO)/eco_placed.odb flow/eco_route.tcl $(BACKEND_TCL)
+rev_b_final_INPUTS := $(REV_B_ECO)/eco.odb flow/finish.tcl flow/stream.sh flow/clock_rules.tcl flow/report.tcl \
   $(BACKEND_TCL) $(FUNC_SDC)
 
 # Run a stage of revision B in its own build folder and keep its log
@@ -40,7 +45,9 @@ $(REV_B_BUILD)/%.inputs: FORCE
 $(REV_B_BUILD)/rev_b_place.inputs: $(REV_B_START)
 $(REV_B_BUILD)/rev_b_route.inputs: $(REV_B_BUILD)/eco_placed.odb
 $(REV_B_BUILD)/rev_b_timing.inputs: $(REV_B_BUILD)/eco.odb
-$(REV_B_BUILD)/rev_b_final.inputs: $(REV_B_BUILD)/routed.odb
+$(REV_B_BUILD)/rev_b_eco_place.inputs: $(REV_B_BUILD)/routed.odb
+$(REV_B_BUILD)/rev_b_eco_route.inputs: $(REV_B_ECO)/eco_placed.odb
+$(REV_B_BUILD)/rev_b_final.inputs: $(REV_B_ECO)/eco.odb
 
 rev-b: $(REV_B_BUILD)/final.gds
 
@@ -63,9 +70,27 @@ $(REV_B_BUILD)/routed.odb: $(REV_B_BUILD)/rev_b_timing.inputs
 	$(call rev_b_stage,rev_b_timing,$(OPENROAD) -no_init -exit flow/rev_b_route.tcl)
 	@mv $(REV_B_BUILD)/routed.odb.tmp $@
 
+# Repair what B's routed wires still miss at B's limits, by the ECO of revision
+# A's flow with the clock tree and the registers that it clocks frozen, and
+# route the nets that it changed with every other wire held, in regions as B's
+# first route: on revision A's routed database at B's limits the ECO changed
+# 870 nets and stripped 2,607 more that cross its cells (trial T6)
+$(REV_B_ECO)/eco_placed.odb: $(REV_B_BUILD)/rev_b_eco_place.inputs
+	@mkdir -p $(REV_B_ECO)
+	@cp --remove-destination $(REV_B_BUILD)/routed.odb $(REV_B_ECO)/routed.odb
+	$(call rev_b_stage,rev_b_eco_place,env FLOW_BUILD_DIR=$(REV_B_ECO) ECO_SDC_EXTRA=$(REV_B_SDC) ECO_FROZEN_CLOCK=1 \
+	  $(OPENROAD) -no_init -exit flow/eco.tcl)
+	@mv $(REV_B_ECO)/eco_placed.odb.tmp $@
+
+$(REV_B_ECO)/eco.odb: $(REV_B_BUILD)/rev_b_eco_route.inputs
+	$(call rev_b_stage,rev_b_eco_route,env FLOW_BUILD_DIR=$(REV_B_ECO) ECO_START_DB=$(REV_B_START) ECO_ROUTE_REGIONS=4 \
+	  FLOW_THREADS=4 \
+	  $(OPENROAD) -no_init -exit flow/eco_route.tcl)
+	@mv $(REV_B_ECO)/eco.odb.tmp $@
+
 # Fill, final database, netlist and GDS
 $(REV_B_BUILD)/final.gds: $(REV_B_BUILD)/rev_b_final.inputs
-	$(call rev_b_stage,rev_b_finish,$(OPENROAD) -no_init -exit flow/finish.tcl)
+	$(call rev_b_stage,rev_b_finish,env FINISH_FROM=timing_eco/eco $(OPENROAD) -no_init -exit flow/finish.tcl)
 	@mv $(REV_B_BUILD)/final.odb.tmp $(REV_B_BUILD)/final.odb
 	$(call rev_b_stage,rev_b_stream,flow/stream.sh)
 	@mv $(REV_B_BUILD)/final.tmp.gds $@
