@@ -19,7 +19,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of a revision into the ``handoff`` folder of its build folder, from the database,
-netlist and GDS of its final stage. Set ``HANDOFF_BUILD=build/rev_b`` for revision B. When a folder of sign-off
+netlist and GDS of its final stage. ``make handoff-b`` and ``make check-views-b`` do the same for revision B, with
+B's constraints read after each mode's own and the parasitics of B's own sign-off. When a folder of sign-off
 parasitics is given (``HANDOFF_SPEF_DIR``, or ``CHECK_SPEF_DIR`` as ``make signoff`` passes it), the parasitics are
 copied from the sign-off extraction. Otherwise the final stage's own extraction is copied. The kit's extraction rules
 hold one RC corner, so the three SPEF files are the same parasitics under three names. The views of F8 carry the
@@ -598,16 +599,18 @@ clock tree with its wires, and adds at most 3% of instances.
      - Same
    * - Database
      - Routed by the flow
-     - A's routed database with hold buffers, resized cells and rerouted nets
+     - A's final database with added buffers, resized cells and rerouted nets; the clock gates and the registers
+       keep their size and place
    * - Pins, abstract pin shapes, port budgets, clock tree
      - As above
      - Same
 
 The pins and the clock tree do not change, so the abstract and the clock arrivals should stay as they are, and the
-views of revision B will show whether they do. The timing views of revision B must be written again
-(``make handoff HANDOFF_BUILD=build/rev_b``), because hold buffers on input paths raise the input hold and setup
-arcs, and resizing for the 90 ps limit changes the clock-to-output tables. Run ``make check-views`` on them as well.
-No views of revision B exist yet.
+views of revision B will show whether they do. The timing views of revision B are written again (``make
+handoff-b``), because hold buffers on input paths raise the input hold and setup arcs, and resizing for the 90 ps
+limit changes the clock-to-output tables; ``make check-views-b`` compares them with flat timing of B's database.
+The constraints of B's views are each mode's own with B's limits read after them, written out resolved as for A.
+No views of revision B exist at this commit.
 
 What was run
 ------------

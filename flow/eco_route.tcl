@@ -352,6 +352,7 @@ if {[info exists ::env(ECO_ROUTE_CHECK)]} {
   set width [ord::microns_to_dbu $check_strip]
   set band [ord::microns_to_dbu $check_band]
   set count [expr {max(1, int(ceil(double($wx2 - $wx1) / $width)))}]
+  set markers {}
   for {set i 0} {$i < $count} {incr i} {
     set x1 [expr {$wx1 + $i * $width}]
     set x2 [expr {min($wx2, $x1 + $width)}]
