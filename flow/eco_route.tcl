@@ -492,11 +492,20 @@ proc route_pass {pass input output {strip {}}} {
   if {$attempt > 3} { error "eco route: pass $pass stopped three times" }
 }
 
-# Route the regions one after another
+# Route the regions one after another. ECO_ROUTE_FROM_REGION=n resumes a
+# stopped route at region n from the database that region n-1 wrote, and n
+# equal to the number of regions resumes it at the check.
 if {![info exists ::env(ECO_START_DB)]} { set ::env(ECO_START_DB) $build/routed.odb }
 set started [clock seconds]
+set first_pass 0
+if {[info exists ::env(ECO_ROUTE_FROM_REGION)]} { set first_pass $::env(ECO_ROUTE_FROM_REGION) }
 set input $build/eco_placed.odb
-for {set pass 0} {$pass < $route_passes} {incr pass} {
+if {$first_pass > 0} {
+  set input $build/eco_route_[expr {$first_pass - 1}].odb
+  if {![file exists $input]} { error "eco route: no $input to resume from" }
+  step "eco route: resumed at region $first_pass from $input"
+}
+for {set pass $first_pass} {$pass < $route_passes} {incr pass} {
   set output $build/eco_route_$pass.odb
   route_pass $pass $input $output
   if {$input ne "$build/eco_placed.odb"} { file delete $input }
