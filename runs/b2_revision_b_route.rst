@@ -127,3 +127,98 @@ The same commit's placement step, run again on F8 (trial T7, 8 threads), gives B
 each of 199 places, the do-not-touch flag of the clock gates (``cmp -l``: 199 bytes, each 0 against 0x20). B9's
 placement and route therefore stand for that commit too, and its later stages run from B9's placement database
 (``make -o build/rev_b/eco_placed.odb``).
+
+B9's route and timing ECO
+-------------------------
+
+B9's route, in four regions at 4 threads, each stopped after iteration 8 (``make build/rev_b/eco.odb`` at bf8c662):
+
+.. list-table:: B9's route by region
+   :header-rows: 1
+
+   * - Region
+     - Nets routed
+     - Wires held
+     - Violations after the last iterations
+     - Left
+     - Time
+   * - 0
+     - 2,918
+     - 66,167
+     - 6,077, 1,659, 1,372, 88, 11, 11, 1, 1, 1
+     - 1
+     - 1,386 s
+   * - 1
+     - 1,164
+     - 58,414
+     - 3,184, 1,156, 912, 136, 51, 41, 41, 23, 23
+     - 23
+     - 1,373 s
+   * - 2
+     - 2,507
+     - 62,486
+     - 5,932, 939, 763, 63, 24, 24, ..., 17
+     - 17
+     - 1,977 s
+   * - 3
+     - 661
+     - 57,031
+     - ..., 188, 34, 11, 11, 1, 1, 1
+     - 1
+     - 767 s
+
+The third region's session peaked at 25.2 GB resident (``ps``), above the 17 to 18.6 GB of the others. After the
+fourth region the route's driver stopped with ``invalid command name "fo_repairs"``: the script had been edited
+while it ran (4196ac3, which gives the check an empty marker list to start from), and the driver reads its script
+as it goes. The fourth region's database was complete, so the check, repairs and report were resumed from it with
+``ECO_ROUTE_FROM_REGION=4`` (08f95bc; ``make -o build/rev_b/eco_placed.odb build/rev_b/eco.odb``). The first log
+of the stage was overwritten by the resumed one; the figures above were read from it while it ran.
+
+.. code-block:: text
+
+   [flow] eco route: check 1 found 108 markers on 7250 routed nets, 88 nets to route again, in 294 s
+   [flow] eco route: region 0, 88 nets to route, 70506 wires held, 56247 set aside, window 113 x 157 um
+   [flow] eco route: region 0 left 6 violations and 0 unrouted nets in 659 s at 4 threads
+   [flow] eco route: check 2 found 21 markers on 7266 routed nets, 12 nets to route again, in 295 s
+   [flow] eco route: region 0 left 1 violations and 0 unrouted nets in 398 s at 4 threads
+   [flow] eco route: check 3 found 16 markers on 7267 routed nets, 6 nets to route again, in 296 s
+   [flow] eco route: check 4 found 16 markers on 7267 routed nets, 6 nets to route again, in 296 s
+   [flow] eco route: markers are left after 3 repairs
+   [flow] eco route: 7250 nets rerouted, 0 left unrouted
+   [flow] eco route: 17 nets that kept their wires had them changed
+   [flow] eco route: clock nets 1718 unchanged, 0 changed, 0 new
+
+Every net was routed and every clock net kept its wire. The 17 kept nets whose wires changed are neighbours
+that the repairs routed again with a marker's routed net. The router's checker left 16 markers on 6 nets: one short
+on M2 between ``_052562_`` and the held clock net ``clknet_2_0__leaf_u_biq.g_entry[8].u_gate.gated_clk`` at
+(104.32, 90.94) beside the unchanged cell ``_145477_``, a corner spacing on M3 between a routed net and a held one,
+and 14 end-of-line and spacing markers that name one routed net only (``net21510``, ``net23986``,
+``fetch_line[52]``), three of them at x = 63.18 um. Three repairs did not clear them; why was not read.
+
+B9's routed timing at B's limits on its own extraction (``make build/rev_b/routed.odb``, 126 s):
+
+.. code-block:: text
+
+   [flow] rev_b_routed: WNS -25.9 ps, TNS -476.0 ps, worst hold -5.5 ps
+   [flow] rev_b_routed: 82 pins over the transition limit
+
+The setup misses are the two path classes that A's closure fought: ``u_snoop.issue_line[15]`` to the snoop issue
+line (-25.9 ps) and ``replay_valid`` of pipes 1 and 3 to the port's clock gate enables and ready register
+(-23.0 ps).
+
+B's timing ECO on B9 (at f250a67 and later, ``make build/rev_b/timing_eco/eco_placed.odb``, 270 s):
+
+.. code-block:: text
+
+   [flow] eco_start: WNS -25.9 ps, TNS -476.0 ps, worst hold -5.5 ps
+   [flow] eco_start: 82 pins over the transition limit
+   [flow] eco: 29 endpoints under the hold margin, 0 cells on their paths swapped to LVT
+   [flow] eco_swapped: WNS 0.0 ps, TNS 0.0 ps, worst hold -5.5 ps
+   [flow] eco_repaired: WNS 0.0 ps, TNS 0.0 ps, worst hold 2.0 ps
+   [flow] eco_repaired: 16 pins over the transition limit, new nets without parasitics
+   [flow] eco: 96 cells new, resized or moved, 62 of them new, 33 only swapped to another Vt in place
+   [flow] rev_b: 14 changed cells under clock wires on M1 or M2, 14 moved clear, 0 left:
+   [flow] eco: 118 nets changed, 56 routed nets stripped, 0 changed cells without stored pin access
+   [flow] eco: 305 signal nets crossing 63 changed cells on M1 to M3 stripped, 8 clock nets crossing them kept
+
+Vt swaps in place closed setup; buffers then closed hold on the estimate.

@@ -609,6 +609,40 @@ the testbench. A dash means that the stage was not reached, so the figure does n
      - -
      - 28 (region 1)
      - -
+   * - T4, T5
+     - 7ff08c7 with the route capped at iteration 8, on B8's first region
+     - B8's second and third regions again, to iteration 8, for the router's report: every marker between a routed
+       net and a held wire, most held wires routed by the first region, two on new buffers under clock wires
+     - not counted
+     - -
+     - -
+     - -
+     - -
+     - 35 (T4), 16 (T5)
+     - -
+   * - B9
+     - bf8c662 (placement and route), on F8
+     - B's placement step (1,114 instances added, 0.84%; registers and clock gates kept at their size; 114 new
+       cells moved off clock wires) and route in four regions capped at iteration 8, then three repairs: 7,250
+       nets routed, clock nets unchanged, 16 checker markers left; routed timing at B's limits
+     - not counted
+     - -25.9 (extracted)
+     - -476.0
+     - -5.5
+     - -
+     - 16 (checker)
+     - -
+   * - T6, T7
+     - f250a67, on F8's routed and final databases
+     - B's timing ECO step on A's routed database at B's limits (WNS 0.0, hold +2.0 ps estimated, 486 cells new);
+       B's placement step again, B9's database but for the clock gates' do-not-touch flag
+     - not counted
+     - 0.0 (T6, estimated)
+     - 0.0
+     - 2.0
+     - -
+     - -
+     - -
    * - F9
      - 7ff08c7, fresh clone
      - Revision A from an empty build folder to GDS: every database, the netlist and the DEF byte for byte F8's, the
