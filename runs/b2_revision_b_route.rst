@@ -222,3 +222,55 @@ B's timing ECO on B9 (at f250a67 and later, ``make build/rev_b/timing_eco/eco_pl
    [flow] eco: 305 signal nets crossing 63 changed cells on M1 to M3 stripped, 8 clock nets crossing them kept
 
 Vt swaps in place closed setup; buffers then closed hold on the estimate.
+
+Its route, in four regions at 4 threads, then the check and three repairs (``make -o build/rev_b/eco_placed.odb -o
+build/rev_b/eco.odb build/rev_b/final.gds``, at 08f95bc):
+
+.. code-block:: text
+
+   [flow] eco route: region 0, 184 nets to route, 63802 wires held, 62605 set aside, window 133 x 150 um
+   [flow] eco route: region 0 left 0 violations and 0 unrouted nets in 733 s at 4 threads
+   [flow] eco route: region 1, 83 nets to route, 41291 wires held, 85300 set aside, window 102 x 140 um
+   [flow] eco route: region 1 left 1 violations and 0 unrouted nets in 411 s at 4 threads
+   [flow] eco route: region 2, 190 nets to route, 59149 wires held, 67525 set aside, window 131 x 142 um
+   [flow] eco route: region 2 left 0 violations and 0 unrouted nets in 559 s at 4 threads
+   [flow] eco route: region 3, 39 nets to route, 27619 wires held, 99245 set aside, window 79 x 119 um
+   [flow] eco route: region 3 left 0 violations and 0 unrouted nets in 225 s at 4 threads
+   [flow] eco route: check 1 found 5 markers on 496 routed nets, 3 nets to route again, in 292 s
+   [flow] eco route: check 2 found 4 markers on 496 routed nets, 1 nets to route again, in 301 s
+   [flow] eco route: check 3 found 4 markers on 496 routed nets, 1 nets to route again, in 314 s
+   [flow] eco route: check 4 found 4 markers on 496 routed nets, 1 nets to route again, in 347 s
+   [flow] eco route: markers are left after 3 repairs
+   [flow] eco route: 496 nets rerouted, 0 left unrouted
+   [flow] eco route: 0 nets that kept their wires had them changed
+   [flow] eco route: clock nets 1718 unchanged, 0 changed, 0 new
+   [flow] eco route: 3725 s in all
+
+The four markers left are one spacing and three end-of-line keep-out markers on M3 that name ``net44400`` only;
+three routes of that net alone left them as they were. The three repairs of one net each took 35 of the stage's
+62 minutes. The final stage (171 s) and stream (20 s) followed. The final stage's own report, which times revision
+A's constraints at SS on its own extraction, reads:
+
+.. code-block:: text
+
+   [flow] final: WNS -16.0 ps, TNS -53.8 ps, worst hold 19.8 ps
+
+Its six failing paths all start at ``replay_valid`` of pipes 0 and 2 and end at their ports' clock gate enables,
+their answer credit registers and an SRAM enable: paths of the pipes that B9's routed timing did not list. The ECO
+timed its new nets without parasitics, and the nets that it stripped and routed again took longer ways; this was
+not read net by net.
+
+B's checks on its final database at 4196ac3 to fbdfe67, each after its broken case failed:
+
+.. code-block:: text
+
+   [rev_b] checking build/rev_b/final.odb against build/flow/final.odb
+   ok   added: 1176 cells, 0.94% of 124668, limit 3740 (3%)
+   ok   removed: 0 cells removed, 111 resized
+   ok   macros: 0 of 16 SRAMs moved
+   ok   clock_cells: 0 of 1716 clock drivers changed or moved, 0 new
+   ok   clock_wires: 0 of 1718 clock nets rewired
+   check_eco_size PASS
+
+   scan: measured lengths add up to 14717 of 14717 scan flops
+   SCAN SHIFT PASS
