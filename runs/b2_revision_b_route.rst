@@ -260,7 +260,7 @@ their answer credit registers and an SRAM enable: paths of the pipes that B9's r
 timed its new nets without parasitics, and the nets that it stripped and routed again took longer ways; this was
 not read net by net.
 
-B's checks on its final database at 4196ac3 to fbdfe67, each after its broken case failed:
+B's checks on its final database at fbdfe67, each after its broken case failed:
 
 .. code-block:: text
 
