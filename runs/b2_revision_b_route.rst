@@ -274,3 +274,70 @@ B's checks on its final database at fbdfe67, each after its broken case failed:
 
    scan: measured lengths add up to 14717 of 14717 scan flops
    SCAN SHIFT PASS
+
+   [flow] checking build/rev_b/final.odb
+   ok   slvt: 14.4% of cells (18074 of 125828), limit 28%
+   ok   hold_buffers: 8002 cells named hold*, 583.3 um2, 3.58% of cell area, limit 10%
+   check_cells PASS
+
+   note parasitics_SS: read build/signoff/b/parasitics/SS.spef
+   FAIL transition_SS: 117.8 ps at clkbuf_leaf_155_clk_trunk_3_regs/A, 16 of 17251 clock network pins over 80 ps
+   FAIL insertion_SS: 403.0 ps at g_bank[0].u_bank.s2_row[117]$_DFF_P_/CLK, limit 350 ps
+   FAIL skew_SS: 96.5 ps, earliest 306.4 ps at g_bank[2].u_bank.u_sram_high.u_macro/clk, limit 80 ps
+   check_clock_tree FAIL
+
+The cell and clock checks read the parasitics of B's sign-off (run S14). The frozen tree gives B's clock within
+1.5 ps of A's on F8 (402.3 ps insertion, 97.7 ps skew, 117.3 ps transition at SS with S12's parasitics), with the
+same misses that A's pending rows carry.
+
+B's sign-off (run S14)
+----------------------
+
+``make -o build/rev_b/eco_placed.odb -o build/rev_b/eco.odb signoff-b`` at fbdfe67, without ``--record``, on B9's
+final database after its timing ECO:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 98 s
+   PASS  design       14 of 14 items passed, 103 s
+   PASS  structure    7 of 7 items passed, 114 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 165 s
+   PASS  bench        16 of 16 items passed, 266 s
+   PASS  coverage     5 of 5 items passed, 304 s
+   PASS  frozen       6 of 6 items passed, 307 s
+   PASS  mutants      2 of 2 items passed, 490 s
+   PASS  crossings    6 of 6 items passed, 512 s
+   PASS  gatesim      24 of 24 items passed, 517 s
+   PASS  grid         7 of 7 items passed, 595 s
+   PASS  drc          3 of 3 items passed, 738 s
+   FAIL  lvs          6 of 7 items passed, 753 s
+           fail shorts: 1 shorts: _052562_ to clknet_2_0__leaf_u_biq.g_entry[8].u_gate.gated_clk
+   PASS  rtl          7 of 7 items passed, 864 s
+   FAIL  routing      4 of 6 items passed, 1380 s
+           error rules: openroad exited with -9: [INFO DRT-0150] Reading design.; see .../signoff/b/routing/tile17.log
+           fail shorts: 1 shorts: _052562_ to clknet_2_0__leaf_u_biq.g_entry[8].u_gate.gated_clk on M2 at 104.355 90.945 um
+   PASS  macros       11 of 11 items passed, 1762 s
+   FAIL  electrical   7 of 13 items passed, 2066 s
+           fail slew/func/SS: 16 pins over; worst clkbuf_leaf_155_clk_trunk_3_regs/A 0.1178 ns (at most 0.09), ...
+   PASS  parasitics   3 of 3 items passed, 2068 s
+   FAIL  slack        35 of 36 items passed, 2069 s
+           fail setup/func/SS: -0.015988 ns (at least 0), g_cluster[0].u_pipe.replay_valid$_SDFFE_PN0P_/QN to g_cluster[0].u_port.u_skid_gate.u_icg/ENA; 6 of 46085 endpoints miss, by 0.05378 ns in all
+   PASS  corners      11 of 11 items passed, 2069 s
+   PASS  power        4 of 4 items passed, 2199 s
+   PASS  placement    4 of 4 items passed, 2226 s
+
+- Setup: the six endpoints that the final stage's report listed, -16.0 ps at worst. Hold passes at SS and FF
+  with 10 ps of uncertainty. B's timing ECO timed its new nets without parasitics, and its reroutes lengthened the
+  ``replay_valid`` paths of pipes 0 and 2; a second pass of the ECO on its own routed database was not run.
+- The short: the clock net's M2 segment runs from x = 102.933 to 106.209 um at y = 90.945 um, and ``_052562_`` has
+  a 36 nm M2 piece on that track at x = 104.337 to 104.373 um beside the unchanged cell ``_145477_``. The router's
+  checker found it after B9's route and after each of its three repairs, which routed ``_052562_`` again among
+  the held clock wire; why the router places that piece over a held box was not found.
+- Electrical: the 16 pins over 90 ps are all in the frozen clock tree (14 leaf buffer inputs on one distribution
+  net and 2 SRAM clock pins), the clock transition miss of A's pending rows; no data pin is over 90 ps. The
+  sign-off applies B's 90 ps to clock pins as well.
+- The routing check's rule item stopped when the kernel ended one tile session for memory, while the check of
+  B's views ran beside the sign-off.

@@ -38,12 +38,21 @@ and in the clock gate's early clock; comparing both request sources in the track
 and outgrown the outline. The RTL at HEAD is that of F3 to F8.
 
 Revision B has its timing ECO (`make rev-b`), its own limits and sign-off configuration
-(`signoff/beaminster_sf_b.toml`) and a size check. On F8 its placement step adds 959 instances (0.72% of the 3%
-allowed), changes 2,236 nets and strips 5,539 more that cross a changed cell, and ends at setup -11.8 ps, hold
-+2.1 ps and 18 pins over 90 ps on estimated parasitics (run B8). Its route in four regions at 4 threads routed the
-first region's 3,097 nets to no violation in 1,610 s with a peak of 17.4 GB, where B5's first region on F5 had stalled at
-24 to 29 violations with the held boxes of shape NONE; at this commit the other three regions had not finished.
-B has no routed timing, GDS or sign-off yet.
+(`signoff/beaminster_sf_b.toml`) and a size check. Run B9 (bf8c662 on F8) is B's first layout routed to the end:
+its placement step adds 1,114 instances (0.84% of the 3% allowed), keeps the clocked registers and clock gates at
+their size so that their clock pins stay at the ends of the frozen clock wires (run B8 had resized 113 registers
+and moved 104), and moves 114 new cells off clock wires on M1 and M2. Its route in four regions, each stopped
+after iteration 8, and three repairs routed 7,250 nets with every clock net's wire unchanged and left 16 markers
+of the router's checker on 6 nets. On its routed wires B9 missed setup by 25.9 ps and hold by 5.5 ps at B's
+limits; B's timing ECO stage, revision A's ECO run on B's routed database with the clock tree and its registers
+frozen, closed both on its estimate with 33 Vt swaps and 62 buffers
+([runs/b2_revision_b_route.rst](runs/b2_revision_b_route.rst)). Its whole sign-off at B's own limits (run S14, on
+B9's final database after its timing ECO, without `--record`) is not a pass: equivalence to A's netlist, the frozen
+tree, pins, outline and SRAM places, the deck, IR drop, power, hold at 10 ps of uncertainty and the added
+instances (1,176, 0.94%, `make check-eco-size`) pass, but setup misses by 16.0 ps on 6 endpoints (the
+`replay_valid` paths of pipes 0 and 2, which the ECO's reroutes lengthened), one short on M2 between a signal net
+and a clock net stands in routing and LVS, and 16 clock pins of the frozen tree, at up to 117.8 ps, are over B's
+90 ps transition limit, which the sign-off applies to them too.
 
 The RTL was frozen at 16ed8ff. From that commit on, RTL changes only for a reason from a report, a review or a failing
 test, and the commit names it. 750cee6 was such a change, for the setup misses of runs S6 and G9, and 0c6e6eb
@@ -71,8 +80,13 @@ reverts it on the report of G10.
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (`make mutants`) | S12 |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | S12 |
 | Scan chains shift | every chain | 16 of 16 on the final netlist (`make check-scan`) | F8 |
-| Revision B, instances added | at most 3% | 959, 0.72%, placed by `make rev-b`'s first step | B8 on F8 |
-| Revision B, data pins over 90 ps | none | 1,494 on F8 before B's repair; 18 after B's placement step, estimated | B8 on F8 |
+| Revision B, instances added | at most 3% | 1,176, 0.94% of 124,668 (`make check-eco-size`) | B9 on F8 |
+| Revision B, setup at SS, 33 ps uncertainty | 0 ps or better | not met: -16.0 ps on 6 endpoints, extracted | S14 on B9 |
+| Revision B, hold at SS and FF, 10 ps uncertainty | 0 ps or better | met, extracted | S14 on B9 |
+| Revision B, transition at most 90 ps | none over | not met: 16 clock pins of the frozen tree, up to 117.8 ps; no data pin over | S14 on B9 |
+| Revision B, routing and LVS | no short | not met: 1 short on M2 between a signal net and a clock net | S14 on B9 |
+| Revision B, clock tree and cells frozen, equivalence to A | unchanged | met: 0 of 1,716 clock drivers and 0 of 1,718 clock nets changed; equivalent | S14 on B9, `make check-eco-size` |
+| Revision B, scan chains shift | every chain | 16 of 16 on B's final netlist (`make check-scan-b`) | B9 |
 
 The figures of each run are in [runs/index.rst](runs/index.rst). Figures from placement and global route rest on
 estimated parasitics and on the SRAMs' typical-only Liberty, so they are estimates. The plan derives the sizes and
@@ -106,8 +120,8 @@ they lie under `$FLOW_HOME`.
 | `make fourstate` | Icarus simulation in which no control output may be unknown after reset |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | Flow stages; each restarts from the saved database of the stage before and reruns only when its inputs change. `final` writes the filled database, DEF, netlist, SPEF and GDS of the ECO's database |
 | `make eco` | The timing ECO on the routed database, part of the chain to GDS: extraction in its own session, Vt swaps in place, then buffers for what is left, incremental global route, and detailed routing of the changed nets only, with every other wire held as fixed shapes, then the router's checker on the routed window and a route again of the nets of any marker |
-| `make rev-b` | Revision B, the timing ECO at B's limits on A's final database, through its own routing, fill and GDS in `build/rev_b` |
-| `make rev-b-checks`, `make signoff-b` | B's own checks (added instances, cell shares, clock tree, scan) and B's sign-off |
+| `make rev-b` | Revision B, the timing ECO at B's limits on A's final database, through its own routing, a timing ECO on its routed wires, fill and GDS in `build/rev_b` |
+| `make rev-b-checks`, `make signoff-b`, `make handoff-b`, `make check-views-b` | B's own checks (added instances, cell shares, clock tree, scan), B's sign-off, and B's views and their comparison with flat timing, on B's sign-off parasitics |
 | `make report-hold-cells`, `make report-rev-b-sizing` | Hold cells by endpoint class, and what revision B would have to add, on a routed database |
 | `make handoff` | The hand-off views of a revision in `<build>/handoff`: GDS, netlist, abstract LEF, Liberty of the `func` and `shift` modes and SPEF at SS, TT and FF, and a resolved SDC for each mode (`HANDOFF_BUILD=build/rev_b` for revision B) |
 | `make check-views` | Compares each Liberty view with flat timing of the same database on every port group, and the shift-mode views on the scan ports, within 5 ps or 3%, after its broken case |
@@ -115,7 +129,7 @@ they lie under `$FLOW_HOME`.
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets, after showing that it fails on a broken case |
 | `make check-cells`, `make check-clock-tree` | SLVT share and hold buffer area, and insertion delay, skew and clock transition at SS, FF and TT, each after its broken case |
 | `make check-scan` | Shifts a pattern through every chain of the final netlist, after a broken case |
-| `make signoff` | Builds revision A to GDS, runs its whole sign-off, its hand-off views and their comparison, and all the project's own checks, then revision B's sign-off and checks (hours, outside CI; not yet run end to end) |
+| `make signoff` | Builds revision A to GDS, runs its whole sign-off, its hand-off views and their comparison, and all the project's own checks, then revision B's sign-off, checks and views (hours, outside CI; not yet run end to end) |
 | `make routed-picture` | The routed picture above, from the final stage's report |
 | `make model` | Both Murphi models and their fault runs (outside CI) |
 
@@ -132,8 +146,8 @@ the full flow's placement (41 minutes in run P11) runs only outside CI.
   one distribution net and at 2 SRAM clock pins. Three attempts (the tuned tree builder, a distribution built by the
   flow, and the upper levels alone on M6 and M7) estimate 388.9 to 426.6 ps. At the 0.6 ps per um that the trunk
   takes at SS, no tree from the southwest clock pin estimates under about 330 ps (runs/f4_clock_tree_rebuild.rst).
-- `make signoff` from a clean checkout has not been run end to end, because it includes revision B, whose route does
-  not finish. Revision A alone was rebuilt from a fresh clone to F8's layout (run F9).
+- `make signoff` from a clean checkout has not been run end to end. Revision A alone was rebuilt from a fresh clone
+  to F8's layout (run F9), and again at f250a67 from F9's stages to F8's final database and netlist (run F10).
 - Detailed routing of the whole block peaks at 41.0 GB at 10 threads (run R5; R4: 41.8 GB), against the aim of
   about 32 GB. About 37 GB of it does not depend on the thread count, fixing glibc's mmap threshold did not change it
   (run E4), and it grows with the share of iteration 0 that is routed, before any violation appears (R5). Iteration
@@ -141,18 +155,24 @@ the full flow's placement (41 minutes in run P11) runs only outside CI.
   a macro pin class. Routing took 6,646 s on R5 and ended with no violation at iteration 7.
 - The drc check ran the deck on 126 of the die's 630 windows, as the sign-off does by default, and does not judge
   17 rules that stock blocks also break (51,451 markers on F8, run S12).
-- Revision B is not routed, timed on routed wires, filled, streamed or signed off. On F8 (run B8) its placement step
-  completes and the first of its four route regions routes its 3,097 nets to no violation, but the second region
-  (1,313 nets) stalled at 28 violations, 22 of them shorts on M2, over its last four iterations of about 8 minutes
-  each, and was stopped; where the shorts lie was not read. 5,539 of B's nets are ones that only cross a new cell,
-  and 181 clock nets that cross new cells are held. Its checks have been run only on their broken cases.
+- Revision B is routed, filled and streamed (run B9 with its timing ECO), but not signed off: run S14 at B's limits misses setup by 16.0 ps on
+  6 endpoints, keeps one M2 short between `_052562_` and a clock leaf net beside an unchanged cell (the router's
+  checker found it after every repair, and the clock net is held, so its repairs routed only the signal net again),
+  and finds the frozen tree's 16 clock pins over 90 ps (up to 117.8 ps, the clock transition miss that A's
+  pending rows carry). Its routing check's rule item stopped when the kernel ended one of its tile sessions for
+  memory beside the views check, and was not run again.
+  The route left 16 markers of the router's checker on 6 nets after three repairs, and the timing ECO's route 4
+  more on one net; all but two name one routed net only, and why three repairs do not clear them was not read.
+  B9's placement and route were made at bf8c662, and its later stages ran from their databases with `make -o`
+  (runs/b2_revision_b_route.rst).
 - The hand-off views of F8, with timing models of the `shift` mode, agree with flat timing within 5 ps or 3% at
   SS, TT and FF on every port group and on the scan ports in shift, 113 of 113 rules (`make check-views` on F8 with
   the parasitics of S12, after its broken case failed on its 8 listed rules). The `shift` sessions hold SE of every clock gate low, because OpenSTA passes no clock
   through a gate whose SE is held high, and so they also time the gates' enable checks, which do not exist in shift.
   The views carry no derate and only the late clock-to-output, because `write_timing_model` writes no early arc, so
   a receiver's hold check on them is optimistic; doc/integration.rst gives the margins to add, from tables that
-  `make integration-tables` writes from the views. Revision B has no views.
+  `make integration-tables` writes from the views. B9's views, built with its final stage's parasitics beside
+  run S14, pass the same 113 rules; B is not signed off, so they are not for integration yet.
 - Two control mutants survive: cluster port 1 giving home snoops priority over back-invalidations (the specification
   sets no order there), and bank 1's initialization counter bit 5, whose change writes every row in another order and
   cannot be seen at the pins. The sign-off's proof of it ran out of time.
