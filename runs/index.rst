@@ -655,6 +655,29 @@ the testbench. A dash means that the stage was not reached, so the figure does n
      - 0 (S13)
      - -
 
+   * - F10
+     - f250a67, from F9's stages in a fresh clone
+     - ECO placement, fill and stream again after script changes: final database and netlist byte for byte F8's;
+       hand-off views F8's but for the GDS dates; check-views 113 of 113
+     - 124,652
+     - 0.0 (+3.1 worst)
+     - 0.0
+     - 20.0 (SS)
+     - -
+     - 0 (S12)
+     - -
+   * - B9 final
+     - 08f95bc to fbdfe67, on B9
+     - B's timing ECO (33 Vt swaps, 62 buffers; 496 nets routed, 4 checker markers on one net), fill and GDS;
+       sign-off S14 fails setup, one short and 16 clock pins over 90 ps
+     - 125,828
+     - -16.0 (S14)
+     - -53.8
+     - met (S14)
+     - -
+     - 1 short (S14)
+     - -
+
 .. list-table:: Workload runs
    :header-rows: 1
 
@@ -708,6 +731,7 @@ Records
    f7_fourth_routed_layout
    f8_closing_eco
    f9_held_wire_shapes
+   b2_revision_b_route
 
 ``runs/signoff.csv`` holds the figures of run S12 on F8, written by ``signoff run --record``. The ``record`` check compares
 every later whole run with it.
