@@ -50,7 +50,8 @@ frozen, closed both on its estimate with 33 Vt swaps and 62 buffers
 B9's final database after its timing ECO, without `--record`) is not a pass: equivalence to A's netlist, the frozen
 tree, pins, outline and SRAM places, the deck, IR drop, power, hold at 10 ps of uncertainty and the added
 instances (1,176, 0.94%, `make check-eco-size`) pass, but setup misses by 16.0 ps on 6 endpoints (the
-`replay_valid` paths of pipes 0 and 2, which the ECO's reroutes lengthened), one short on M2 between a signal net
+`replay_valid` paths of pipes 0 and 2, which B9's routed timing did not list; the ECO timed its new nets
+without parasitics), one short on M2 between a signal net
 and a clock net stands in routing and LVS, and 16 clock pins of the frozen tree, at up to 117.8 ps, are over B's
 90 ps transition limit, which the sign-off applies to them too.
 
