@@ -257,8 +257,8 @@ A's constraints at SS on its own extraction, reads:
 
 Its six failing paths all start at ``replay_valid`` of pipes 0 and 2 and end at their ports' clock gate enables,
 their answer credit registers and an SRAM enable: paths of the pipes that B9's routed timing did not list. The ECO
-timed its new nets without parasitics, and the nets that it stripped and routed again took longer ways; this was
-not read net by net.
+timed its new nets without parasitics, and it stripped and routed again 305 nets that only crossed its cells; which
+of these moved the paths was not read net by net.
 
 B's checks on its final database at fbdfe67, each after its broken case failed:
 
@@ -330,8 +330,9 @@ final database after its timing ECO:
    PASS  placement    4 of 4 items passed, 2226 s
 
 - Setup: the six endpoints that the final stage's report listed, -16.0 ps at worst. Hold passes at SS and FF
-  with 10 ps of uncertainty. B's timing ECO timed its new nets without parasitics, and its reroutes lengthened the
-  ``replay_valid`` paths of pipes 0 and 2; a second pass of the ECO on its own routed database was not run.
+  with 10 ps of uncertainty. B's timing ECO timed its new nets without parasitics; why the ``replay_valid``
+  paths of pipes 0 and 2 lost their slack was not read net by net. A second pass of the ECO on its own routed
+  database was not run.
 - The short: the clock net's M2 segment runs from x = 102.933 to 106.209 um at y = 90.945 um, and ``_052562_`` has
   a 36 nm M2 piece on that track at x = 104.337 to 104.373 um beside the unchanged cell ``_145477_``. The router's
   checker found it after B9's route and after each of its three repairs, which routed ``_052562_`` again among
