@@ -420,6 +420,10 @@ tag compares, which share endpoints with those hold paths. Revision A already en
 (``make eco``), which repairs the last transition, setup and hold misses on its own extraction of the routed wires,
 by Vt swaps in place first and buffers for what is left, and routes only the nets that it changed with every other
 wire held and no clock wire changed (run E14). Revision B's script starts from revision A's final database with its
-own limits and uses the same route. At global
+own limits and uses the same route, in four regions. The clock tree being frozen, B keeps the clock gates and the
+registers that they clock at their size, so that their clock pins stay at the ends of the frozen clock wires, and
+moves any new or resized cell that lies under a clock wire on M1 or M2 to a clear place. B then runs revision A's
+ECO on its own routed database at its own limits, with the same freeze, and builds its GDS from that (runs B9 and
+S14). At global
 route (run G1) the cells fill 58% of the core, and the worst setup paths are the scan enable and one clock gate enable,
 not the tag compares.
