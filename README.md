@@ -83,7 +83,7 @@ reverts it on the report of G10.
 | Scan chains shift | every chain | 16 of 16 on the final netlist (`make check-scan`) | F8 |
 | Revision B, instances added | at most 3% | 1,176, 0.94% of 124,668 (`make check-eco-size`) | B9 on F8 |
 | Revision B, setup at SS, 33 ps uncertainty | 0 ps or better | not met: -16.0 ps on 6 endpoints, extracted | S14 on B9 |
-| Revision B, hold at SS and FF, 10 ps uncertainty | 0 ps or better | met, extracted | S14 on B9 |
+| Revision B, hold at SS and FF, 10 ps uncertainty | 0 ps or better | met: worst slack +2.0 ps at FF, +14.8 ps at SS, extracted | S14 on B9 |
 | Revision B, transition at most 90 ps | none over | not met: 16 clock pins of the frozen tree, up to 117.8 ps; no data pin over | S14 on B9 |
 | Revision B, routing and LVS | no short | not met: 1 short on M2 between a signal net and a clock net | S14 on B9 |
 | Revision B, clock tree and cells frozen, equivalence to A | unchanged | met: 0 of 1,716 clock drivers and 0 of 1,718 clock nets changed; equivalent | S14 on B9, `make check-eco-size` |
