@@ -328,6 +328,17 @@ final database after its timing ECO:
    PASS  corners      11 of 11 items passed, 2069 s
    PASS  power        4 of 4 items passed, 2199 s
    PASS  placement    4 of 4 items passed, 2226 s
+   PASS  constrained  19 of 19 items passed, 3499 s
+   PASS  exceptions   3 of 3 items passed, 3499 s
+   PASS  clocks       16 of 16 items passed, 3499 s
+   PASS  sdc          23 of 23 items passed, 3500 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for beaminster_sf_b: run once with --record, and commit it
+   SIGNOFF FAIL beaminster_sf_b (not signed off): 25 passed; failed: routing, lvs, slack, electrical, record; not applicable: antenna, rebuilt, levels, faults
+
+Its figures line gives setup slack -16.0 ps, hold slack +2.0 ps (FF), power 106.02 mW and 889,720 um of wire.
+The ``record`` check fails because B has never been run with ``--record``; a record of a layout that is not
+signed off was not written.
 
 - Setup: the six endpoints that the final stage's report listed, -16.0 ps at worst. Hold passes at SS and FF
   with 10 ps of uncertainty. B's timing ECO timed its new nets without parasitics; why the ``replay_valid``

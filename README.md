@@ -161,7 +161,8 @@ the full flow's placement (41 minutes in run P11) runs only outside CI.
   checker found it after every repair, and the clock net is held, so its repairs routed only the signal net again),
   and finds the frozen tree's 16 clock pins over 90 ps (up to 117.8 ps, the clock transition miss that A's
   pending rows carry). Its routing check's rule item stopped when the kernel ended one of its tile sessions for
-  memory beside the views check, and was not run again.
+  memory beside the views check, and was not run again. Its `record` check fails because `runs/signoff.csv` has
+  no row for B, which has not been run with `--record`.
   The route left 16 markers of the router's checker on 6 nets after three repairs, and the timing ECO's route 4
   more on one net; all but two name one routed net only, and why three repairs do not clear them was not read.
   B9's placement and route were made at bf8c662, and its later stages ran from their databases with `make -o`
