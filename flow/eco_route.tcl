@@ -31,6 +31,13 @@ set check_strip 30.0
 set check_band 3.0
 set check_gcell 2.4
 
+# The reach around each marker within which the signal nets beside it lose
+# their wires too, in um. A repair that routed only a marker's own nets kept
+# a short between a signal net and a held clock net through three repairs in
+# run B9: a new net held beside the signal net's pin took the access point
+# that the pin had used in revision A, and the clock wire lay over the other.
+set repair_halo 0.5
+
 # Return a digest of a net's wire encoding, or "none" for a net without wire
 proc wire_digest {net} {
   set wire [$net getWire]
@@ -199,6 +206,33 @@ proc region_of {box} {
   return [expr {$row * $columns + $column}]
 }
 
+# Remove the repeated copies of each port pin's access points. Each routing
+# session adds a copy of every access point that a port pin already has, so
+# their count doubles with each session: revision A's final database has 8 on
+# each port pin (2 distinct points), revision B's first route left 1,024 and
+# its timing ECO's route 65,536, 3.5 GB of its 3.8 GB database, on which the
+# router's checker grew past the machine's 47 GB. Revision B's stages set
+# ECO_ROUTE_PORT_ACCESS_COPIES=drop; revision A's stages keep their copies, so
+# that A's signed-off layout rebuilds byte for byte.
+proc drop_port_access_copies {block} {
+  set dropped 0
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set seen [dict create]
+      foreach ap [$bpin getAccessPoints] {
+        set key [list {*}[$ap getPoint] [[$ap getLayer] getName]]
+        if {[dict exists $seen $key]} {
+          odb::dbAccessPoint_destroy $ap
+          incr dropped
+        } else {
+          dict set seen $key 1
+        }
+      }
+    }
+  }
+  return $dropped
+}
+
 # Read a database with the physical views
 proc read_design {path} {
   read_lef $::tech_lef
@@ -218,6 +252,9 @@ if {[info exists ::env(ECO_ROUTE_PASS)]} {
   file mkdir $reports
   set block [read_design $::env(ECO_ROUTE_IN)]
   set_thread_count $threads
+  if {[info exists ::env(ECO_ROUTE_PORT_ACCESS_COPIES)] && $::env(ECO_ROUTE_PORT_ACCESS_COPIES) eq "drop"} {
+    step "eco route: [drop_port_access_copies $block] repeated port access points dropped"
+  }
 
   # Strip the nets that stopped an earlier attempt
   foreach name $::env(ECO_ROUTE_STRIP) {
@@ -308,9 +345,12 @@ if {[info exists ::env(ECO_ROUTE_PASS)]} {
 # Check the routed nets with the router's own checker, every wire in place
 # as an ordinary wire, since the route saw the held wires only as fixed shapes.
 # Both nets of each marker whose sources include a routed net lose their wires,
-# a clock net excepted, and the next pass routes them together.
+# a clock net excepted, with the signal nets beside the marker, and the next
+# pass routes them together.
 if {[info exists ::env(ECO_ROUTE_CHECK)]} {
   set start [clock seconds]
+  set ::eco_procs_only 1
+  source $root/flow/eco.tcl
   set block [read_design $::env(ECO_ROUTE_IN)]
   set_thread_count $threads
   set before [odb::dbDatabase_create]
@@ -364,23 +404,33 @@ if {[info exists ::env(ECO_ROUTE_CHECK)]} {
       {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
       [read $file]] {
       set mx [ord::microns_to_dbu [expr {($mx1 + $mx2) / 2.0}]]
-      if {$mx >= $x1 && ($mx < $x2 || $i == $count - 1)} { lappend markers [list $type $sources $layer] }
+      if {$mx >= $x1 && ($mx < $x2 || $i == $count - 1)} {
+        lappend markers [list $type $sources $layer [lmap v [list $mx1 $my1 $mx2 $my2] {ord::microns_to_dbu $v}]]
+      }
     }
     close $file
   }
 
-  # Keep the markers with a routed net among their sources
+  # Keep the markers with a routed net among their sources, and the shorts
+  # between a signal net and a clock net, whichever route made them: revision
+  # A's final database has none, and a clock net's wire is held by revision B
   set kept 0
   set strip {}
+  set halos {}
   foreach marker $markers {
-    lassign $marker type sources layer
+    lassign $marker type sources layer box
     set names {}
+    set clock 0
     foreach source [split [string trim $sources] " "] {
-      if {[string match net:* $source]} { lappend names [string range $source 4 end] }
+      if {![string match net:* $source]} continue
+      set name [string range $source 4 end]
+      lappend names $name
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
     }
     set ours 0
     foreach name $names { if {[dict exists $routed $name]} { set ours 1 } }
-    if {!$ours} continue
+    if {!$ours && !($clock && $type eq "Short" && [llength $names] > 1)} continue
     incr kept
     step "eco route: check $::env(ECO_ROUTE_CHECK) marker $type on $layer between [join $names {, }]"
     foreach name $names {
@@ -388,12 +438,45 @@ if {[info exists ::env(ECO_ROUTE_CHECK)]} {
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
       if {$name ni $strip} { lappend strip $name }
     }
+    set level [[[ord::get_db_tech] findLayer $layer] getRoutingLevel]
+    set reach [ord::microns_to_dbu $::repair_halo]
+    lassign $box bx1 by1 bx2 by2
+    lappend halos [list [expr {$bx1 - $reach}] [expr {$by1 - $reach}] [expr {$bx2 + $reach}] [expr {$by2 + $reach}] \
+      [expr {max(1, $level + 1)}]]
+  }
+
+  # The signal nets beside each kept marker, on its layer, the layer above
+  # and every layer below, so that the repair may move them as well
+  set beside 0
+  if {[llength $halos]} {
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set name [$net getName]
+      if {$name in $strip} continue
+      set near {}
+      set net_box [wire_box $net]
+      foreach halo $halos {
+        if {[boxes_meet [lrange $halo 0 3] $net_box]} { lappend near $halo }
+      }
+      if {![llength $near]} continue
+      set hit 0
+      foreach halo $near {
+        foreach shape [low_wire_boxes $net [lindex $halo 4]] {
+          if {[boxes_meet [lrange $halo 0 3] $shape]} { set hit 1; break }
+        }
+        if {$hit} break
+      }
+      if {$hit} {
+        lappend strip $name
+        incr beside
+      }
+    }
   }
   set file [open $::env(ECO_ROUTE_OUT) w]
   puts $file [join $strip \n]
   close $file
   step "eco route: check $::env(ECO_ROUTE_CHECK) found $kept markers on [dict size $routed] routed nets,\
-    [llength $strip] nets to route again, in [expr {[clock seconds] - $start}] s"
+    [llength $strip] nets to route again, $beside of them beside a marker, in [expr {[clock seconds] - $start}] s"
   exit 0
 }
 

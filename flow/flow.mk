@@ -21,7 +21,7 @@ cts_INPUTS := $(FLOW_BUILD)/placed.odb flow/cts.tcl flow/clock_rules.tcl flow/fl
 grt_INPUTS := $(FLOW_BUILD)/cts.odb flow/grt.tcl flow/clock_rules.tcl flow/report.tcl $(BACKEND_TCL) $(FUNC_SDC)
 route_INPUTS := $(FLOW_BUILD)/grt.odb flow/route.tcl $(BACKEND_TCL)
 eco_place_INPUTS := $(FLOW_BUILD)/routed.odb flow/eco.tcl flow/extract.tcl flow/report.tcl $(BACKEND_TCL) $(FUNC_SDC)
-eco_INPUTS := $(FLOW_BUILD)/eco_placed.odb flow/eco_route.tcl $(BACKEND_TCL)
+eco_INPUTS := $(FLOW_BUILD)/eco_placed.odb flow/eco_route.tcl flow/eco.tcl $(BACKEND_TCL)
 final_INPUTS := $(FLOW_BUILD)/eco.odb flow/finish.tcl flow/stream.sh flow/clock_rules.tcl flow/report.tcl $(BACKEND_TCL) $(FUNC_SDC)
 
 # Run a stage script and keep its log

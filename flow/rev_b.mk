@@ -14,14 +14,16 @@ REV_B_CHECK_SPEF := $(REV_B_SIGNOFF_OUT)/parasitics
 
 rev_b_place_INPUTS := $(REV_B_START) flow/rev_b.tcl flow/eco.tcl flow/extract.tcl flow/clock_rules.tcl flow/report.tcl $(BACKEND_TCL) \
   $(FUNC_SDC) $(REV_B_SDC)
-rev_b_route_INPUTS := $(REV_B_BUILD)/eco_placed.odb flow/eco_route.tcl $(BACKEND_TCL)
+rev_b_route_INPUTS := $(REV_B_BUILD)/eco_placed.odb flow/eco_route.tcl flow/eco.tcl $(BACKEND_TCL)
 rev_b_timing_INPUTS := $(REV_B_BUILD)/eco.odb flow/rev_b_route.tcl flow/report.tcl $(BACKEND_TCL) $(FUNC_SDC) $(REV_B_SDC)
 # The ECO of revision A's flow on B's routed database, in a folder of its own
 REV_B_ECO := $(REV_B_BUILD)/timing_eco
 rev_b_eco_place_INPUTS := $(REV_B_BUILD)/routed.odb flow/eco.tcl flow/extract.tcl flow/report.tcl $(BACKEND_TCL) \
   $(FUNC_SDC) $(REV_B_SDC)
-rev_b_eco_route_INPUTS := $(REV_B_ECO)/eco_placed.odb flow/eco_route.tcl $(BACKEND_TCL)
-rev_b_final_INPUTS := $(REV_B_ECO)/eco.odb flow/finish.tcl flow/stream.sh flow/clock_rules.tcl flow/report.tcl \
+rev_b_eco_route_INPUTS := $(REV_B_ECO)/eco_placed.odb flow/eco_route.tcl flow/eco.tcl $(BACKEND_TCL)
+rev_b_swap_INPUTS := $(REV_B_ECO)/eco.odb flow/rev_b_swap.tcl flow/eco.tcl flow/extract.tcl flow/report.tcl $(BACKEND_TCL) \
+  $(FUNC_SDC) $(REV_B_SDC)
+rev_b_final_INPUTS := $(REV_B_ECO)/swapped.odb flow/finish.tcl flow/stream.sh flow/clock_rules.tcl flow/report.tcl \
   $(BACKEND_TCL) $(FUNC_SDC)
 
 # Run a stage of revision B in its own build folder and keep its log
@@ -47,7 +49,8 @@ $(REV_B_BUILD)/rev_b_route.inputs: $(REV_B_BUILD)/eco_placed.odb
 $(REV_B_BUILD)/rev_b_timing.inputs: $(REV_B_BUILD)/eco.odb
 $(REV_B_BUILD)/rev_b_eco_place.inputs: $(REV_B_BUILD)/routed.odb
 $(REV_B_BUILD)/rev_b_eco_route.inputs: $(REV_B_ECO)/eco_placed.odb
-$(REV_B_BUILD)/rev_b_final.inputs: $(REV_B_ECO)/eco.odb
+$(REV_B_BUILD)/rev_b_swap.inputs: $(REV_B_ECO)/eco.odb
+$(REV_B_BUILD)/rev_b_final.inputs: $(REV_B_ECO)/swapped.odb
 
 rev-b: $(REV_B_BUILD)/final.gds
 
@@ -62,6 +65,7 @@ $(REV_B_BUILD)/eco_placed.odb: $(REV_B_BUILD)/rev_b_place.inputs
 # iteration (run B5)
 $(REV_B_BUILD)/eco.odb: $(REV_B_BUILD)/rev_b_route.inputs
 	$(call rev_b_stage,rev_b_route,env ECO_START_DB=$(REV_B_START) ECO_ROUTE_REGIONS=4 FLOW_THREADS=4 \
+	  ECO_ROUTE_PORT_ACCESS_COPIES=drop \
 	  $(OPENROAD) -no_init -exit flow/eco_route.tcl)
 	@mv $(REV_B_BUILD)/eco.odb.tmp $@
 
@@ -84,13 +88,21 @@ $(REV_B_ECO)/eco_placed.odb: $(REV_B_BUILD)/rev_b_eco_place.inputs
 
 $(REV_B_ECO)/eco.odb: $(REV_B_BUILD)/rev_b_eco_route.inputs
 	$(call rev_b_stage,rev_b_eco_route,env FLOW_BUILD_DIR=$(REV_B_ECO) ECO_START_DB=$(REV_B_START) ECO_ROUTE_REGIONS=4 \
-	  FLOW_THREADS=4 \
+	  FLOW_THREADS=4 ECO_ROUTE_PORT_ACCESS_COPIES=drop \
 	  $(OPENROAD) -no_init -exit flow/eco_route.tcl)
 	@mv $(REV_B_ECO)/eco.odb.tmp $@
 
+# Repair the setup that B's routed and extracted wires still miss by Vt swaps
+# in place, which keep every wire: the timing ECO times the nets that it adds
+# without parasitics, and its routed result missed setup by 16.0 ps on run B9
+$(REV_B_ECO)/swapped.odb: $(REV_B_BUILD)/rev_b_swap.inputs
+	$(call rev_b_stage,rev_b_swap,env FLOW_BUILD_DIR=$(REV_B_ECO) ECO_SDC_EXTRA=$(REV_B_SDC) FLOW_THREADS=4 \
+	  $(OPENROAD) -no_init -exit flow/rev_b_swap.tcl)
+	@mv $(REV_B_ECO)/swapped.odb.tmp $@
+
 # Fill, final database, netlist and GDS
 $(REV_B_BUILD)/final.gds: $(REV_B_BUILD)/rev_b_final.inputs
-	$(call rev_b_stage,rev_b_finish,env FINISH_FROM=timing_eco/eco $(OPENROAD) -no_init -exit flow/finish.tcl)
+	$(call rev_b_stage,rev_b_finish,env FINISH_FROM=timing_eco/swapped $(OPENROAD) -no_init -exit flow/finish.tcl)
 	@mv $(REV_B_BUILD)/final.odb.tmp $(REV_B_BUILD)/final.odb
 	$(call rev_b_stage,rev_b_stream,flow/stream.sh)
 	@mv $(REV_B_BUILD)/final.tmp.gds $@

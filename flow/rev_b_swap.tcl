@@ -1,0 +1,84 @@
+# Revision B's last setup repair on its routed and extracted wires, by Vt
+# swaps in place only. B's timing ECO times the nets that it adds without
+# parasitics, and on run B9 its routed result missed setup by 16.0 ps on 6
+# endpoints that its own estimate had met. A cell swapped to its twin in
+# another Vt keeps its layout, so every wire stays and nothing is routed.
+source [file join [file dirname [info script]] load.tcl]
+source $root/flow/backend.tcl
+source $root/flow/report.tcl
+set ::eco_procs_only 1
+source $root/flow/eco.tcl
+unset ::eco_procs_only
+
+file mkdir $reports
+set swap_from eco
+if {[info exists ::env(SWAP_FROM)]} { set swap_from $::env(SWAP_FROM) }
+
+# Extract in a session of its own, since extraction rewrites every wire and
+# drops the router's patches (as in the ECO)
+set ::env(EXTRACT_DB) $build/$swap_from.odb
+set ::env(EXTRACT_SPEF) $build/swap_start.spef
+exec openroad -no_init -exit $root/flow/extract.tcl >@ stdout 2>@ stderr
+open_stage_corners $swap_from
+set block [ord::get_db_block]
+foreach corner $repair_corners {
+  read_spef -corner $corner $build/swap_start.spef
+}
+set ::clock_tree_built 1
+load_timing
+foreach sdc $::env(ECO_SDC_EXTRA) { read_sdc $root/$sdc }
+set_propagated_clock [all_clocks]
+report_stage_timing swap_start $repair_corners propagated
+record_design
+
+# The ECO's margins: its extraction gave the sign-off's slacks within a
+# picosecond on B9 (-16.0 ps in the final report against -15.988 in run S14)
+set swap_setup_margin 2
+set swap_hold_margin 2
+keep_clock_tree
+
+# The repair's cell swaps mark their nets for the global router, which must
+# hold the routes open for that (a swap without it stopped with signal 11)
+set_routing_layers -signal $min_signal_layer-$max_layer -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $swap_setup_margin -repair_tns 100 -sequence vt_swap -skip_last_gasp \
+  -skip_buffer_removal
+slow_hold_paths $swap_hold_margin $swap_setup_margin
+
+# Undo any change other than a swap in place to a twin whose pin access class
+# has stored access, so that no wire has to change
+set undone {}
+foreach inst [changed_cells] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} { error "swap: the repair added $name" }
+  if {![vt_swapped $inst]} {
+    lassign [dict get $cells_before $name] master x y orient
+    replace_cell $name $master
+    $inst setLocation $x $y
+    $inst setOrient $orient
+    lappend undone $name
+  }
+}
+set swapped [changed_cells]
+foreach inst $swapped {
+  if {![vt_swapped $inst]} { error "swap: [$inst getName] changed other than by a Vt swap in place" }
+  $inst setPinAccessIdx [dict get $access_classes [access_class $inst]]
+}
+step "swap: [llength $swapped] cells swapped to another Vt in place, [llength $undone] other changes undone:\
+  [join $undone {, }]"
+set file [open $reports/swap_cells.txt w]
+puts $file "Cells swapped to another Vt in place by the last setup repair"
+foreach inst $swapped {
+  puts $file "[$inst getName] [lindex [dict get $cells_before [$inst getName]] 0] -> [[$inst getMaster] getName]"
+}
+close $file
+global_route -end_incremental -allow_congestion
+report_stage_timing swap_done $repair_corners propagated
+step "swap_done: [sta::max_slew_violation_count] pins over the transition limit"
+
+# The extracted parasitics were read into this session only; the database
+# keeps its wires as the router left them
+write_db $build/swapped.odb.tmp
