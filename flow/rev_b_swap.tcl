@@ -30,6 +30,10 @@ foreach sdc $::env(ECO_SDC_EXTRA) { read_sdc $root/$sdc }
 set_propagated_clock [all_clocks]
 report_stage_timing swap_start $repair_corners propagated
 record_design
+set wired [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { dict set wired [$net getName] 1 }
+}
 
 # The ECO's margins: its extraction gave the sign-off's slacks within a
 # picosecond on B9 (-16.0 ps in the final report against -15.988 in run S14)
@@ -38,7 +42,11 @@ set swap_hold_margin 2
 keep_clock_tree
 
 # The repair's cell swaps mark their nets for the global router, which must
-# hold the routes open for that (a swap without it stopped with signal 11)
+# hold the routes open for that (a swap without it stopped with signal 11).
+# The swaps in this session lose the wires of the nets that they touch (70 nets
+# for 32 swaps in trial T11; run S16 found 56 nets open in B's GDS), so this
+# session only decides the swaps, and they are made below on a fresh copy of
+# the database, whose cells change master without the repair.
 set_routing_layers -signal $min_signal_layer-$max_layer -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -75,10 +83,25 @@ foreach inst $swapped {
   puts $file "[$inst getName] [lindex [dict get $cells_before [$inst getName]] 0] -> [[$inst getMaster] getName]"
 }
 close $file
-global_route -end_incremental -allow_congestion
 report_stage_timing swap_done $repair_corners propagated
 step "swap_done: [sta::max_slew_violation_count] pins over the transition limit"
 
-# The extracted parasitics were read into this session only; the database
-# keeps its wires as the router left them
-write_db $build/swapped.odb.tmp
+# Make the swaps on a fresh copy of the routed database, with the pin access
+# of each new master's class, and check that every net kept its wire
+set fresh [odb::dbDatabase_create]
+odb::read_db $fresh $build/$swap_from.odb
+set fresh_block [[$fresh getChip] getBlock]
+foreach inst $swapped {
+  set copy [$fresh_block findInst [$inst getName]]
+  $copy swapMaster [$fresh findMaster [[$inst getMaster] getName]]
+  $copy setPinAccessIdx [$inst getPinAccessIdx]
+}
+set lost {}
+foreach net [$fresh_block getNets] {
+  if {[dict exists $wired [$net getName]] && [$net getWire] eq "NULL"} { lappend lost [$net getName] }
+}
+if {[llength $lost]} { error "swap: [llength $lost] nets lost their wires, first [lindex $lost 0]" }
+step "swap: [llength $swapped] swaps made on a fresh copy, every one of [dict size $wired] routed nets kept its wire"
+
+# The extracted parasitics were read into this session only
+odb::write_db $fresh $build/swapped.odb.tmp
