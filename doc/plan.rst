@@ -423,7 +423,9 @@ wire held and no clock wire changed (run E14). Revision B's script starts from r
 own limits and uses the same route, in four regions. The clock tree being frozen, B keeps the clock gates and the
 registers that they clock at their size, so that their clock pins stay at the ends of the frozen clock wires, and
 moves any new or resized cell that lies under a clock wire on M1 or M2 to a clear place. B then runs revision A's
-ECO on its own routed database at its own limits, with the same freeze, and builds its GDS from that (runs B9 and
-S14). At global
+ECO on its own routed database at its own limits, with the same freeze (runs B9 and S14). That ECO times the nets
+that it adds without parasitics, so a last stage extracts its routed result and repairs setup by Vt swaps in place
+only, which keep every wire, and B's GDS is built from that (run B10). B's route stages drop the copies of the port
+pins' access points that each routing session adds, which otherwise double with every session. At global
 route (run G1) the cells fill 58% of the core, and the worst setup paths are the scan enable and one clock gate enable,
 not the tag compares.

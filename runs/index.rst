@@ -678,6 +678,73 @@ the testbench. A dash means that the stage was not reached, so the figure does n
      - 1 short (S14)
      - -
 
+   * - T8
+     - a1d804f, on B9's routed database
+     - B's setup stage: 32 Vt swaps in place took setup from -25.9 ps to met (2 ps margin) in 3 minutes; its wires
+       were not compared (T11)
+     - not counted
+     - 0.0 (+2.7 worst)
+     - 0.0
+     - -5.5
+     - -
+     - -
+     - -
+   * - T9
+     - a1d804f, resumed at the check from B9's final route
+     - The check keeps the short with a clock net and strips 61 nets beside 5 markers; their repair routed to no
+       violation; the second check was ended by the kernel at 49 GB on the 7.3 GB database
+     - not counted
+     - -
+     - -
+     - -
+     - -
+     - 0 (router's report)
+     - -
+   * - T10
+     - a1d804f, B9's timing ECO region 3 again
+     - With and without the repeated port access points (608,329 of 610,176 dropped): the same wire on every
+       net, 258 MB against 317 MB
+     - not counted
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+   * - T11, T12
+     - a1d804f with a wire check, and 1fc03b0, on B9's routed database
+     - The setup stage's swaps lost the wires of 70 nets (T11); made on a fresh copy, every routed net kept its
+       wire, equal to the input's (T12)
+     - not counted
+     - 0.0
+     - 0.0
+     - -5.5
+     - -
+     - -
+     - -
+   * - F11
+     - a1d804f, from F10's stages in the release clone
+     - A's ECO route again after the script change: ECO database byte for byte F8's, final stage skipped
+     - 124,652
+     - 0.0 (+3.1 worst)
+     - 0.0
+     - 20.0 (SS)
+     - -
+     - 0 (S12)
+     - -
+   * - B10
+     - a1d804f (route) and 1fc03b0 (setup stage, fill, GDS), on B9's first route
+     - B's timing ECO route again with the new repairs (496 nets, 66 neighbours rerouted, no checker marker, clock
+       nets unchanged), 22 Vt swaps for setup, fill and GDS; sign-off S17 SIGNOFF OPEN, open only on the frozen
+       tree's 16 clock pins over 90 ps
+     - 125,828
+     - 0.0 (+2.1 worst, S17)
+     - 0.0
+     - 1.9 (FF, S17)
+     - -
+     - 0 (S17)
+     - -
+
 .. list-table:: Workload runs
    :header-rows: 1
 
@@ -732,6 +799,7 @@ Records
    f8_closing_eco
    f9_held_wire_shapes
    b2_revision_b_route
+   b3_revision_b_closure
 
 ``runs/signoff.csv`` holds the figures of run S12 on F8, written by ``signoff run --record``. The ``record`` check compares
 every later whole run with it.
