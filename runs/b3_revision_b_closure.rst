@@ -221,7 +221,7 @@ B's own checks on B10's final database at 1fc03b0, each after its broken case fa
   cell area (8,002).
 - ``make check-clock-tree-b`` FAIL with S17's parasitics: insertion 403.0 ps and skew 96.6 ps at SS, clock
   transition 117.8 ps at SS and FF and 115.7 ps at TT on 16 of 17,251 clock network pins: the frozen tree, within
-  0.7 ps of A's figures on F8 (A's pending rows).
+  1.1 ps of A's figures on F8 (A's pending rows).
 
 B's views (``make handoff check-views`` with ``HANDOFF_BUILD=build/rev_b``, B's constraints after each mode's own,
 and ``HANDOFF_SPEF_DIR=build/signoff/b/parasitics``, which is what ``make handoff-b check-views-b`` runs; called

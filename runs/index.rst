@@ -801,8 +801,9 @@ Records
    b2_revision_b_route
    b3_revision_b_closure
 
-``runs/signoff.csv`` holds the figures of run S12 on F8, written by ``signoff run --record``. The ``record`` check compares
-every later whole run with it.
+``runs/signoff.csv`` holds the figures of run S12 on F8 (rows ``beaminster_sf``) and of run S17 on B10 (rows
+``beaminster_sf_b``), written by ``signoff run --record``. The ``record`` check compares every later whole run with
+them.
 
 The continuous integration script, run from a fresh clone of 41ee9a5 with an empty build folder and an empty home
 folder, took 36 minutes, closed with ``ci: 5 passed, 0 failed``, and repeated P4 exactly (WNS -58.8 ps, TNS
