@@ -223,6 +223,57 @@ B's own checks on B10's final database at 1fc03b0, each after its broken case fa
   transition 117.8 ps at SS and FF and 115.7 ps at TT on 16 of 17,251 clock network pins: the frozen tree, within
   1.1 ps of A's figures on F8 (A's pending rows).
 
+Hold and setup of the shared endpoints, before and after B, from ``rev_b_start_shared_endpoints.txt`` (B's
+placement step on F8, B's constraints at SS and FF together) and from ``make report-rev-b-sizing
+REPORT_DB=build/rev_b/final.odb REPORT_SPEF_DIR=build/signoff/b/parasitics`` on B10 (one corner a session, 10 ps
+of hold uncertainty, S17's parasitics). The seven endpoints below are those on both lists; the report finds no
+endpoint under 0 ps of hold at SS or FF and no data pin over 90 ps at SS, and 3,984 endpoints under 10 ps of hold
+slack at FF, 3,633 of them scan inputs in shift.
+
+.. list-table:: Shared endpoints (ps)
+   :header-rows: 1
+
+   * - Endpoint
+     - Hold, F8 at B's limits
+     - Setup, F8 at B's limits
+     - Hold at FF, B10
+     - Setup at SS, B10
+   * - ``u_snoop.issue_invalidate$_DFF_P_/D``
+     - 2.7
+     - 45.1
+     - 3.7
+     - 45.4
+   * - ``g_cluster[0].u_pipe.s1_op[29]$_SDFF_PP0_/D``
+     - 3.9
+     - 303.2
+     - 4.8
+     - 297.5
+   * - ``g_cluster[0].u_pipe.s1_op[33]$_SDFF_PP0_/D``
+     - 2.1
+     - 305.6
+     - 2.9
+     - 300.0
+   * - ``g_cluster[0].u_pipe.s1_op[22]$_SDFF_PP0_/D``
+     - 2.5
+     - 309.8
+     - 3.3
+     - 304.2
+   * - ``u_link.g_rx_entry[2].stored[51]$_DFF_P_/D``
+     - 4.8
+     - 349.5
+     - 7.2
+     - 351.7
+   * - ``u_link.g_rx_entry[2].stored[46]$_DFF_P_/D``
+     - 4.8
+     - 351.6
+     - 7.2
+     - 353.9
+   * - ``g_cluster[0].u_pipe.s1_op[10]$_SDFF_PP0_/D``
+     - 4.0
+     - 422.6
+     - 4.8
+     - 419.7
+
 B's views (``make handoff check-views`` with ``HANDOFF_BUILD=build/rev_b``, B's constraints after each mode's own,
 and ``HANDOFF_SPEF_DIR=build/signoff/b/parasitics``, which is what ``make handoff-b check-views-b`` runs; called
 directly with the same ``-o`` as B10): the views took 11 minutes at 4 threads, and the comparison with flat timing
