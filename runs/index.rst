@@ -800,6 +800,7 @@ Records
    f9_held_wire_shapes
    b2_revision_b_route
    b3_revision_b_closure
+   r1_release_progress
 
 ``runs/signoff.csv`` holds the figures of run S12 on F8 (rows ``beaminster_sf``) and of run S17 on B10 (rows
 ``beaminster_sf_b``), written by ``signoff run --record``. The ``record`` check compares every later whole run with

@@ -1,0 +1,84 @@
+Release run, revision A's part (runs F11 and S18)
+================================================
+
+Release 1.0 needs ``make signoff`` from a clean checkout. That target builds revision A to GDS and runs A's
+whole sign-off, A's views and their comparison, the four-state check, the floorplan, cell, clock tree and scan
+checks, then B's sign-off, B's checks and B's views. This record gives A's part of it, run step by step at d2ec18d
+in the release clone: a fresh clone of the project (``/var/cache/beaminster-sf/release``) whose build folder was
+built from empty at 7ff08c7 (run F9) and brought forward by make at f250a67 (run F10) and a1d804f (run F11). B's
+part was not run there.
+
+Revision A's layout (run F11)
+-----------------------------
+
+At a1d804f only A's ECO route ran again, since its script had changed; it gave F8's ECO database byte for byte,
+so the final stage was skipped and the final database, netlist and GDS are F8's (``runs/b3_revision_b_closure.rst``).
+At d2ec18d make found every stage of A up to date.
+
+A's whole sign-off (run S18)
+----------------------------
+
+``make signoff-full`` in the release clone at d2ec18d (2,384 s):
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  size         2 of 2 items passed, 37 s
+   PASS  design       14 of 14 items passed, 44 s
+   PASS  structure    7 of 7 items passed, 52 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 132 s
+   PASS  crossings    6 of 6 items passed, 165 s
+   PASS  equiv        6 of 6 items passed, 178 s
+   PASS  bench        16 of 16 items passed, 256 s
+   PASS  coverage     5 of 5 items passed, 308 s
+   PASS  lvs          7 of 7 items passed, 458 s
+   PASS  grid         7 of 7 items passed, 526 s
+   PASS  gatesim      24 of 24 items passed, 595 s
+   PASS  mutants      2 of 2 items passed, 825 s
+   PASS  drc          3 of 3 items passed, 830 s
+   PASS  power        4 of 4 items passed, 859 s
+   PASS  rtl          7 of 7 items passed, 968 s
+   PASS  parasitics   3 of 3 items passed, 1020 s
+   PASS  electrical   13 of 13 items passed, 1020 s
+   PASS  slack        36 of 36 items passed, 1023 s
+   PASS  corners      11 of 11 items passed, 1024 s
+   PASS  macros       11 of 11 items passed, 1024 s
+   PASS  ir           2 of 2 items passed, 1764 s
+   PASS  exceptions   3 of 3 items passed, 1764 s
+   PASS  constrained  19 of 19 items passed, 1765 s
+   PASS  clocks       16 of 16 items passed, 1765 s
+   PASS  sdc          23 of 23 items passed, 1765 s
+   PASS  routing      6 of 6 items passed, 2384 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS beaminster_sf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its figures are S12's: setup +3.1 ps, hold +2.5 ps (FF), power 105.98 mW, IR drop 2.29% on VDD, port skew 50.4 ps,
+886,910 um of wire; the record check compared all 24 with ``runs/signoff.csv``. The lock check is not applicable
+in the release clone, which has no lock folder beside it; in the project's working folder it passes (S12, S17).
+
+A's checks and views
+--------------------
+
+In the same clone, with ``CHECK_SPEF_DIR=build/signoff/full/parasitics`` as ``make signoff`` passes it, each after
+its broken case failed:
+
+- ``make fourstate`` PASS, ``make check-floorplan`` PASS, ``make check-scan`` PASS (16 of 16 chains, 14,717 scan
+  flops), ``make check-cells`` PASS.
+- ``make check-clock-tree`` FAIL: insertion 402.3 ps and skew 97.7 ps at SS, clock transition 117.3 ps, S12's
+  figures, which ``signoff/pending`` lists.
+- ``make handoff check-views``: the views of every mode and corner were written again from S18's parasitics
+  (675 s of sessions at 4 threads), and their comparison with flat timing passed 113 of 113 rules after its broken
+  case failed.
+
+Not run here
+------------
+
+B's part of ``make signoff`` (``signoff-b``, ``rev-b-checks``, ``handoff-b``, ``check-views-b``) was not run in the
+release clone, whose build folder has no revision B; building it there routes B from its placement (about five
+hours of stages at 4 threads, from runs B9 and B10).

@@ -151,9 +151,12 @@ the full flow's placement (41 minutes in run P11) runs only outside CI.
   one distribution net and at 2 SRAM clock pins. Three attempts (the tuned tree builder, a distribution built by the
   flow, and the upper levels alone on M6 and M7) estimate 388.9 to 426.6 ps. At the 0.6 ps per um that the trunk
   takes at SS, no tree from the southwest clock pin estimates under about 330 ps (runs/f4_clock_tree_rebuild.rst).
-- `make signoff` from a clean checkout has not been run end to end. Revision A alone was rebuilt from a fresh clone
-  to F8's layout (run F9), again at f250a67 from F9's stages to F8's final database and netlist (run F10), and at
-  a1d804f, whose ECO route script changed, to F8's ECO database byte for byte (run F11).
+- `make signoff` from a clean checkout has not been run end to end, so release 1.0 is not stated. Revision A was
+  rebuilt from a fresh clone to F8's layout (run F9), and brought forward in that clone at f250a67 and a1d804f to
+  the same final database (runs F10 and F11). A's part of `make signoff` ran there at d2ec18d: A's whole sign-off
+  ends in SIGNOFF PASS with S12's figures (run S18), A's views pass 113 of 113 rules, and every project check passes
+  but the clock tree's (pending). B's part was not run there
+  ([runs/r1_release_progress.rst](runs/r1_release_progress.rst)).
 - Detailed routing of the whole block peaks at 41.0 GB at 10 threads (run R5; R4: 41.8 GB), against the aim of
   about 32 GB. About 37 GB of it does not depend on the thread count, fixing glibc's mmap threshold did not change it
   (run E4), and it grows with the share of iteration 0 that is routed, before any violation appears (R5). Iteration
