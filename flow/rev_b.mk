@@ -1,6 +1,6 @@
 # Revision B, a timing ECO on revision A's final database
 
-.PHONY: rev-b check-eco-size check-cells-b check-clock-tree-b check-scan-b rev-b-checks signoff-b handoff-b check-views-b
+.PHONY: routed-picture-b rev-b check-eco-size check-cells-b check-clock-tree-b check-scan-b rev-b-checks signoff-b handoff-b check-views-b
 
 REV_B_BUILD := build/rev_b
 REV_B_LOGS := $(REV_B_BUILD)/logs
@@ -164,3 +164,8 @@ signoff-b: $(REV_B_BUILD)/final.gds
 handoff-b check-views-b: $(REV_B_BUILD)/final.gds
 	$(MAKE) --no-print-directory $(@:-b=) HANDOFF_BUILD=$(REV_B_BUILD) HANDOFF_SPEF_DIR=$(REV_B_CHECK_SPEF) \
 	  HANDOFF_SDC_FUNC="$(FUNC_SDC) $(REV_B_SDC)" HANDOFF_SDC_SHIFT="constraints/beaminster_sf_shift.sdc $(REV_B_SDC)"
+
+# Small routed picture of revision B for the README, from its final stage's report picture
+routed-picture-b: $(REV_B_BUILD)/final.gds
+	mkdir -p doc/images
+	convert $(REV_B_BUILD)/reports/routed.png -resize 600x -colors 128 doc/images/routed_b.png

@@ -46,6 +46,11 @@ setup +2.1 ps at SS and hold +1.9 ps at FF with 10 ps of uncertainty, no routing
 trace, IR drop 2.29%, and B equivalent to A's netlist with its logic, clock tree, pins and outline unchanged.
 B adds 1,176 instances to A's 124,668 (0.94% of the 3% allowed, `make check-eco-size`).
 
+<img src="doc/images/routed_b.png" width="360" alt="Routed revision B: the same floorplan and clock tree as revision A, with B's added cells and rerouted nets">
+
+The picture is the routed revision B of run B10, drawn from its final database with the power grid hidden, as
+`make routed-picture-b` draws it from B's final stage's report.
+
 B's chain: its placement step repairs at B's limits on A's final database, keeps the clocked registers and clock
 gates at their size and moves new cells off the frozen clock wires; its route runs in four regions; revision A's
 ECO then runs on B's routed database with the tree frozen; and a last stage repairs setup by Vt swaps in place on
@@ -135,7 +140,7 @@ they lie under `$FLOW_HOME`.
 | `make check-cells`, `make check-clock-tree` | SLVT share and hold buffer area, and insertion delay, skew and clock transition at SS, FF and TT, each after its broken case |
 | `make check-scan` | Shifts a pattern through every chain of the final netlist, after a broken case |
 | `make signoff` | Builds revision A to GDS, runs its whole sign-off, its hand-off views and their comparison, and all the project's own checks, then revision B's sign-off, checks and views (hours, outside CI; not yet run end to end) |
-| `make routed-picture` | The routed picture above, from the final stage's report |
+| `make routed-picture`, `make routed-picture-b` | The routed pictures of revisions A and B above, from each final stage's report |
 | `make model` | Both Murphi models and their fault runs (outside CI) |
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a clean clone. Everything is
