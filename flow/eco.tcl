@@ -50,7 +50,9 @@ proc changed_cells {} {
 }
 
 # Return true when a cell kept its place and only swapped to its twin in
-# another Vt, whose layout is the same, so that its wires can stay
+# another Vt, whose layout is the same, so that its pins keep their access.
+# The repair's swap itself loses the wires of the cell's nets (trial T11),
+# and the route that follows the ECO routes them again.
 proc vt_swapped {inst} {
   set name [$inst getName]
   if {![dict exists $::cells_before $name]} { return 0 }
@@ -584,7 +586,8 @@ global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # Repair setup and hold by Vt swaps in place where they suffice. A twin has the
-# same layout, so its wires stay and nothing needs routing.
+# same layout and pin access, so only the swapped cells' nets, whose wires the
+# swap loses, are routed again.
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap -skip_last_gasp \
   -skip_buffer_removal
 slow_hold_paths $eco_hold_margin $eco_setup_margin
