@@ -290,4 +290,5 @@ What was not run
 - Why the flow's checker reports single-net markers along x = 63.18 um, which the sign-off does not, was not found;
   on B10 the second repair cleared them with their neighbours.
 - Revision A's ECO and B's timing ECO also lose the wires of the nets of their Vt swaps (T11 shows the cause); their
-  routes route those nets again, so their results are routed, but not with the wires kept as their comments said.
+  routes route those nets again, so their results are routed, but not with the wires kept as their comments said
+  (corrected in 2d96165).

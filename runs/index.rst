@@ -732,6 +732,17 @@ the testbench. A dash means that the stage was not reached, so the figure does n
      - -
      - 0 (S12)
      - -
+   * - F12
+     - 2d96165, from F11's stages in the release clone
+     - A's ECO placement and route again after a comment change in flow/eco.tcl: both databases and the final
+       database byte for byte F11's (F8's)
+     - 124,652
+     - 0.0 (+3.1 worst)
+     - 0.0
+     - 20.0 (SS)
+     - -
+     - 0 (S18)
+     - -
    * - B10
      - a1d804f (route) and 1fc03b0 (setup stage, fill, GDS), on B9's first route
      - B's timing ECO route again with the new repairs (496 nets, 66 neighbours rerouted, no checker marker, clock

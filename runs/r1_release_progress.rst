@@ -1,12 +1,13 @@
-Release run, revision A's part (runs F11 and S18)
-================================================
+Release run, revision A's part (runs F11, S18 and F12)
+=====================================================
 
 Release 1.0 needs ``make signoff`` from a clean checkout. That target builds revision A to GDS and runs A's
 whole sign-off, A's views and their comparison, the four-state check, the floorplan, cell, clock tree and scan
 checks, then B's sign-off, B's checks and B's views. This record gives A's part of it, run step by step at d2ec18d
 in the release clone: a fresh clone of the project (``/var/cache/beaminster-sf/release``) whose build folder was
 built from empty at 7ff08c7 (run F9) and brought forward by make at f250a67 (run F10) and a1d804f (run F11). B's
-part was not run there.
+part was not run there. Run F12 then moved the clone to 2d96165, whose comment change in ``flow/eco.tcl`` reran
+A's ECO stages.
 
 Revision A's layout (run F11)
 -----------------------------
@@ -75,6 +76,14 @@ its broken case failed:
 - ``make handoff check-views``: the views of every mode and corner were written again from S18's parasitics
   (675 s of sessions at 4 threads), and their comparison with flat timing passed 113 of 113 rules after its broken
   case failed.
+
+Revision A at 2d96165 (run F12)
+-------------------------------
+
+``make build/flow/final.gds`` in the same clone at 2d96165 ran A's ECO placement (265 s) and ECO route (305 s) again,
+since ``flow/eco.tcl`` is an input of both, and both gave F11's databases byte for byte (sha256 ``35a0c3a5...`` and
+``6700de77...``), so the final stage was skipped and the final database is F8's (``dd2bf982...``). S18 and the checks
+above therefore hold for 2d96165's revision A as well.
 
 Not run here
 ------------

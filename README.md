@@ -157,7 +157,7 @@ the full flow's placement (41 minutes in run P11) runs only outside CI.
   takes at SS, no tree from the southwest clock pin estimates under about 330 ps (runs/f4_clock_tree_rebuild.rst).
 - `make signoff` from a clean checkout has not been run end to end, so release 1.0 is not stated. Revision A was
   rebuilt from a fresh clone to F8's layout (run F9), and brought forward in that clone at f250a67 and a1d804f to
-  the same final database (runs F10 and F11). A's part of `make signoff` ran there at d2ec18d: A's whole sign-off
+  the same final database (runs F10, F11 and, at 2d96165, F12). A's part of `make signoff` ran there at d2ec18d: A's whole sign-off
   ends in SIGNOFF PASS with S12's figures (run S18), A's views pass 113 of 113 rules, and every project check passes
   but the clock tree's (pending). B's part was not run there
   ([runs/r1_release_progress.rst](runs/r1_release_progress.rst)).
@@ -176,8 +176,8 @@ the full flow's placement (41 minutes in run P11) runs only outside CI.
   ([runs/b3_revision_b_closure.rst](runs/b3_revision_b_closure.rst)).
 - The repair's Vt swaps lose the wires of the nets that they touch (trial T11). B's setup stage therefore makes its
   swaps on a fresh copy of the database; revision A's ECO and B's timing ECO route those nets again, so their
-  results are routed, but the comment in `flow/eco.tcl` that says their wires stay is wrong and was left as it is,
-  since changing it reruns both revisions' ECO stages.
+  results are routed with more nets than the swaps needed. `flow/eco.tcl` says so since 2d96165, whose comment
+  change reran A's ECO stages (run F12); B's stages built at 1fc03b0 (B10) were not run again after it.
 - The flow's route check reports single-net markers along one M3 track (x = 63.18 um on B) that the sign-off does
   not find; why was not read. On B10 a repair with the nets beside them cleared them.
 - The hand-off views of F8, with timing models of the `shift` mode, agree with flat timing within 5 ps or 3% at
