@@ -1,5 +1,5 @@
 Release run, revision A's part (runs F11, S18 and F12)
-=====================================================
+======================================================
 
 Release 1.0 needs ``make signoff`` from a clean checkout. That target builds revision A to GDS and runs A's
 whole sign-off, A's views and their comparison, the four-state check, the floorplan, cell, clock tree and scan
