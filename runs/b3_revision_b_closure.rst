@@ -1,5 +1,5 @@
 Revision B's last misses (runs S15, T8 to T12, F11, B10, S16 and S17)
-====================================================================
+=====================================================================
 
 Run S14 (``runs/b2_revision_b_route.rst``) left revision B with setup -16.0 ps on 6 endpoints, one M2 short
 between ``_052562_`` and a held clock net, and 16 clock pins of the frozen tree over B's 90 ps. This record gives
