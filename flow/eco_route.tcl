@@ -38,6 +38,17 @@ set check_gcell 2.4
 # that the pin had used in revision A, and the clock wire lay over the other.
 set repair_halo 0.5
 
+# Each kept marker is checked again in a box of this half width centred on it,
+# on the router's own grid, and stands only if that check finds a marker of any
+# type on its layer that meets its box. The checker reports false markers along
+# the boundaries of its workers, which follow its grid: on B9's first route,
+# single-net spacing and end-of-line markers lay along four M2 tracks and one
+# M3 track that the sign-off does not flag, and each vanished from a box
+# centred on it on the router's grid (run B11). A marker within confirm_judged
+# of a box's centre is judged by that box.
+set confirm_reach 5.0
+set confirm_judged 3.0
+
 # Return a digest of a net's wire encoding, or "none" for a net without wire
 proc wire_digest {net} {
   set wire [$net getWire]
@@ -384,6 +395,9 @@ if {[info exists ::env(ECO_ROUTE_CHECK)]} {
   # router's grid). The grid is not written back.
   set die [$block getDieArea]
   set grid [$block getGCellGrid]
+  set router_grid {}
+  for {set p 0} {$p < [$grid getNumGridPatternsX]} {incr p} { lappend router_grid X [$grid getGridPatternX $p] }
+  for {set p 0} {$p < [$grid getNumGridPatternsY]} {incr p} { lappend router_grid Y [$grid getGridPatternY $p] }
   set step [ord::microns_to_dbu $check_gcell]
   $grid resetGrid
   $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step
@@ -414,9 +428,7 @@ if {[info exists ::env(ECO_ROUTE_CHECK)]} {
   # Keep the markers with a routed net among their sources, and the shorts
   # between a signal net and a clock net, whichever route made them: revision
   # A's final database has none, and a clock net's wire is held by revision B
-  set kept 0
-  set strip {}
-  set halos {}
+  set candidates {}
   foreach marker $markers {
     lassign $marker type sources layer box
     set names {}
@@ -431,6 +443,64 @@ if {[info exists ::env(ECO_ROUTE_CHECK)]} {
     set ours 0
     foreach name $names { if {[dict exists $routed $name]} { set ours 1 } }
     if {!$ours && !($clock && $type eq "Short" && [llength $names] > 1)} continue
+    lappend candidates [list $type $names $layer $box]
+  }
+
+  # Check each candidate again on the router's own grid in a box centred on it
+  $grid resetGrid
+  foreach {axis pattern} $router_grid { $grid addGridPattern$axis {*}$pattern }
+  set reach [ord::microns_to_dbu $confirm_reach]
+  set judged [ord::microns_to_dbu $confirm_judged]
+  set boxes {}
+  set confirmed {}
+  set dropped 0
+  foreach candidate $candidates {
+    lassign $candidate type names layer box
+    lassign $box bx1 by1 bx2 by2
+    set cx [expr {($bx1 + $bx2) / 2}]
+    set cy [expr {($by1 + $by2) / 2}]
+    set found {}
+    foreach {centre found_there} $boxes {
+      lassign $centre ox oy
+      if {abs($cx - $ox) <= $judged && abs($cy - $oy) <= $judged} { set found $found_there; break }
+    }
+    if {$found eq {}} {
+      set rpt $reports/eco_check_$::env(ECO_ROUTE_CHECK)_confirm_[expr {[llength $boxes] / 2}].rpt
+      drt::check_drc -box [list [expr {$cx - $reach}] [expr {$cy - $reach}] [expr {$cx + $reach}] [expr {$cy + $reach}]] \
+        -output_file $rpt -marker_name eco_confirm
+      set file [open $rpt]
+      set found [list none]
+      foreach {all ftype fsources mx1 my1 mx2 my2 flayer} [regexp -all -inline \
+        {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+        [read $file]] {
+        lappend found [list $ftype $flayer [lmap v [list $mx1 $my1 $mx2 $my2] {ord::microns_to_dbu $v}]]
+      }
+      close $file
+      lappend boxes [list $cx $cy] $found
+    }
+    set again 0
+    foreach item [lrange $found 1 end] {
+      lassign $item ftype flayer fbox
+      lassign $fbox fx1 fy1 fx2 fy2
+      if {$flayer eq $layer && $fx1 <= $bx2 && $bx1 <= $fx2 && $fy1 <= $by2 && $by1 <= $fy2} {
+        set again 1
+        break
+      }
+    }
+    if {$again} {
+      lappend confirmed $candidate
+    } else {
+      incr dropped
+      step "eco route: check $::env(ECO_ROUTE_CHECK) marker $type on $layer between [join $names {, }] at\
+        [format %.3f [ord::dbu_to_microns $cx]] [format %.3f [ord::dbu_to_microns $cy]] um not found again on a box centred on it"
+    }
+  }
+
+  set kept 0
+  set strip {}
+  set halos {}
+  foreach candidate $confirmed {
+    lassign $candidate type names layer box
     incr kept
     step "eco route: check $::env(ECO_ROUTE_CHECK) marker $type on $layer between [join $names {, }]"
     foreach name $names {
@@ -475,7 +545,8 @@ if {[info exists ::env(ECO_ROUTE_CHECK)]} {
   set file [open $::env(ECO_ROUTE_OUT) w]
   puts $file [join $strip \n]
   close $file
-  step "eco route: check $::env(ECO_ROUTE_CHECK) found $kept markers on [dict size $routed] routed nets,\
+  step "eco route: check $::env(ECO_ROUTE_CHECK) found $kept markers on [dict size $routed] routed nets\
+    ($dropped more not found again in [expr {[llength $boxes] / 2}] boxes centred on them),\
     [llength $strip] nets to route again, $beside of them beside a marker, in [expr {[clock seconds] - $start}] s"
   exit 0
 }
