@@ -755,6 +755,17 @@ the testbench. A dash means that the stage was not reached, so the figure does n
      - -
      - 0 (S17)
      - -
+   * - F13
+     - 53e31f1, from F12's stages in the release clone
+     - A's ECO route again after the route check's confirmation boxes were added: its check found no marker, and
+       the ECO database and the final database are byte for byte F12's (F8's)
+     - 124,652
+     - 0.0 (+3.1 worst)
+     - 0.0
+     - 20.0 (SS)
+     - -
+     - 0 (S18)
+     - -
 
 .. list-table:: Workload runs
    :header-rows: 1
@@ -812,6 +823,7 @@ Records
    b2_revision_b_route
    b3_revision_b_closure
    r1_release_progress
+   b4_revision_b_rebuild
 
 ``runs/signoff.csv`` holds the figures of run S12 on F8 (rows ``beaminster_sf``) and of run S17 on B10 (rows
 ``beaminster_sf_b``), written by ``signoff run --record``. The ``record`` check compares every later whole run with

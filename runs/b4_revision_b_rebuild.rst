@@ -1,0 +1,67 @@
+Revision B from an empty build folder (trial T13, runs F13 and B11)
+===================================================================
+
+Run B10 was built with ``make -o`` from B9's first route, made at bf8c662, so B had not been rebuilt from its
+placement at the commits that changed its scripts. This record gives the cause of the route check's false markers
+(trial T13), the check's change at 53e31f1, revision A's ECO route again at that commit (run F13), and B built in the
+release clone from its placement at 53e31f1 (run B11).
+
+The route check's false markers (trial T13)
+-------------------------------------------
+
+The flow's route check runs the router's checker over the routed window in strips, on a grid of 2.4 um cells
+instead of the router's 0.57 um, to bound its memory. After B9's first route three repairs left 16 markers that the
+sign-off does not flag: single-net spacing and end-of-line markers on one M3 track at x = 63.18 um and on M2 tracks
+at y = 37.611, 113.589 and 188.811 um, across many nets, and one corner spacing marker beside the M3 track.
+
+The checker was run on B9's first route (``build/rev_b/eco.odb`` of bf8c662) in boxes of 30 by 40 um placed four
+ways around two of those markers (the marker 3 um inside the box's west edge, at its centre, 3 um inside its east
+edge, and on its west edge), once on the 2.4 um grid and once on the router's own grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker
+     - 2.4 um grid: boxes that report it
+     - Router's grid: boxes that report it
+   * - ``net25029``, M2 spacing at (30.083, 37.602) um
+     - 4 of 4
+     - 0 of 4
+   * - ``net19573``, M3 spacing at (63.180, 57.677) um
+     - 3 of 4 (not the box whose east edge lies 3 um east of it)
+     - 0 of 4
+
+The markers follow the checker's grid, not the wires. The checker splits its box into workers along the grid, and
+shapes judged in pieces at a worker's boundary are the likely cause; the router's source was not read. On the
+router's grid a 10 um box reports markers of its own along other grid lines
+(x = 31.92 and 35.91 um, 56 and 63 cells of 0.57 um), so no grid is free of them. The whole height of one strip on
+the router's grid (36 by 290 um at 4 threads) passed the memory left beside B11's route and was ended by the kernel
+(a diagnosis session of this trial, which alone had its out-of-memory score raised), so the strips keep the coarse
+grid.
+
+Since 53e31f1 the check keeps each marker that its strips find only if the checker, run again on the router's own
+grid in a box of 10 by 10 um centred on the marker, reports a marker of any type on the same layer that meets the
+marker's box; markers within 3 um of a box's centre are judged by that box. A false marker that falls on a grid line
+of the centred box stands, which costs a repair but drops nothing real. The check run alone on B9's first route
+with the new script (``ECO_ROUTE_CHECK=4``, the state after B9's three repairs):
+
+.. code-block:: text
+
+   [flow] eco route: check 4 marker Short on M2 between _052562_, clknet_2_0__leaf_u_biq.g_entry\[8\].u_gate.gated_clk
+   [flow] eco route: check 4 found 1 markers on 7267 routed nets (15 more not found again in 5 boxes centred on them), 27 nets to route again, 26 of them beside a marker, in 394 s
+
+The one marker kept is the short that the sign-off's routing check found on B9 (run S14), the only real violation
+among them; the 15 dropped are the single-net markers and the corner spacing marker above. The five boxes added
+about 60 s to the check. This is the only bad input on which the confirmation was seen: it kept the real short. It
+was not tried on a database with a planted violation.
+
+Revision A's ECO route at 53e31f1 (run F13)
+-------------------------------------------
+
+``flow/eco_route.tcl`` is an input of A's ECO route, so ``make build/flow/final.gds`` in the release clone at
+53e31f1 ran it again (313 s). Its check found no marker, so no box was checked, and it gave F8's ECO database byte
+for byte (sha256 ``6700de77...``); the final stage was skipped, and A's final database is F8's (``dd2bf982...``).
+
+.. code-block:: text
+
+   [flow] eco route: check 1 found 0 markers on 27 routed nets (0 more not found again in 0 boxes centred on them), 0 nets to route again, 0 of them beside a marker, in 99 s

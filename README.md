@@ -178,8 +178,12 @@ the full flow's placement (41 minutes in run P11) runs only outside CI.
   swaps on a fresh copy of the database; revision A's ECO and B's timing ECO route those nets again, so their
   results are routed with more nets than the swaps needed. `flow/eco.tcl` says so since 2d96165, whose comment
   change reran A's ECO stages (run F12); B's stages built at 1fc03b0 (B10) were not run again after it.
-- The flow's route check reports single-net markers along one M3 track (x = 63.18 um on B) that the sign-off does
-  not find; why was not read. On B10 a repair with the nets beside them cleared them.
+- The flow's route check reported false markers along lines of its checker's coarse grid (one M3 track at
+  x = 63.18 um and M2 tracks on B), which the sign-off does not flag and which vanish on the router's own grid. Since
+  53e31f1 the check keeps a marker only if the checker finds it again on the router's grid in a 10 um box centred on
+  it: on B9's first route that dropped 15 of 16 markers and kept the one real short (trial T13,
+  [runs/b4_revision_b_rebuild.rst](runs/b4_revision_b_rebuild.rst)). It was not tried on a planted violation. A's ECO
+  route at that commit gave F8's databases byte for byte (run F13).
 - The hand-off views of F8, with timing models of the `shift` mode, agree with flat timing within 5 ps or 3% at
   SS, TT and FF on every port group and on the scan ports in shift, 113 of 113 rules (`make check-views` on F8 with
   the parasitics of S12, after its broken case failed on its 8 listed rules). The `shift` sessions hold SE of every clock gate low, because OpenSTA passes no clock
