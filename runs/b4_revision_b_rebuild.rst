@@ -65,3 +65,76 @@ for byte (sha256 ``6700de77...``); the final stage was skipped, and A's final da
 .. code-block:: text
 
    [flow] eco route: check 1 found 0 markers on 27 routed nets (0 more not found again in 0 boxes centred on them), 0 nets to route again, 0 of them beside a marker, in 99 s
+
+Revision B from its placement (run B11)
+---------------------------------------
+
+``make rev-b`` in the release clone at 53e31f1, with B's build folder empty and A's stages those of F13, so every
+stage of B ran from its placement on A's final database. Each stage's log is in ``build/rev_b/logs``.
+
+B's placement step (291 s) gave B9's figures: WNS -11.8 ps, TNS -106.3 ps, worst hold 2.1 ps and 18 pins over the
+transition limit, estimated.
+
+B's first route, in four regions at 4 threads, then the check and its repairs (8,946 s in all):
+
+.. list-table:: B11's first route
+   :header-rows: 1
+
+   * - Pass
+     - Nets routed
+     - Violations left
+     - Time
+   * - Region 0
+     - 2,918
+     - 1
+     - 1,418 s
+   * - Region 1
+     - 1,164
+     - 23
+     - 1,479 s
+   * - Region 2
+     - 2,507
+     - 17
+     - 1,979 s
+   * - Region 3
+     - 661
+     - 1
+     - 773 s
+   * - Check 1, then repair 1
+     - 933 (60 of the markers' own, 873 beside them)
+     - 1
+     - 531 s, 1,148 s
+   * - Check 2, then repair 2
+     - 19
+     - 3
+     - 388 s, 228 s
+   * - Check 3, then repair 3
+     - 22
+     - 0
+     - 396 s, 173 s
+   * - Check 4
+     - none
+     - -
+     - 373 s
+
+.. code-block:: text
+
+   [flow] eco route: check 1 found 42 markers on 7250 routed nets (66 more not found again in 38 boxes centred on them), 933 nets to route again, 873 of them beside a marker, in 531 s
+   [flow] eco route: check 2 found 1 markers on 7726 routed nets (53 more not found again in 15 boxes centred on them), 19 nets to route again, 17 of them beside a marker, in 388 s
+   [flow] eco route: check 3 found 3 markers on 7739 routed nets (54 more not found again in 16 boxes centred on them), 22 nets to route again, 20 of them beside a marker, in 396 s
+   [flow] eco route: check 4 found 0 markers on 7746 routed nets (54 more not found again in 15 boxes centred on them), 0 nets to route again, 0 of them beside a marker, in 373 s
+   [flow] eco route: 7250 nets rerouted, 0 left unrouted
+   [flow] eco route: 496 nets that kept their wires had them changed
+   [flow] eco route: clock nets 1718 unchanged, 0 changed, 0 new
+
+Check 1 kept 42 of its 108 markers: 32 shorts on M2, two of them between a signal net and a held clock net, and
+10 spacing and end-of-line markers on M2 between two pairs of routed nets. Of the 66 dropped, 58 lie on five
+lines (M3 at x = 63.18 to 63.21 um and 113.58 to 113.61 um, M5 at x = 46.37 to 46.39 um and 96.77 to 96.79 um, M2
+at y = 188.80 to 188.82 um), as in trial T13; the other 8 are three min-width markers on M3 with the end-of-line
+markers beside them, one more end-of-line marker and one corner spacing marker. Where B9 ended its
+three repairs with 16 markers, B11 ends with none confirmed, and the 54 that each later check drops lie where no
+repair rerouted. The first repair, which routed the 42 markers' nets with the 873 signal nets within 0.5 um of
+them, peaked at 18.3 GB in the router's report; the route's peak was 25.8 GB, in region 2, as B9's 25.2 GB.
+
+B's routed timing at B's limits (``rev_b_timing``, 127 s): WNS -25.3 ps, TNS -491.8 ps, worst hold -5.1 ps and
+104 pins over the transition limit (B9: -25.9 ps, -476.0 ps, -5.5 ps and 82 pins), which the timing ECO repairs.
