@@ -610,13 +610,13 @@ views of revision B will show whether they do. The timing views of revision B ar
 handoff-b``), because hold buffers on input paths raise the input hold and setup arcs, and resizing for the 90 ps
 limit changes the clock-to-output tables; ``make check-views-b`` compares them with flat timing of B's database.
 The constraints of B's views are each mode's own with B's limits read after them, written out resolved as for A.
-The views of revision B's layout B10 were built at 1fc03b0 with the parasitics of B's sign-off (run S17):
-``make handoff`` and ``make check-views`` with ``HANDOFF_BUILD=build/rev_b``, B's constraints and
-``HANDOFF_SPEF_DIR=build/signoff/b/parasitics``, which is what ``make handoff-b`` and ``make check-views-b`` run.
-The check passed 113 of 113 rules after its broken case failed. The clock arrivals at ``clk`` in B's views run from
-266.4 to 369.6 ps at SS, 214.3 to 302.0 ps at TT and 186.8 to 267.9 ps at FF, the same as in the views of B's
-earlier layout B9. B's sign-off is SIGNOFF OPEN, open only on the 16 clock pins of the frozen tree over its 90 ps
-(S17), so B is not signed off; its views carry that open item, and the tables of this guide are A's.
+The views of revision B's layout B11 were built at 53e31f1 with the parasitics of B's sign-off (run S19):
+``make handoff-b`` and ``make check-views-b``, which run ``make handoff`` and ``make check-views`` with
+``HANDOFF_BUILD=build/rev_b``, B's constraints and ``HANDOFF_SPEF_DIR=build/signoff/b/parasitics``. The check passed
+113 of 113 rules after its broken case failed. The clock arrivals at ``clk`` in B's views run from 266.9 to
+370.2 ps at SS, 214.7 to 302.4 ps at TT and 187.2 to 268.3 ps at FF, within 0.6 ps of those of B's earlier layout
+B10. B's sign-off is SIGNOFF OPEN, open only on the 16 clock pins of the frozen tree over its 90 ps (S19), so B is
+not signed off; its views carry that open item, and the tables of this guide are A's.
 
 What was run
 ------------

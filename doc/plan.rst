@@ -426,6 +426,8 @@ moves any new or resized cell that lies under a clock wire on M1 or M2 to a clea
 ECO on its own routed database at its own limits, with the same freeze (runs B9 and S14). That ECO times the nets
 that it adds without parasitics, so a last stage extracts its routed result and repairs setup by Vt swaps in place
 only, which keep every wire, and B's GDS is built from that (run B10). B's route stages drop the copies of the port
-pins' access points that each routing session adds, which otherwise double with every session. At global
+pins' access points that each routing session adds, which otherwise double with every session, and the check
+after each route keeps a marker only if the checker finds it again on the router's own grid in a box centred on it
+(run B11, B built from its placement). At global
 route (run G1) the cells fill 58% of the core, and the worst setup paths are the scan enable and one clock gate enable,
 not the tag compares.

@@ -138,3 +138,95 @@ them, peaked at 18.3 GB in the router's report; the route's peak was 25.8 GB, in
 
 B's routed timing at B's limits (``rev_b_timing``, 127 s): WNS -25.3 ps, TNS -491.8 ps, worst hold -5.1 ps and
 104 pins over the transition limit (B9: -25.9 ps, -476.0 ps, -5.5 ps and 82 pins), which the timing ECO repairs.
+
+B's timing ECO on its routed database (``rev_b_eco_place``, 267 s) repaired to WNS 0.0 ps and worst hold 2.0 ps,
+estimated, with 94 cells new, resized or moved (61 new, 32 Vt swaps in place), 116 nets changed and 55 routed nets
+stripped, and 335 signal nets that cross the 62 changed cells on M1 to M3 stripped, the 5 clock nets among the
+crossing nets kept (B10: 96 cells, 118 and 56 nets, 305 crossing nets).
+
+Its route (``rev_b_eco_route``, 2,546 s) in four regions of 222, 58, 203 and 39 nets (670, 337, 542 and 218 s),
+then the check:
+
+.. code-block:: text
+
+   [flow] eco route: check 1 marker Short on M2 between u_biq.fill_line\[196\], net24756
+   [flow] eco route: check 1 found 1 markers on 522 routed nets (4 more not found again in 2 boxes centred on them), 31 nets to route again, 29 of them beside a marker, in 280 s
+   [flow] eco route: check 2 found 0 markers on 547 routed nets (4 more not found again in 1 boxes centred on them), 0 nets to route again, 0 of them beside a marker, in 258 s
+   [flow] eco route: 522 nets rerouted, 0 left unrouted
+   [flow] eco route: 25 nets that kept their wires had them changed
+   [flow] eco route: clock nets 1718 unchanged, 0 changed, 0 new
+
+The four dropped markers are ``net44400``'s on the M3 track at x = 63.18 um, which B10's check kept and whose
+repair rerouted 79 neighbours; here the one repair routed 31 nets around a real short and took 188 s.
+
+The setup stage (``rev_b_swap``, 168 s) on the extraction of the routed wires:
+
+.. code-block:: text
+
+   [flow] swap_start: WNS -19.3 ps, TNS -97.7 ps, worst hold 0.8 ps
+   [flow] swap_done: WNS 0.0 ps, TNS 0.0 ps, worst hold 0.8 ps
+   [flow] swap: 9 swaps made on a fresh copy, every one of 126902 routed nets kept its wire
+
+The final stage (108 s) and the stream (19 s) then wrote B11's final database (402 MB), netlist and GDS. B's whole
+chain took 12,472 s of stages (3 h 28 min) from an empty build folder, 8,946 s of it in the first route.
+
+B's checks on B11
+-----------------
+
+``make rev-b-checks`` in the release clone at 53e31f1, with the parasitics of B11's sign-off (run S19), each after
+its broken case failed (``rev-b-checks: 3 passed, 1 failed``):
+
+- ``check-eco-size`` PASS: 1,175 instances added, 0.94% of A's 124,668 (limit 3,740), 0 removed, 120 resized, no
+  SRAM moved, 0 of 1,716 clock drivers changed or moved and 0 of 1,718 clock nets rewired (B10: 1,176 and 133).
+- ``check-cells-b`` PASS: SLVT 14.4% of cells (18,085 of 125,827), hold buffers 7,997 cells, 583.0 um2, 3.58% of
+  cell area.
+- ``check-clock-tree-b`` FAIL on the frozen tree, A's pending figures: insertion 403.6 ps and skew 96.2 ps at SS,
+  clock transition 117.8 ps at SS and FF and 115.7 ps at TT at the input of ``clkbuf_leaf_155_clk_trunk_3_regs``,
+  16 of 17,251 clock network pins over 80 ps (A on F8 with S12's parasitics: 402.3 ps, 97.7 ps, 117.3 ps).
+- ``check-scan-b`` PASS: every one of the 16 chains of B11's netlist shifts its pattern.
+
+B11's sign-off (run S19)
+------------------------
+
+``signoff run signoff/beaminster_sf_b.toml --record --out build/signoff/b`` in the release clone (3,499 s) ends in
+SIGNOFF OPEN: 27 checks pass, the lock check does not apply there, and the only open item is the pending one, the
+slew of the frozen tree's 16 clock pins over 90 ps (worst 117.8 ps at the input of
+``clkbuf_leaf_155_clk_trunk_3_regs`` at SS and FF). Its routing check found 0 rule violations, 0 shorts and 0 opens
+on B11, so none of the markers that the route check dropped, the three single-net min-width markers among them, is
+a violation there. The whole log and the other figures are in ``runs/r1_release_progress.rst``.
+
+.. list-table:: B10 and B11 at B's limits
+   :header-rows: 1
+
+   * - Figure
+     - B10 (S17)
+     - B11 (S19)
+   * - Setup at SS
+     - +2.1 ps
+     - +3.2 ps
+   * - Hold at FF, SS, TT
+     - +1.9, +14.8, +6.8 ps
+     - +0.8, +14.8, +6.8 ps
+   * - Instances added
+     - 1,176 (0.94%)
+     - 1,175 (0.94%)
+   * - Wire
+     - 889,742 um
+     - 890,043 um
+   * - IR drop, power
+     - 2.29%, 106.02 mW
+     - 2.29%, 106.02 mW
+   * - Clock insertion and skew at SS
+     - 403.0 and 96.6 ps
+     - 403.6 and 96.2 ps
+
+The worst hold endpoint at FF is a scan input, ``u_biq.g_entry[10].stored_line[31]`` from ``g_entry[5]``, at
++0.8 ps; B's margins stay thin. ``runs/signoff.csv`` now holds S19's figures for revision B.
+
+Not done
+--------
+
+- ``make signoff`` in one call has not run; each of its steps ran on its own (``runs/r1_release_progress.rst``).
+- The route check's confirmation was not tried on a database with a planted violation; on real data it kept the
+  short of run S14 (T13) and B11's confirmed shorts, and dropped nothing that the sign-off flags.
+- The route check's false markers are read only as following the checker's grid; the router's source was not read.

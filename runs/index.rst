@@ -766,6 +766,18 @@ the testbench. A dash means that the stage was not reached, so the figure does n
      - -
      - 0 (S18)
      - -
+   * - B11
+     - 53e31f1, from B's placement in the release clone
+     - B from an empty build folder: first route with confirmed markers only (933 nets in its first repair, no
+       marker left, clock nets unchanged), timing ECO (522 nets rerouted), 9 Vt swaps for setup, fill and GDS;
+       sign-off S19 SIGNOFF OPEN, open only on the frozen tree's 16 clock pins over 90 ps
+     - 125,827
+     - 0.0 (+3.2 worst, S19)
+     - 0.0
+     - 0.8 (FF, S19)
+     - -
+     - 0 (S19)
+     - -
 
 .. list-table:: Workload runs
    :header-rows: 1
@@ -825,7 +837,7 @@ Records
    r1_release_progress
    b4_revision_b_rebuild
 
-``runs/signoff.csv`` holds the figures of run S12 on F8 (rows ``beaminster_sf``) and of run S17 on B10 (rows
+``runs/signoff.csv`` holds the figures of run S12 on F8 (rows ``beaminster_sf``) and of run S19 on B11 (rows
 ``beaminster_sf_b``), written by ``signoff run --record``. The ``record`` check compares every later whole run with
 them.
 

@@ -38,28 +38,31 @@ and in the clock gate's early clock; comparing both request sources in the track
 and outgrown the outline. The RTL at HEAD is that of F3 to F8.
 
 Revision B has its timing ECO (`make rev-b`), its own limits and sign-off configuration
-(`signoff/beaminster_sf_b.toml`) and a size check. **Revision B's whole sign-off at its own limits (run S17 on
-run B10, with `--record`) ends in SIGNOFF OPEN: 28 checks pass, and the only open item is the electrical check's
-slew on the 16 clock pins of the frozen clock tree over B's 90 ps** (up to 117.8 ps, revision A's clock transition
-miss, which B may not change; `signoff/pending` gives the reason). B is therefore not signed off. S17 measured
-setup +2.1 ps at SS and hold +1.9 ps at FF with 10 ps of uncertainty, no routing violation, short or open, a clean
-trace, IR drop 2.29%, and B equivalent to A's netlist with its logic, clock tree, pins and outline unchanged.
-B adds 1,176 instances to A's 124,668 (0.94% of the 3% allowed, `make check-eco-size`).
+(`signoff/beaminster_sf_b.toml`) and a size check. B was built from an empty build folder in a fresh clone at
+53e31f1 (run B11, 12,472 s of stages). **Revision B's whole sign-off at its own limits (run S19 on run B11, with
+`--record`) ends in SIGNOFF OPEN: 27 checks pass (the lock check does not apply in that clone, which has no lock
+folder beside it), and the only open item is the electrical check's slew on the
+16 clock pins of the frozen clock tree over B's 90 ps** (up to 117.8 ps, revision A's clock transition miss, which
+B may not change; `signoff/pending` gives the reason). B is therefore not signed off. S19 measured setup +3.2 ps
+at SS and hold +0.8 ps at FF with 10 ps of uncertainty, no routing violation, short or open, a clean trace, IR
+drop 2.29%, and B equivalent to A's netlist with its logic, clock tree, pins and outline unchanged. B adds 1,175
+instances to A's 124,668 (0.94% of the 3% allowed, `make check-eco-size`).
 
 <img src="doc/images/routed_b.png" width="360" alt="Routed revision B: the same floorplan and clock tree as revision A, with B's added cells and rerouted nets">
 
-The picture is the routed revision B of run B10, drawn from its final database with the power grid hidden, as
+The picture is the routed revision B of run B11, drawn from its final database with the power grid hidden, as
 `make routed-picture-b` draws it from B's final stage's report.
 
 B's chain: its placement step repairs at B's limits on A's final database, keeps the clocked registers and clock
 gates at their size and moves new cells off the frozen clock wires; its route runs in four regions; revision A's
 ECO then runs on B's routed database with the tree frozen; and a last stage repairs setup by Vt swaps in place on
-the extraction of the routed wires, which keep every wire (22 swaps on B10). The route's check strips, with each
-marker's nets, the signal nets beside it, which cleared the short of run S14, and B's route stages drop the copies
-of the port pins' access points that each routing session adds, which had grown B's database to 3.8 GB
-([runs/b3_revision_b_closure.rst](runs/b3_revision_b_closure.rst), and for B's first route
-[runs/b2_revision_b_route.rst](runs/b2_revision_b_route.rst)). B10 was built from B9's first route (bf8c662) with
-`make -o`; B has not been rebuilt from an empty build folder at this commit.
+the extraction of the routed wires, which keep every wire (9 swaps on B11). The route's check keeps a marker only
+if the checker finds it again on the router's own grid in a box centred on it, and strips, with each marker's nets,
+the signal nets beside it, which cleared the short of run S14; B's route stages drop the copies of the port pins'
+access points that each routing session adds, which had grown B's database to 3.8 GB
+([runs/b4_revision_b_rebuild.rst](runs/b4_revision_b_rebuild.rst),
+[runs/b3_revision_b_closure.rst](runs/b3_revision_b_closure.rst), and for B's first route
+[runs/b2_revision_b_route.rst](runs/b2_revision_b_route.rst)).
 
 The RTL was frozen at 16ed8ff. From that commit on, RTL changes only for a reason from a report, a review or a failing
 test, and the commit names it. 750cee6 was such a change, for the setup misses of runs S6 and G9, and 0c6e6eb
@@ -87,16 +90,16 @@ reverts it on the report of G10.
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (`make mutants`) | S12 |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | S12 |
 | Scan chains shift | every chain | 16 of 16 on the final netlist (`make check-scan`) | F8 |
-| Revision B, instances added | at most 3% | 1,176, 0.94% of 124,668 (`make check-eco-size`) | B10 |
-| Revision B, setup at SS, 33 ps uncertainty | 0 ps or better | met: worst slack +2.1 ps, extracted | S17 on B10 |
-| Revision B, hold at SS and FF, 10 ps uncertainty | 0 ps or better | met: worst slack +1.9 ps at FF, +14.8 ps at SS, extracted | S17 on B10 |
-| Revision B, data transition at most 90 ps | none over | met: no data pin over | S17 on B10 |
-| Revision B, clock transition at most 80 ps | none over | not met: the frozen tree's 16 clock pins, up to 117.8 ps, which the sign-off also holds to 90 ps (pending) | S17 on B10 |
-| Revision B, routing and LVS | no violation, short or open | met | S17 on B10 |
-| Revision B, clock tree and cells frozen, equivalence to A | unchanged | met: 0 of 1,716 clock drivers and 0 of 1,718 clock nets changed; equivalent | S17 on B10, `make check-eco-size` |
-| Revision B, SLVT share and hold buffers | at most 28%, under 10% | 14.4%; 3.58% of cell area (`make check-cells-b`) | B10 with the parasitics of S17 |
-| Revision B, insertion and skew at SS | unchanged from A | 403.0 ps and 96.6 ps, A's within 1.1 ps (`make check-clock-tree-b`) | B10 with the parasitics of S17 |
-| Revision B, scan chains shift | every chain | 16 of 16 on B's final netlist (`make check-scan-b`) | B10 |
+| Revision B, instances added | at most 3% | 1,175, 0.94% of 124,668 (`make check-eco-size`) | B11 |
+| Revision B, setup at SS, 33 ps uncertainty | 0 ps or better | met: worst slack +3.2 ps, extracted | S19 on B11 |
+| Revision B, hold at SS and FF, 10 ps uncertainty | 0 ps or better | met: worst slack +0.8 ps at FF, +14.8 ps at SS, extracted | S19 on B11 |
+| Revision B, data transition at most 90 ps | none over | met: no data pin over | S19 on B11 |
+| Revision B, clock transition at most 80 ps | none over | not met: the frozen tree's 16 clock pins, up to 117.8 ps, which the sign-off also holds to 90 ps (pending) | S19 on B11 |
+| Revision B, routing and LVS | no violation, short or open | met | S19 on B11 |
+| Revision B, clock tree and cells frozen, equivalence to A | unchanged | met: 0 of 1,716 clock drivers and 0 of 1,718 clock nets changed; equivalent | S19 on B11, `make check-eco-size` |
+| Revision B, SLVT share and hold buffers | at most 28%, under 10% | 14.4%; 3.58% of cell area (`make check-cells-b`) | B11 with the parasitics of S19 |
+| Revision B, insertion and skew at SS | unchanged from A | 403.6 ps and 96.2 ps, A's within 1.5 ps (`make check-clock-tree-b`) | B11 with the parasitics of S19 |
+| Revision B, scan chains shift | every chain | 16 of 16 on B's final netlist (`make check-scan-b`) | B11 |
 
 The figures of each run are in [runs/index.rst](runs/index.rst). Figures from placement and global route rest on
 estimated parasitics and on the SRAMs' typical-only Liberty, so they are estimates. The plan derives the sizes and
@@ -155,12 +158,13 @@ the full flow's placement (41 minutes in run P11) runs only outside CI.
   one distribution net and at 2 SRAM clock pins. Three attempts (the tuned tree builder, a distribution built by the
   flow, and the upper levels alone on M6 and M7) estimate 388.9 to 426.6 ps. At the 0.6 ps per um that the trunk
   takes at SS, no tree from the southwest clock pin estimates under about 330 ps (runs/f4_clock_tree_rebuild.rst).
-- `make signoff` from a clean checkout has not been run end to end, so release 1.0 is not stated. Revision A was
-  rebuilt from a fresh clone to F8's layout (run F9), and brought forward in that clone at f250a67 and a1d804f to
-  the same final database (runs F10, F11 and, at 2d96165, F12). A's part of `make signoff` ran there at d2ec18d: A's whole sign-off
-  ends in SIGNOFF PASS with S12's figures (run S18), A's views pass 113 of 113 rules, and every project check passes
-  but the clock tree's (pending). B's part was not run there
-  ([runs/r1_release_progress.rst](runs/r1_release_progress.rst)).
+- `make signoff` from a clean checkout has not been run end to end in one call, so release 1.0 is not stated. In a
+  fresh clone, revision A was rebuilt to F8's layout (run F9) and brought forward to the same final database at each
+  later commit that changed its scripts (runs F10 to F13, the last at 53e31f1), and each step of `make signoff` ran
+  there on its own: A's at d2ec18d (A's whole sign-off SIGNOFF PASS with S12's figures, run S18; A's views 113 of
+  113 rules; every project check passes but the clock tree's, pending), B's at 53e31f1 (B built from its placement,
+  run B11; its whole sign-off SIGNOFF OPEN on the pending slew item, run S19; B's checks pass but the clock tree's;
+  B's views 113 of 113 rules) ([runs/r1_release_progress.rst](runs/r1_release_progress.rst)).
 - Detailed routing of the whole block peaks at 41.0 GB at 10 threads (run R5; R4: 41.8 GB), against the aim of
   about 32 GB. About 37 GB of it does not depend on the thread count, fixing glibc's mmap threshold did not change it
   (run E4), and it grows with the share of iteration 0 that is routed, before any violation appears (R5). Iteration
@@ -168,16 +172,16 @@ the full flow's placement (41 minutes in run P11) runs only outside CI.
   a macro pin class. Routing took 6,646 s on R5 and ended with no violation at iteration 7.
 - The drc check ran the deck on 126 of the die's 630 windows, as the sign-off does by default, and does not judge
   17 rules that stock blocks also break (51,451 markers on F8, run S12).
-- Revision B is not signed off: its whole sign-off (run S17 on B10) is SIGNOFF OPEN on the electrical check's slew,
+- Revision B is not signed off: its whole sign-off (run S19 on B11) is SIGNOFF OPEN on the electrical check's slew,
   16 clock pins of the frozen tree over 90 ps (up to 117.8 ps), the clock transition miss of A's pending rows,
-  which B may not change. B10 was built with `make -o` from B9's first route, made at bf8c662; a rebuild of B from
-  an empty build folder at this commit routes B's first stage again with the new repairs, and was not run, nor was
-  the memory of its repairs, which strip the nets beside each marker, measured
-  ([runs/b3_revision_b_closure.rst](runs/b3_revision_b_closure.rst)).
+  which B may not change. B11 was built from an empty build folder at 53e31f1; its first route's repairs, which
+  strip the nets beside each confirmed marker, rerouted 933 nets after the first check and peaked at 18.3 GB, under
+  the 25.8 GB of its regions ([runs/b4_revision_b_rebuild.rst](runs/b4_revision_b_rebuild.rst)). B's margins are
+  thin: setup +3.2 ps at SS and hold +0.8 ps at FF (S19).
 - The repair's Vt swaps lose the wires of the nets that they touch (trial T11). B's setup stage therefore makes its
   swaps on a fresh copy of the database; revision A's ECO and B's timing ECO route those nets again, so their
   results are routed with more nets than the swaps needed. `flow/eco.tcl` says so since 2d96165, whose comment
-  change reran A's ECO stages (run F12); B's stages built at 1fc03b0 (B10) were not run again after it.
+  change reran A's ECO stages (run F12); B's stages ran from B's placement at 53e31f1 (run B11).
 - The flow's route check reported false markers along lines of its checker's coarse grid (one M3 track at
   x = 63.18 um and M2 tracks on B), which the sign-off does not flag and which vanish on the router's own grid. Since
   53e31f1 the check keeps a marker only if the checker finds it again on the router's grid in a 10 um box centred on
@@ -190,9 +194,9 @@ the full flow's placement (41 minutes in run P11) runs only outside CI.
   through a gate whose SE is held high, and so they also time the gates' enable checks, which do not exist in shift.
   The views carry no derate and only the late clock-to-output, because `write_timing_model` writes no early arc, so
   a receiver's hold check on them is optimistic; doc/integration.rst gives the margins to add, from tables that
-  `make integration-tables` writes from the views. B10's views, built with S17's parasitics
-  (`make handoff-b` and `make check-views-b` in effect), pass the same 113 rules; B is not signed off, so they carry
-  its open item.
+  `make integration-tables` writes from the views. B11's views, built with S19's parasitics
+  (`make handoff-b` and `make check-views-b`), pass the same 113 rules; B is not signed off, so they carry its open
+  item.
 - Two control mutants survive: cluster port 1 giving home snoops priority over back-invalidations (the specification
   sets no order there), and bank 1's initialization counter bit 5, whose change writes every row in another order and
   cannot be seen at the pins. The sign-off's proof of it ran out of time.
