@@ -230,3 +230,5 @@ Not done
 - The route check's confirmation was not tried on a database with a planted violation; on real data it kept the
   short of run S14 (T13) and B11's confirmed shorts, and dropped nothing that the sign-off flags.
 - The route check's false markers are read only as following the checker's grid; the router's source was not read.
+- The comment of ``flow/eco_route.tcl`` that gives the confirmation's reason names run B11 for what trial T13 found.
+  It is left as it is, because any change to that script runs A's and B's route stages again.
