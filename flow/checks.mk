@@ -1,6 +1,6 @@
 # Cell mix and clock tree checks
 
-.PHONY: check-cells check-clock-tree
+.PHONY: check-cells check-clock-tree check-route-markers
 
 CHECK_DB ?= $(FLOW_BUILD)/final.odb
 CHECK_SPEF_DIR ?=
@@ -44,3 +44,28 @@ check-cells: $(CHECK_DB) $(CELLS_CASE_SOURCE)
 check-clock-tree: $(CHECK_DB) $(FLOW_BUILD)/placed.odb
 	$(call check_broken,broken_clock_tree,$(FLOW_BUILD)/placed.odb,check_clock_tree)
 	$(call check_real,check_clock_tree)
+
+# The ECO route's marker check on the ECO's database with a short and a spacing fault planted beside routed nets.
+# Both must be kept through the check's confirmation on the router's grid.
+ROUTE_CASE := $(CASES)/planted_route_markers
+
+check-route-markers: $(FLOW_BUILD)/eco.odb
+	@mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
+	@echo "[flow] building the planted_route_markers case"
+	@CASE_SOURCE=$(FLOW_BUILD)/eco.odb CASE_PLACED=$(FLOW_BUILD)/eco_placed.odb CASE_DB=$(ROUTE_CASE).odb \
+	  $(OPENROAD) -no_init -exit tests/cases/planted_route_markers.tcl > $(FLOW_LOGS)/planted_route_markers.log 2>&1 || \
+	  { tail -20 $(FLOW_LOGS)/planted_route_markers.log; exit 1; }
+	@grep "^planted" $(FLOW_LOGS)/planted_route_markers.log
+	@echo "[flow] checking the planted_route_markers case, whose two markers must be kept"
+	@rm -f $(ROUTE_CASE).nets
+	@FLOW_BUILD_DIR=$(FLOW_BUILD) FLOW_THREADS=4 ECO_ROUTE_CHECK=planted ECO_ROUTE_IN=$(ROUTE_CASE).odb \
+	  ECO_ROUTE_OUT=$(ROUTE_CASE).nets $(OPENROAD) -no_init -exit flow/eco_route.tcl \
+	  > $(FLOW_LOGS)/eco_check_planted.log 2>&1 || { tail -20 $(FLOW_LOGS)/eco_check_planted.log; exit 1; }
+	@grep "eco route: check planted" $(FLOW_LOGS)/eco_check_planted.log
+	@grep -Eq "check planted marker Short on M2 between .*planted_short" $(FLOW_LOGS)/eco_check_planted.log || \
+	  { echo "[flow] the route check dropped the planted short"; exit 1; }
+	@grep -Eq "check planted marker .* on M2 between .*planted_spacing" $(FLOW_LOGS)/eco_check_planted.log || \
+	  { echo "[flow] the route check dropped the planted spacing fault"; exit 1; }
+	@grep -qx planted_short $(ROUTE_CASE).nets && grep -qx planted_spacing $(ROUTE_CASE).nets || \
+	  { echo "[flow] the route check did not list the planted nets for repair"; exit 1; }
+	@echo "[flow] the route check kept both planted markers"

@@ -1,10 +1,10 @@
-Revision B from an empty build folder (trial T13, runs F13 and B11)
-===================================================================
+Revision B from an empty build folder (trials T13 and T14, runs F13 and B11)
+============================================================================
 
 Run B10 was built with ``make -o`` from B9's first route, made at bf8c662, so B had not been rebuilt from its
 placement at the commits that changed its scripts. This record gives the cause of the route check's false markers
-(trial T13), the check's change at 53e31f1, revision A's ECO route again at that commit (run F13), and B built in the
-release clone from its placement at 53e31f1 (run B11).
+(trial T13), the check's change at 53e31f1 and revision A's ECO route again at that commit (run F13), the check on
+planted faults (trial T14), and B built in the release clone from its placement at 53e31f1 (run B11).
 
 The route check's false markers (trial T13)
 -------------------------------------------
@@ -52,8 +52,44 @@ with the new script (``ECO_ROUTE_CHECK=4``, the state after B9's three repairs):
 
 The one marker kept is the short that the sign-off's routing check found on B9 (run S14), the only real violation
 among them; the 15 dropped are the single-net markers and the corner spacing marker above. The five boxes added
-about 60 s to the check. This is the only bad input on which the confirmation was seen: it kept the real short. It
-was not tried on a database with a planted violation.
+about 60 s to the check. On this input the confirmation kept the real short.
+
+Planted markers (trial T14)
+---------------------------
+
+``make check-route-markers`` plants two faults on M2 in A's ECO database (F13, ``build/flow/eco.odb`` of the release
+clone) with ``tests/cases/planted_route_markers.tcl``: a 0.4 um wire of a new net on the track of a segment of
+``_027292_``, a net that the ECO routed, and a 0.4 um wire of another new net 12 nm from a segment of ``_043907_``,
+more than 20 um away, against M2's spacing of 18 nm. It then runs the route check of ``flow/eco_route.tcl`` on that
+copy at 4 threads and requires both markers to be kept and both new nets to be listed for repair. The same check on
+the database without the faults finds none.
+
+.. code-block:: text
+
+   [flow] eco route: check planted marker Short on M2 between _027292_, planted_short
+   [flow] eco route: check planted marker Metal Spacing on M2 between _043907_, planted_spacing
+   [flow] eco route: check planted found 2 markers on 27 routed nets (0 more not found again in 2 boxes centred on them), 55 nets to route again, 51 of them beside a marker, in 163 s
+   [flow] the route check kept both planted markers
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Markers kept
+     - Dropped by the confirmation
+     - Time, peak memory
+   * - F13's ECO database
+     - 0
+     - 0
+     - 147 s, 10.6 GB
+   * - The same with the two planted faults
+     - 2 (the short and the spacing fault)
+     - 0
+     - 170 s, 10.6 GB
+
+The target was run with its two files, as committed with this record, in a scratch clone of 2bb2677 whose build
+folder held F13's ECO databases (``make -o build/flow/eco.odb``, 206 s). Only one short and one spacing fault were planted, both on M2 and
+both on nets that the ECO routed; a fault on a net that it did not route is outside the check by design.
 
 Revision A's ECO route at 53e31f1 (run F13)
 -------------------------------------------
@@ -227,8 +263,8 @@ Not done
 --------
 
 - ``make signoff`` in one call has not run; each of its steps ran on its own (``runs/r1_release_progress.rst``).
-- The route check's confirmation was not tried on a database with a planted violation; on real data it kept the
-  short of run S14 (T13) and B11's confirmed shorts, and dropped nothing that the sign-off flags.
+- The route check's confirmation was tried on two planted faults on M2 only (T14); on real data it kept the short of
+  run S14 (T13) and B11's confirmed shorts, and dropped nothing that the sign-off flags.
 - The route check's false markers are read only as following the checker's grid; the router's source was not read.
 - The comment of ``flow/eco_route.tcl`` that gives the confirmation's reason names run B11 for what trial T13 found.
   It is left as it is, because any change to that script runs A's and B's route stages again.

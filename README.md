@@ -140,6 +140,7 @@ they lie under `$FLOW_HOME`.
 | `make check-views` | Compares each Liberty view with flat timing of the same database on every port group, and the shift-mode views on the scan ports, within 5 ps or 3%, after its broken case |
 | `make integration-tables INTEGRATION_RUN=...` | Writes the figure tables of doc/integration.rst from the hand-off views and their comparison, after its broken cases |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets, after showing that it fails on a broken case |
+| `make check-route-markers` | Plants a short and a spacing fault beside nets that the ECO routed and requires the ECO route's check to keep both |
 | `make check-cells`, `make check-clock-tree` | SLVT share and hold buffer area, and insertion delay, skew and clock transition at SS, FF and TT, each after its broken case |
 | `make check-scan` | Shifts a pattern through every chain of the final netlist, after a broken case |
 | `make signoff` | Builds revision A to GDS, runs its whole sign-off, its hand-off views and their comparison, and all the project's own checks, then revision B's sign-off, checks and views (hours, outside CI; not yet run end to end) |
@@ -186,8 +187,9 @@ the full flow's placement (41 minutes in run P11) runs only outside CI.
   x = 63.18 um and M2 tracks on B), which the sign-off does not flag and which vanish on the router's own grid. Since
   53e31f1 the check keeps a marker only if the checker finds it again on the router's grid in a 10 um box centred on
   it: on B9's first route that dropped 15 of 16 markers and kept the one real short (trial T13,
-  [runs/b4_revision_b_rebuild.rst](runs/b4_revision_b_rebuild.rst)). It was not tried on a planted violation. A's ECO
-  route at that commit gave F8's databases byte for byte (run F13).
+  [runs/b4_revision_b_rebuild.rst](runs/b4_revision_b_rebuild.rst)). On A's ECO database with a short and a spacing
+  fault planted on M2, it kept both (trial T14, `make check-route-markers`); no other kind of fault was planted. A's ECO
+  route at 53e31f1 gave F8's databases byte for byte (run F13).
 - The hand-off views of F8, with timing models of the `shift` mode, agree with flat timing within 5 ps or 3% at
   SS, TT and FF on every port group and on the scan ports in shift, 113 of 113 rules (`make check-views` on F8 with
   the parasitics of S12, after its broken case failed on its 8 listed rules). The `shift` sessions hold SE of every clock gate low, because OpenSTA passes no clock
