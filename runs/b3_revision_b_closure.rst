@@ -205,7 +205,7 @@ checks and views below:
 - Electrical: open on its six slew items, each the 16 (SS) or 14 (TT, FF) clock pins of the frozen tree, worst
   117.8 ps at ``clkbuf_leaf_155_clk_trunk_3_regs/A``; no data pin is over 90 ps and no capacitance item fails.
   The pending row says why: B's constraints set the 90 ps data limit on the whole design, B may not change the
-  clock tree, and these are revision A's clock transition misses (A's pending ``check_clock_tree:transition_SS``,
+  clock tree, and these are revision A's clock transition misses (A's pending ``check_clock_tree_transition``,
   with its three attempts).
 - IR drop 2.29% on VDD and 1.99% on VSS, power 106.02 mW at TT on the workload, port skew 50.0 ps at SS against
   55.6 ps; equivalence to A's final netlist and every frozen item (logic, clock tree, ports, pins, pin order,
