@@ -70,8 +70,13 @@ ci-placement:
 	  -o $(CI_FLOW)/placed.odb SIGNOFF_JOBS=1
 
 # Whole sign-off on the final layout, then the project's own checks
+# Only SIGNOFF PASS is a sign-off, and SIGNOFF OPEN exits 0, so the verdict decides the target's status
+signoff_verdict = python3 -c 'import json, sys; sys.exit(json.load(open("$(1)/report.json"))["verdict"] != "PASS")' || \
+	  { echo "[signoff] $(1) holds no SIGNOFF PASS"; exit 1; }
+
 signoff-full: $(FLOW_BUILD)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+	@$(call signoff_verdict,build/signoff/full)
 
 signoff: $(FLOW_BUILD)/final.gds
 	@passed=0; failed=0; \

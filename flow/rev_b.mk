@@ -159,6 +159,7 @@ rev-b-checks:
 # Whole sign-off of revision B
 signoff-b: $(REV_B_BUILD)/final.gds
 	signoff run $(REV_B_SIGNOFF) --out $(REV_B_SIGNOFF_OUT)
+	@$(call signoff_verdict,$(REV_B_SIGNOFF_OUT))
 
 # Hand-off views of revision B with its own constraints and sign-off parasitics, and their check
 handoff-b check-views-b: $(REV_B_BUILD)/final.gds
