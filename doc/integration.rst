@@ -616,7 +616,9 @@ The views of revision B's layout B11 were built at 53e31f1 with the parasitics o
 113 of 113 rules after its broken case failed. The clock arrivals at ``clk`` in B's views run from 266.9 to
 370.2 ps at SS, 214.7 to 302.4 ps at TT and 187.2 to 268.3 ps at FF, within 0.6 ps of those of B's earlier layout
 B10. B's sign-off is SIGNOFF OPEN, open only on the 16 clock pins of the frozen tree over its 90 ps (S19), so B is
-not signed off; its views carry that open item, and the tables of this guide are A's.
+not signed off; its views carry that open item, and the tables of this guide are A's. Run M1 (``make signoff`` at
+2bb2677) wrote B's views again with the parasitics of its sign-off run S21, and they passed the same 113 rules with
+the same clock arrivals.
 
 What was run
 ------------
@@ -628,17 +630,19 @@ every corner after its broken case failed on exactly the four rules listed above
 other than OpenROAD and OpenSTA, the GDS and the abstract were copied and written but not checked against each
 other, and no view of the ``shift`` mode was written.
 
-On F4, ``make handoff`` and ``make check-views`` ran in the build folder of F4 with the parasitics of S8, and the check
-passed every rule at every corner after its broken case failed on the same four rules. On F5 they ran in the build
-folder of F5 with the parasitics of S9, with the timing models of the ``shift`` mode added, and on F8 in its build
-folder with the parasitics of S12: both times the check passed all 113 of its rules (the ``func`` rules, the
+On F4, ``make handoff`` and ``make check-views`` ran in the build folder of F4 with the parasitics of S8, and the
+check passed every rule at every corner after its broken case failed on the same four rules. On F5 they ran in the
+build folder of F5 with the parasitics of S9, with the timing models of the ``shift`` mode added, and on F8 in its
+build folder with the parasitics of S12: both times the check passed all 113 of its rules (the ``func`` rules, the
 ``shift`` rules on the scan ports, and a rule at each corner and mode that every register clock pin gets a clock)
-after its broken case failed on the eight rules that it lists. The tables of this guide that come from the views
-were written from F8's folder by ``make integration-tables``. The generator writes each table
-into this guide between a pair of comments (``.. generated: NAME`` and ``.. end generated: NAME``), replaces what
-lies between them and leaves every other line as it was, so edit the text around a generated table and not the table
-itself. The tables are not kept in separate files because some web renderers of reStructuredText disable
-``include``. Before writing, the generator stopped as it must, leaving the guide as it was, on a copy whose SS view
-ends inside a pin group and on copies of the guide with a marker missing, duplicated and out of order. A second run
-left the guide unchanged, and docutils 0.19 renders it without a warning. The clock arrival table and the F2 table of
+after its broken case failed on the eight rules that it lists. The tables of this guide that come from the views were
+written from F8's folder by ``make integration-tables``. Run M1 wrote A's views again with the parasitics of its
+sign-off run S20, and they passed all 113 rules. ``make integration-tables`` on those views wrote the same tables,
+whose only difference was the path of the database named in each table's comment. The generator writes each table into
+this guide between a pair of comments (``.. generated: NAME`` and ``.. end generated: NAME``), replaces what lies
+between them and leaves every other line as it was, so edit the text around a generated table and not the table
+itself. The tables are not kept in separate files because some web renderers of reStructuredText disable ``include``.
+Before writing, the generator stopped as it must, leaving the guide as it was, on a copy whose SS view ends inside a
+pin group and on copies of the guide with a marker missing, duplicated and out of order. A second run left the guide
+unchanged, and docutils 0.19 renders it without a warning. The clock arrival table and the F2 table of
 ``apb_prdata[22]`` are not generated.

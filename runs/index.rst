@@ -778,6 +778,18 @@ the testbench. A dash means that the stage was not reached, so the figure does n
      - -
      - 0 (S19)
      - -
+   * - M1
+     - 2bb2677, on F13's and B11's stages in the release clone
+     - ``make signoff`` in one call with no stage rebuilt: A's sign-off S20 SIGNOFF PASS (S22 with ``--release``,
+       beside it), A's views, checks and B's checks and views as before, B's sign-off S21 SIGNOFF OPEN on the
+       pending clock pin slew; the two clock tree checks failed (pending)
+     - 124,652 (A), 125,827 (B)
+     - 0.0 (+3.1 worst, S20; B +3.2, S21)
+     - 0.0
+     - 2.5 (FF, S20; B 0.8, S21)
+     - -
+     - 0 (S20, S21)
+     - -
 
 .. list-table:: Workload runs
    :header-rows: 1
@@ -836,6 +848,7 @@ Records
    b3_revision_b_closure
    r1_release_progress
    b4_revision_b_rebuild
+   r2_release_1_0
 
 ``runs/signoff.csv`` holds the figures of run S12 on F8 (rows ``beaminster_sf``) and of run S19 on B11 (rows
 ``beaminster_sf_b``), written by ``signoff run --record``. The ``record`` check compares every later whole run with

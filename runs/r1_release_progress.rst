@@ -9,7 +9,7 @@ from empty at 7ff08c7 (run F9) and brought forward by make at f250a67 (run F10) 
 at d2ec18d. Run F12 moved the clone to 2d96165, whose comment change in ``flow/eco.tcl`` reran A's ECO stages, and
 run F13 to 53e31f1, whose route check change reran A's ECO route; both gave F8's databases. B's part ran at
 53e31f1 on B built there from its placement (run B11). ``make signoff`` itself, which runs all of these steps in
-one call, has not run.
+one call, has not run here; run M1 ran it later (``runs/r2_release_1_0.rst``).
 
 Revision A's layout (run F11)
 -----------------------------
@@ -153,5 +153,5 @@ back-invalidation queue (B10: +1.9 ps), +14.8 ps at SS and +6.8 ps at TT, IR dro
 Not run here
 ------------
 
-``make signoff`` in one call, which repeats A's sign-off and every step above. With every stage of A and B built it
-should take about the sum of the steps' times, an estimate of 3 to 3.5 hours that no run has measured.
+``make signoff`` in one call, which repeats A's sign-off and every step above. It ran later at 2bb2677 as run M1,
+in 11,506 s with every stage built (``runs/r2_release_1_0.rst``).

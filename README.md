@@ -11,24 +11,58 @@ node over a credit-based 128-bit link. It is implemented flat as `beaminster_sf`
 The picture is the routed revision A of run F8, drawn from its final database with the power grid hidden, as
 `make routed-picture` draws it from the flow's own report. `make picture` gives the placed design.
 
-**Revision A is signed off: the whole `signoff` run on run F8 (run S12, with `--record`) ends in SIGNOFF PASS**, with
-28 checks passed and none pending. F8 is the flow of 93da207 (RTL of 16ed8ff) built to GDS with its ECO, which is a
-stage of the chain (`make final` builds from the ECO's database). The ECO repaired the last timing and transition
-misses of the routed database with 3 Vt swaps in place and 3 buffers, and routed the 27 nets that it changed with
-every other wire kept, the 1,718 clock nets among them (run E14). S12 measured setup +3.1 ps at SS, hold +2.5 ps at
-FF, no data pin over 120 ps, 0 routing violations, shorts or opens, a clean deck and trace, IR drop 2.29% and port
-skew 50.4 ps. A fresh clone of 7ff08c7 with an empty build folder rebuilt revision A to GDS with `make grt` and
-`make final` (run F9, 9,417 s of stages): every database, the netlist and the DEF are byte for byte F8's, and the
-GDS differs only in the dates of its record headers. Its whole sign-off (run S13) also ends in SIGNOFF PASS.
+## Release 1.0
+
+Release 1.0 is the design and flow of commit 2bb2677. `make signoff` ran at that commit in one call (run M1,
+[runs/r2_release_1_0.rst](runs/r2_release_1_0.rst)) and closed with `signoff: 10 passed, 2 failed`. M1 ran in a fresh
+clone whose build folder held the stages that earlier runs had built there from empty folders: revision A at 7ff08c7
+(run F9, brought forward to the same databases by runs F10 to F13) and revision B at 53e31f1 (run B11). Every stage's
+inputs were unchanged at 2bb2677, so make rebuilt no stage and M1 ran every sign-off step, check and view on those
+databases. No single run has built both revisions from an empty build folder and signed them off, which would take
+about 9.3 hours by the sum of F9's and B11's stages and M1. The later commits change no input of a flow stage. They
+add `make check-route-markers`, make `make signoff-full` and `make signoff-b` fail on any verdict other than SIGNOFF
+PASS (M1 counted B's SIGNOFF OPEN as a passed step), give the project's own rows in `signoff/pending` keys without a
+colon and add B's, and update the documents.
+
+| Revision | Sign-off | Project checks | Hand-off views |
+|---|---|---|---|
+| A | **Signed off.** SIGNOFF PASS with 28 checks (run S20 in M1), and again with the release bars (`--release`, run S22, beside M1) | Four-state, floorplan, cells and scan pass. The clock tree check fails (pending). | `build/flow/handoff`, 113 of 113 comparison rules (M1) |
+| B | **Not signed off.** SIGNOFF OPEN (run S21 in M1), open only on the slew of 16 clock pins of the frozen tree over B's 90 ps (pending) | Added instances, cells and scan pass. The clock tree check fails (pending). | `build/rev_b/handoff`, 113 of 113 comparison rules (M1) |
+
+`make handoff` and `make handoff-b` build each revision's views in the folders above: the GDS, the netlist, the
+abstract LEF, the Liberty of the `func` and `shift` modes and the SPEF at SS, TT and FF, and a resolved SDC for each
+mode. [doc/integration.rst](doc/integration.rst) gives the integrator the clock insertion delay at each corner, the
+port budgets, the reset order, the supplies and the scan chains.
+
+The open items of the release, each with its best figure and cause:
+
+- The clock tree misses insertion delay, skew and clock transition: 402.3 ps, 97.7 ps and 117.3 ps at SS on A
+  (403.6 ps, 96.2 ps and 117.8 ps on B) against 350 ps, 80 ps and 80 ps. Three attempts missed, and no tree from
+  the southwest clock pin estimates under about 330 ps at the 0.6 ps per um that the trunk takes at SS
+  ([runs/f4_clock_tree_rebuild.rst](runs/f4_clock_tree_rebuild.rst)). The sign-off's own clock checks pass on A.
+- B keeps A's clock tree, its cells and its wires, so B's sign-off holds A's 16 slow clock pins to B's 90 ps slew
+  limit and stays open. A fix belongs to A's tree stage, and B would then be rebuilt on it.
+- Detailed routing of the whole block peaks at 41.0 GB at 10 threads against the aim of about 32 GB.
+
+The rest are in [Open items](#open-items).
+
+## Revision A
+
+Revision A is run F8: the flow of 93da207 (RTL of 16ed8ff) built to GDS with its ECO, which is a stage of the chain
+(`make final` builds from the ECO's database). The ECO repaired the last timing and transition misses of the routed
+database with 3 Vt swaps in place and 3 buffers, and routed the 27 nets that it changed with every other wire kept,
+the 1,718 clock nets among them (run E14). Its sign-off in M1 (run S20) measured setup +3.1 ps at SS, hold +2.5 ps
+at FF, no data pin over 120 ps, 0 routing violations, shorts or opens, a clean deck and trace, IR drop 2.29% and
+port skew 50.4 ps, the figures of run S12, with which its record check compared them. A fresh clone of 7ff08c7 with
+an empty build folder rebuilt revision A to GDS with `make grt` and `make final` (run F9, 9,417 s of stages): every
+database, the netlist and the DEF are byte for byte F8's, and the GDS differs only in the dates of its record
+headers.
 
 The ECO's route holds the wires near the nets that it routes as special wires. Until 93da207 it made each held box
 with its ends in it and gave it the shape NONE, which the router extends by half its width at both ends, so every
 held line end and corner stood outward of the real wire: that left the 13 corner spacing markers of run S9 and
 stalled revision B's route. The boxes now take the shape COREWIRE, and a check with the router's checker follows
-the route ([runs/f9_held_wire_shapes.rst](runs/f9_held_wire_shapes.rst)). The project's own clock tree check still
-misses on F8 with S12's parasitics: insertion 402.3 ps and skew 97.7 ps at SS against 350 ps and 80 ps, and clock
-transition 117.3 ps at the inputs of 14 leaf buffers and 2 SRAM clock pins against 80 ps. These are open in
-`signoff/pending`; the sign-off's own clock checks pass.
+the route ([runs/f9_held_wire_shapes.rst](runs/f9_held_wire_shapes.rst)).
 
 Two RTL changes for the issue decision were tried and not kept. The first (750cee6, reverted in 0c6e6eb) moved the
 decision to the last gates and only moved the misses to the cluster port's head register inputs at global route
@@ -37,16 +71,18 @@ decision to the last gates and only moved the misses to the cluster port's head 
 and in the clock gate's early clock; comparing both request sources in the tracker would have added 12,451 cells
 and outgrown the outline. The RTL at HEAD is that of F3 to F8.
 
+The RTL was frozen at 16ed8ff. From that commit on, RTL changes only for a reason from a report, a review or a failing
+test, and the commit names it. 750cee6 was such a change, for the setup misses of runs S6 and G9, and 0c6e6eb
+reverts it on the report of G10.
+
+## Revision B
+
 Revision B has its timing ECO (`make rev-b`), its own limits and sign-off configuration
 (`signoff/beaminster_sf_b.toml`) and a size check. B was built from an empty build folder in a fresh clone at
-53e31f1 (run B11, 12,472 s of stages). **Revision B's whole sign-off at its own limits (run S19 on run B11, with
-`--record`) ends in SIGNOFF OPEN: 27 checks pass (the lock check does not apply in that clone, which has no lock
-folder beside it), and the only open item is the electrical check's slew on the
-16 clock pins of the frozen clock tree over B's 90 ps** (up to 117.8 ps, revision A's clock transition miss, which
-B may not change; `signoff/pending` gives the reason). B is therefore not signed off. S19 measured setup +3.2 ps
-at SS and hold +0.8 ps at FF with 10 ps of uncertainty, no routing violation, short or open, a clean trace, IR
-drop 2.29%, and B equivalent to A's netlist with its logic, clock tree, pins and outline unchanged. B adds 1,175
-instances to A's 124,668 (0.94% of the 3% allowed, `make check-eco-size`).
+53e31f1 (run B11, 12,472 s of stages). Its sign-off in M1 (run S21) measured setup +3.2 ps at SS and hold +0.8 ps at
+FF with 10 ps of uncertainty, no routing violation, short or open, a clean trace, IR drop 2.29%, and B equivalent to
+A's netlist with its logic, clock tree, pins and outline unchanged, as run S19 did on the same database. B adds
+1,175 instances to A's 124,668 (0.94% of the 3% allowed, `make check-eco-size`).
 
 <img src="doc/images/routed_b.png" width="360" alt="Routed revision B: the same floorplan and clock tree as revision A, with B's added cells and rerouted nets">
 
@@ -64,46 +100,56 @@ access points that each routing session adds, which had grown B's database to 3.
 [runs/b3_revision_b_closure.rst](runs/b3_revision_b_closure.rst), and for B's first route
 [runs/b2_revision_b_route.rst](runs/b2_revision_b_route.rst)).
 
-The RTL was frozen at 16ed8ff. From that commit on, RTL changes only for a reason from a report, a review or a failing
-test, and the commit names it. 750cee6 was such a change, for the setup misses of runs S6 and G9, and 0c6e6eb
-reverts it on the report of G10.
-
 ## Targets
+
+Each figure below comes from run M1 (`make signoff` at 2bb2677) unless the table names another run. Sign-off
+figures are extracted; figures from placement and global route rest on estimated parasitics, and every figure that
+touches an SRAM rests on the SRAMs' typical-only Liberty, so those are estimates.
+
+### Revision A
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Requests per 1000 cycles, sustained workload | at least 2000 | 2000 | S12 (bench `workload`) |
-| Private hit latency | at most 6 cycles | 6 | S12 (bench `latency`) |
-| Global lookup latency | at most 10 cycles | 10 | S12 (bench `latency`) |
-| Setup WNS at SS with 5% OCV | 0 ps or better | met: worst slack +3.1 ps, extracted | S12 on F8 |
-| Hold at SS and FF, 5 ps uncertainty | 0 ps or better | met: worst slack +2.5 ps at FF, +20.0 ps at SS, extracted | S12 on F8 |
-| Data transition | at most 120 ps | met: no pin over | S12 on F8 |
-| Clock transition | at most 80 ps | not met: 117.3 ps at SS and FF, 115.2 ps at TT, 16 of 17,251 clock network pins over (`make check-clock-tree`) | F8 with the parasitics of S12 |
-| Clock insertion delay at SS | at most 350 ps | not met: 402.3 ps, extracted (`make check-clock-tree`) | F8 with the parasitics of S12 |
-| Clock skew at SS | at most 80 ps | not met: 97.7 ps, extracted (`make check-clock-tree`) | F8 with the parasitics of S12 |
-| Port skew | within 5% of the period of the mean | met: 50.4 ps | S12 on F8 |
-| SLVT share of cells | at most 28% | 14.2% (`make check-cells`) | F8 |
-| Hold buffers, share of cell area | under 10% | 3.58%, 7,939 buffers (`make check-cells`) | F8 |
-| Static IR drop per rail | within 3% | 2.29% on the worse rail, 106.0 mW | S12 on F8 |
+| Requests per 1000 cycles, sustained workload | at least 2000 | 2000 | S20 (bench `workload`) |
+| Private hit latency | at most 6 cycles | 6 | S20 (bench `latency`) |
+| Global lookup latency | at most 10 cycles | 10 | S20 (bench `latency`) |
+| Setup WNS at SS with 5% OCV | 0 ps or better | met: worst slack +3.1 ps | S20 on F8 |
+| Hold at SS and FF, 5 ps uncertainty | 0 ps or better | met: worst slack +2.5 ps at FF, +20.0 ps at SS | S20 on F8 |
+| Data transition | at most 120 ps | met: no pin over | S20 on F8 |
+| Clock transition | at most 80 ps | not met: 117.3 ps at SS and FF, 115.2 ps at TT, 16 of 17,251 clock network pins over (`make check-clock-tree`, pending) | M1 on F8 with the parasitics of S20 |
+| Clock insertion delay at SS | at most 350 ps | not met: 402.3 ps (`make check-clock-tree`, pending) | M1 on F8 with the parasitics of S20 |
+| Clock skew at SS | at most 80 ps | not met: 97.7 ps (`make check-clock-tree`, pending) | M1 on F8 with the parasitics of S20 |
+| Port skew | within 5% of the period of the mean | met: 50.4 ps | S20 on F8 |
+| SLVT share of cells | at most 28% | 14.2% (`make check-cells`) | M1 on F8 |
+| Hold buffers, share of cell area | under 10% | 3.58%, 7,939 buffers (`make check-cells`) | M1 on F8 |
+| Static IR drop per rail | within 3% | 2.29% on the worse rail, 105.98 mW | S20 on F8 |
 | Starting utilization | 53% | 53% at floorplan, 57% routed (33,273 um2 of cells and macros) | P6; F8 |
 | Cells at synthesis | about 50,000 planned | 103,358 (the plan's size is corrected) | S4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (`make mutants`) | S12 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | S12 |
-| Scan chains shift | every chain | 16 of 16 on the final netlist (`make check-scan`) | F8 |
-| Revision B, instances added | at most 3% | 1,175, 0.94% of 124,668 (`make check-eco-size`) | B11 |
-| Revision B, setup at SS, 33 ps uncertainty | 0 ps or better | met: worst slack +3.2 ps, extracted | S19 on B11 |
-| Revision B, hold at SS and FF, 10 ps uncertainty | 0 ps or better | met: worst slack +0.8 ps at FF, +14.8 ps at SS, extracted | S19 on B11 |
-| Revision B, data transition at most 90 ps | none over | met: no data pin over | S19 on B11 |
-| Revision B, clock transition at most 80 ps | none over | not met: the frozen tree's 16 clock pins, up to 117.8 ps, which the sign-off also holds to 90 ps (pending) | S19 on B11 |
-| Revision B, routing and LVS | no violation, short or open | met | S19 on B11 |
-| Revision B, clock tree and cells frozen, equivalence to A | unchanged | met: 0 of 1,716 clock drivers and 0 of 1,718 clock nets changed; equivalent | S19 on B11, `make check-eco-size` |
-| Revision B, SLVT share and hold buffers | at most 28%, under 10% | 14.4%; 3.58% of cell area (`make check-cells-b`) | B11 with the parasitics of S19 |
-| Revision B, insertion and skew at SS | unchanged from A | 403.6 ps and 96.2 ps, A's within 1.5 ps (`make check-clock-tree-b`) | B11 with the parasitics of S19 |
-| Revision B, scan chains shift | every chain | 16 of 16 on B's final netlist (`make check-scan-b`) | B11 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | S20 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | S20 |
+| Scan chains shift | every chain | 16 of 16 on the final netlist (`make check-scan`) | M1 on F8 |
+| Views against flat timing | within 5 ps or 3% | 113 of 113 rules (`make check-views`) | M1 on F8 with the parasitics of S20 |
 
-The figures of each run are in [runs/index.rst](runs/index.rst). Figures from placement and global route rest on
-estimated parasitics and on the SRAMs' typical-only Liberty, so they are estimates. The plan derives the sizes and
-margins in [doc/plan.rst](doc/plan.rst).
+### Revision B
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Instances added | at most 3% | 1,175, 0.94% of 124,668 (`make check-eco-size`) | M1 on B11 |
+| Setup at SS, 33 ps uncertainty | 0 ps or better | met: worst slack +3.2 ps | S21 on B11 |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps or better | met: worst slack +0.8 ps at FF, +14.8 ps at SS | S21 on B11 |
+| Data transition | at most 90 ps | met: no data pin over | S21 on B11 |
+| Clock transition | at most 80 ps | not met: the frozen tree's 16 clock pins, up to 117.8 ps, which the sign-off also holds to 90 ps (pending) | S21 on B11 |
+| Routing and LVS | no violation, short or open | met | S21 on B11 |
+| Clock tree and cells frozen, equivalence to A | unchanged | met: 0 of 1,716 clock drivers and 0 of 1,718 clock nets changed, equivalent | S21 on B11, `make check-eco-size` in M1 |
+| SLVT share of cells | at most 28% | 14.4% (`make check-cells-b`) | M1 on B11 |
+| Hold buffers, share of cell area | under 10% | 3.58% (`make check-cells-b`) | M1 on B11 |
+| Insertion delay and skew at SS | unchanged from A | 403.6 ps and 96.2 ps, A's within 1.5 ps (`make check-clock-tree-b`, pending against 350 ps and 80 ps) | M1 on B11 with the parasitics of S21 |
+| Static IR drop per rail | within 3% | 2.29% on the worse rail, 106.02 mW | S21 on B11 |
+| Scan chains shift | every chain | 16 of 16 on B's final netlist (`make check-scan-b`) | M1 on B11 |
+| Views against flat timing | within 5 ps or 3% | 113 of 113 rules (`make check-views-b`) | M1 on B11 with the parasitics of S21 |
+
+The figures of each run are in [runs/index.rst](runs/index.rst). The plan derives the sizes and margins in
+[doc/plan.rst](doc/plan.rst).
 
 ## Documents
 
@@ -143,62 +189,60 @@ they lie under `$FLOW_HOME`.
 | `make check-route-markers` | Plants a short and a spacing fault beside nets that the ECO routed and requires the ECO route's check to keep both |
 | `make check-cells`, `make check-clock-tree` | SLVT share and hold buffer area, and insertion delay, skew and clock transition at SS, FF and TT, each after its broken case |
 | `make check-scan` | Shifts a pattern through every chain of the final netlist, after a broken case |
-| `make signoff` | Builds revision A to GDS, runs its whole sign-off, its hand-off views and their comparison, and all the project's own checks, then revision B's sign-off, checks and views (hours, outside CI; not yet run end to end) |
+| `make signoff` | Builds revision A to GDS, runs its whole sign-off, its hand-off views and their comparison, and all the project's own checks, then revision B's sign-off, checks and views, and counts the steps that failed. A sign-off step passes only on SIGNOFF PASS. Outside CI, since it takes hours (run M1: 3 h 12 min with every stage built) |
 | `make routed-picture`, `make routed-picture-b` | The routed pictures of revisions A and B above, from each final stage's report |
 | `make model` | Both Murphi models and their fault runs (outside CI) |
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a clean clone. Everything is
-rebuilt from the committed files. CI took 10 minutes (603 s) from a fresh clone of 93ec665 with an empty home folder. Do not run a `check-*` target while flow stages are being rebuilt, because
-make then starts the changed stages again beside them. Its placement is not timing-driven and skips repair, so
-the full flow's placement (41 minutes in run P11) runs only outside CI.
+rebuilt from the committed files. CI took 10 minutes (614 s) from a fresh clone of 4e1d450 with an empty home folder.
+Do not run a `check-*` target while flow stages are being rebuilt, because make then starts the changed stages again
+beside them. Its placement is not timing-driven and skips repair, so the full flow's placement (41 minutes in run P11)
+runs only outside CI.
 
 ## Open items
 
-- The clock tree misses its targets: 402.3 ps of insertion delay and 97.7 ps of skew at SS on F8's sign-off
-  parasitics (S12; F3: 399.4 ps and 95.5 ps), and 117.3 ps of clock transition at the inputs of 14 leaf buffers on
+- The clock tree misses its targets: 402.3 ps of insertion delay and 97.7 ps of skew at SS on F8's sign-off parasitics
+  (S20 in M1, as S12; F3: 399.4 ps and 95.5 ps), and 117.3 ps of clock transition at the inputs of 14 leaf buffers on
   one distribution net and at 2 SRAM clock pins. Three attempts (the tuned tree builder, a distribution built by the
-  flow, and the upper levels alone on M6 and M7) estimate 388.9 to 426.6 ps. At the 0.6 ps per um that the trunk
-  takes at SS, no tree from the southwest clock pin estimates under about 330 ps (runs/f4_clock_tree_rebuild.rst).
-- `make signoff` from a clean checkout has not been run end to end in one call, so release 1.0 is not stated. In a
-  fresh clone, revision A was rebuilt to F8's layout (run F9) and brought forward to the same final database at each
-  later commit that changed its scripts (runs F10 to F13, the last at 53e31f1), and each step of `make signoff` ran
-  there on its own: A's at d2ec18d (A's whole sign-off SIGNOFF PASS with S12's figures, run S18; A's views 113 of
-  113 rules; every project check passes but the clock tree's, pending), B's at 53e31f1 (B built from its placement,
-  run B11; its whole sign-off SIGNOFF OPEN on the pending slew item, run S19; B's checks pass but the clock tree's;
-  B's views 113 of 113 rules) ([runs/r1_release_progress.rst](runs/r1_release_progress.rst)).
+  flow, and the upper levels alone on M6 and M7) estimate 388.9 to 426.6 ps. At the 0.6 ps per um that the trunk takes
+  at SS, no tree from the southwest clock pin estimates under about 330 ps (runs/f4_clock_tree_rebuild.rst).
+- No run of `make signoff` has built both revisions from an empty build folder. Run M1 ran it in one call at
+  2bb2677 on the stages that runs F9 (A, from an empty folder at 7ff08c7, brought forward by F10 to F13) and B11 (B,
+  from an empty folder at 53e31f1) had built in the same clone, whose inputs were all unchanged, so make rebuilt
+  nothing ([runs/r2_release_1_0.rst](runs/r2_release_1_0.rst)). A run from empty would take about 9.3 hours.
 - Detailed routing of the whole block peaks at 41.0 GB at 10 threads (run R5; R4: 41.8 GB), against the aim of
   about 32 GB. About 37 GB of it does not depend on the thread count, fixing glibc's mmap threshold did not change it
   (run E4), and it grows with the share of iteration 0 that is routed, before any violation appears (R5). Iteration
   0's 33,443 violations are spacing, end-of-line and short markers in the lower layers, 63% of them on M2, none of
   a macro pin class. Routing took 6,646 s on R5 and ended with no violation at iteration 7.
 - The drc check ran the deck on 126 of the die's 630 windows, as the sign-off does by default, and does not judge
-  17 rules that stock blocks also break (51,451 markers on F8, run S12).
-- Revision B is not signed off: its whole sign-off (run S19 on B11) is SIGNOFF OPEN on the electrical check's slew,
-  16 clock pins of the frozen tree over 90 ps (up to 117.8 ps), the clock transition miss of A's pending rows,
-  which B may not change. B11 was built from an empty build folder at 53e31f1; its first route's repairs, which
+  17 rules that stock blocks also break (51,451 markers on F8, run S20).
+- Revision B is not signed off: its whole sign-off (run S21 in M1 on B11, as S19) is SIGNOFF OPEN on the electrical
+  check's slew, 16 clock pins of the frozen tree over 90 ps (up to 117.8 ps), the clock transition miss of A's pending
+  rows, which B may not change. B11 was built from an empty build folder at 53e31f1; its first route's repairs, which
   strip the nets beside each confirmed marker, rerouted 933 nets after the first check and peaked at 18.3 GB, under
-  the 25.8 GB of its regions ([runs/b4_revision_b_rebuild.rst](runs/b4_revision_b_rebuild.rst)). B's margins are
-  thin: setup +3.2 ps at SS and hold +0.8 ps at FF (S19).
+  the 25.8 GB of its regions ([runs/b4_revision_b_rebuild.rst](runs/b4_revision_b_rebuild.rst)). B's margins are thin:
+  setup +3.2 ps at SS and hold +0.8 ps at FF (S21), the hold on a scan path inside the back-invalidation queue.
 - The repair's Vt swaps lose the wires of the nets that they touch (trial T11). B's setup stage therefore makes its
   swaps on a fresh copy of the database; revision A's ECO and B's timing ECO route those nets again, so their
   results are routed with more nets than the swaps needed. `flow/eco.tcl` says so since 2d96165, whose comment
   change reran A's ECO stages (run F12); B's stages ran from B's placement at 53e31f1 (run B11).
-- The flow's route check reported false markers along lines of its checker's coarse grid (one M3 track at
-  x = 63.18 um and M2 tracks on B), which the sign-off does not flag and which vanish on the router's own grid. Since
-  53e31f1 the check keeps a marker only if the checker finds it again on the router's grid in a 10 um box centred on
-  it: on B9's first route that dropped 15 of 16 markers and kept the one real short (trial T13,
+- The flow's route check reported false markers along lines of its checker's coarse grid (one M3 track at x = 63.18 um
+  and M2 tracks on B), which the sign-off does not flag and which vanish on the router's own grid. Since 53e31f1 the
+  check keeps a marker only if the checker finds it again on the router's grid in a 10 um box centred on it: on B9's
+  first route that dropped 15 of 16 markers and kept the one real short (trial T13,
   [runs/b4_revision_b_rebuild.rst](runs/b4_revision_b_rebuild.rst)). On A's ECO database with a short and a spacing
-  fault planted on M2, it kept both (trial T14, `make check-route-markers`); no other kind of fault was planted. A's ECO
-  route at 53e31f1 gave F8's databases byte for byte (run F13).
-- The hand-off views of F8, with timing models of the `shift` mode, agree with flat timing within 5 ps or 3% at
-  SS, TT and FF on every port group and on the scan ports in shift, 113 of 113 rules (`make check-views` on F8 with
-  the parasitics of S12, after its broken case failed on its 8 listed rules). The `shift` sessions hold SE of every clock gate low, because OpenSTA passes no clock
-  through a gate whose SE is held high, and so they also time the gates' enable checks, which do not exist in shift.
-  The views carry no derate and only the late clock-to-output, because `write_timing_model` writes no early arc, so
-  a receiver's hold check on them is optimistic; doc/integration.rst gives the margins to add, from tables that
-  `make integration-tables` writes from the views. B11's views, built with S19's parasitics
-  (`make handoff-b` and `make check-views-b`), pass the same 113 rules; B is not signed off, so they carry its open
-  item.
+  fault planted on M2, it kept both (trial T14, `make check-route-markers`); no other kind of fault was planted. A's
+  ECO route at 53e31f1 gave F8's databases byte for byte (run F13).
+- The hand-off views of F8, with timing models of the `shift` mode, agree with flat timing within 5 ps or 3% at SS, TT
+  and FF on every port group and on the scan ports in shift, 113 of 113 rules (`make check-views` in M1 on F8 with the
+  parasitics of S20, after its broken case failed on its listed rules). The `shift` sessions hold SE of every clock
+  gate low, because OpenSTA passes no clock through a gate whose SE is held high, and so they also time the gates'
+  enable checks, which do not exist in shift. The views carry no derate and only the late clock-to-output, because
+  `write_timing_model` writes no early arc, so a receiver's hold check on them is optimistic; doc/integration.rst
+  gives the margins to add, from tables that `make integration-tables` writes from the views. B11's views, built in M1
+  with S21's parasitics (`make handoff-b` and `make check-views-b`), pass the same 113 rules; B is not signed off, so
+  they carry its open item.
 - Two control mutants survive: cluster port 1 giving home snoops priority over back-invalidations (the specification
   sets no order there), and bank 1's initialization counter bit 5, whose change writes every row in another order and
   cannot be seen at the pins. The sign-off's proof of it ran out of time.
