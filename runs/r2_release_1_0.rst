@@ -221,9 +221,12 @@ How M1 ended
    make: *** [Makefile:77: signoff] Error 1
 
 Of the 12 steps, the two that failed are the clock tree checks, whose misses stand in ``signoff/pending`` with their
-three attempts. ``signoff-b`` counted as passed, because SIGNOFF OPEN exits 0; since cd48ede ``make signoff-full``
-and ``make signoff-b`` fail on any verdict other than SIGNOFF PASS, so the same run would now count 9 passed and 3
-failed. Revision A is signed off by S20 (and S22 with the release bars). Revision B is not signed off.
+three attempts. ``signoff-b`` counted as passed, because SIGNOFF OPEN exits 0; since cd48ede ``make signoff-full`` and
+``make signoff-b`` fail on any verdict other than SIGNOFF PASS, so the same steps would now count 9 passed and 3
+failed (not run). That verdict check, the macro ``signoff_verdict`` of the Makefile, was run after M1 in the release
+clone at 11dfaf2 on M1's own reports (``make --eval`` with a target that calls it): it passed on S20's report and
+failed on S21's, whose verdict is SIGNOFF OPEN. Revision A is signed off by S20 (and S22 with the release bars).
+Revision B is not signed off.
 
 Not done
 --------
