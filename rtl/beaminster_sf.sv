@@ -166,6 +166,7 @@ module beaminster_sf
   logic [3:0] xq_pop;
 
   logic snoop_want;
+  logic snoop_wait;
   logic [3:0] snoop_slot;
   logic snoop_issue;
   logic [LINE_W-1:0] snoop_line;
@@ -292,6 +293,7 @@ module beaminster_sf
       .xq_msg(xq_msg[c]),
       .xq_pop(xq_pop[c]),
       .snoop_want(snoop_want),
+      .snoop_wait(snoop_wait),
       .snoop_slot(snoop_slot[c]),
       .snoop_issue(snoop_issue),
       .snoop_line(snoop_line),
@@ -425,6 +427,7 @@ module beaminster_sf
     .tracker_hold(tracker_hold),
     .biq_line(biq_line),
     .biq_hit(biq_hit),
+    .wait_issue(snoop_wait),
     .want(snoop_want),
     .slot(snoop_slot),
     .issue(snoop_issue),

@@ -45,6 +45,7 @@ module sf_private_pipe
 
   // Home snoop lookup
   input  logic snoop_want,
+  input  logic snoop_wait,
   output logic snoop_slot,
   input  logic snoop_issue,
   input  logic [LINE_W-1:0] snoop_line,
@@ -245,6 +246,7 @@ module sf_private_pipe
   logic cluster_issue;
   logic refetch_issue;
   logic snoop_go;
+  logic snoop_set_held;
   logic issue;
   operation_t issue_op;
 
@@ -253,10 +255,14 @@ module sf_private_pipe
   assign source_valid = replay_valid ? replay_armed : req_valid;
   assign check_line = source.line;
 
+  // Hold requests of a waiting snoop's set for the whole wait, so that no new move of its line can start and the
+  // moves that it waits for are the ones already live
+  assign snoop_set_held = snoop_wait && source.line[SET_W-1:0] == snoop_line[SET_W-1:0];
+
   assign refetch_issue = port_free && refetch_want;
   assign snoop_go = snoop_issue && port_free && !refetch_want;
-  assign cluster_ready = port_free && !refetch_want && !snoop_want && answer_credits != 4'd0 && room
-                      && !replay_risk && source_valid;
+  assign cluster_ready = port_free && !refetch_want && !snoop_want && !snoop_set_held && answer_credits != 4'd0
+                      && room && !replay_risk && source_valid;
   assign cluster_issue = cluster_ready && !check_hold;
   assign req_pop = cluster_issue && !replay_valid;
   assign issue = refetch_issue || snoop_go || cluster_issue;
@@ -355,10 +361,24 @@ module sf_private_pipe
     end
   end
 
-  // Compare tags and check parity
+  // Mark ways with a fetch in flight, from registered state only
+  logic s2_alloc_match;
+  logic s3_fetch_match;
+  logic s2_alloc_same;
+  logic s3_fetch_same;
+
+  assign s2_alloc_match = s2_alloc && s2_set == s1_set;
+  assign s3_fetch_match = s3_fetch && s3_set == s1_set;
+  assign s2_alloc_same = s2_alloc_match && s2_op.line[LINE_W-1:SET_W] == s1_tag;
+  assign s3_fetch_same = s3_fetch_match && s3_line[LINE_W-1:SET_W] == s1_tag;
+
+  // Compare tags and check parity. Home snoops ignore parity, so a failed way stays visible to them. A way that a
+  // miss of the same line allocated in the last two cycles matches with no core bit left, because an EVICT may have
+  // cleared its last one before the refetch sets all four. Later requests of the line wait in the tracker.
   private_entry_t [3:0] lookup_entry;
   logic [3:0] lookup_good;
   logic [3:0] lookup_valid;
+  logic [3:0] lookup_own;
   logic [3:0] lookup_hit;
   logic [3:0] lookup_nru;
 
@@ -367,16 +387,11 @@ module sf_private_pipe
   for (genvar w = 0; w < 4; w++) begin : g_compare
     assign lookup_good[w] = ~^lookup_entry[w];
     assign lookup_valid[w] = lookup_good[w] && lookup_entry[w].presence != 4'd0;
-    assign lookup_hit[w] = lookup_valid[w] && lookup_entry[w].tag == s1_tag;
+    assign lookup_own[w] = (s2_alloc_same && s2_victim_way == 2'(w)) || (s3_fetch_same && s3_fetch_way == 2'(w));
+    assign lookup_hit[w] = lookup_entry[w].tag == s1_tag && (lookup_good[w] || s1_snoop)
+                        && (lookup_entry[w].presence != 4'd0 || lookup_own[w]);
     assign lookup_nru[w] = lookup_entry[w].nru;
   end
-
-  // Mark ways with a fetch in flight, from registered state only
-  logic s2_alloc_match;
-  logic s3_fetch_match;
-
-  assign s2_alloc_match = s2_alloc && s2_set == s1_set;
-  assign s3_fetch_match = s3_fetch && s3_set == s1_set;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -472,6 +487,24 @@ module sf_private_pipe
     end
   end
 
+  // Cancel the refetch of a way that a cluster request zeroes for a parity error while the refetch waits, because
+  // the way no longer holds the refetched line
+  logic [PART-1:0] refetch_cancel;
+  logic s2_refetch_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refetch_cancel <= '0;
+    end else begin
+      for (int i = 0; i < PART; i++) begin
+        refetch_cancel[i] <= entry_valid[i] && (refetch_cancel[i] || (s2_cluster && entry_fetch[i]
+                             && entry_set[i] == s2_set && s2_bad[entry_way[i]]));
+      end
+    end
+  end
+
+  assign s2_refetch_write = s2_refetch && !refetch_cancel[s2_op.index];
+
   // Update every way as if it were the target, so the row needs no entry mux ahead of the bypass.
   // Parity is updated from the old parity, so an error already in a refetched or snooped way stays
   // visible to the next request.
@@ -510,7 +543,7 @@ module sf_private_pipe
     assign hit_needs_write[w] = !old_entry.nru || (old_entry.presence & core_bit) == 4'd0;
   end
 
-  assign target_write = s2_refetch || s2_alloc || s2_evict_hit || s2_snoop_clear
+  assign target_write = s2_refetch_write || s2_alloc || s2_evict_hit || s2_snoop_clear
                      || (s2_read_hit && hit_needs_write[s2_hit_way]);
   assign s2_write = target_write || s2_parity_error;
 

@@ -20,6 +20,7 @@ module sf_snoop_ctrl
   input  logic [1:0] biq_hit,
 
   // Private lookups in all four pipes
+  output logic wait_issue,
   output logic want,
   input  logic [3:0] slot,
   output logic issue,
@@ -132,6 +133,7 @@ module sf_snoop_ctrl
     end
   end
 
+  assign wait_issue = pending;
   assign want = pending & check_valid & check_clear & bank_ready[issue_line[1:0]] & init_done;
   assign issue = want & (&slot);
   assign line = issue_line;

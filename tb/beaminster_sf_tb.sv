@@ -171,13 +171,22 @@ module beaminster_sf_tb;
     return rand_below(100) < percent;
   endfunction
 
-  // Failure report
+  // Failure report, headed by the name of the case under test when one is set
+  string case_prefix = "";
+
   function automatic void fail(string reason);
     errors++;
-    $display("BENCH FAIL %s (cycle %0d, %0t)", reason, cycle, $realtime);
+    $display("BENCH FAIL %s%s (cycle %0d, %0t)", case_prefix, reason, cycle, $realtime);
     if (!keep_going || errors >= 20) begin
-      $fatal(1, "%s", reason);
+      $fatal(1, "%s%s", case_prefix, reason);
     end
+  endfunction
+
+  // A named case runs in a process of its own, started with fork and join. Verilator inlines every task into the
+  // process that calls it, and one long process takes many minutes to compile with optimization.
+  function automatic void name_case(string name);
+    if (name == "") case_prefix = "";
+    else case_prefix = {name, ": "};
   endfunction
 
   function automatic void progress(string text);
@@ -353,6 +362,8 @@ module beaminster_sf_tb;
 
   home_snoop_t live_snoops [$];
   int snoop_found [int];
+  longint snoop_sent [int];
+  longint snoop_answered [int];
   longint snoop_answers = 0;
 
   // Snoops received by the clusters
@@ -535,6 +546,7 @@ module beaminster_sf_tb;
     h.held = 1'b0;
     h.dirty = 1'b0;
     h.expect_found = order.expect_found;
+    snoop_sent[h.serial] = cycle;
     for (int c = 0; c < 4; c++) begin
       h.required[c] = holders(c, order.line) != 4'b0000;
       h.epoch[c] = epoch_of(c, order.line);
@@ -672,6 +684,7 @@ module beaminster_sf_tb;
     end
     h = live_snoops.pop_front();
     snoop_found[h.serial] = int'(found);
+    snoop_answered[h.serial] = cycle;
     if (trace) $display("[%0d] snoop answer line %h found %b held %0d dirty %0d", cycle, line, found, slot[40], slot[41]);
     if (h.line != line) begin
       fail($sformatf("snoop answer for line %h, but the oldest home snoop is line %h", line, h.line));
@@ -1344,6 +1357,70 @@ module beaminster_sf_tb;
     return issue(c, core, line, evict, -1);
   endfunction
 
+  function automatic string snoop_kind(bit invalidate);
+    if (invalidate) return "invalidating";
+    return "query";
+  endfunction
+
+  function automatic string result_name(int result, bit evict);
+    case (result)
+      RESULT_HIT: return evict ? "hit" : "private hit";
+      RESULT_REFETCHED: return "refetched";
+      RESULT_NEW: return evict ? "miss" : "new";
+      default: return $sformatf("%0d", result);
+    endcase
+  endfunction
+
+  // Wait for one answer and check its result
+  task automatic check_answer(input int serial, input bit evict, input int expected, input string what);
+    wait_answer(serial);
+    if (answer_result.exists(serial) && answer_result[serial] != expected) begin
+      fail($sformatf("%s answered %s, expected %s", what, result_name(answer_result[serial], evict),
+                     result_name(expected, evict)));
+    end
+  endtask
+
+  // Serialized request with a stated result, the model kept in step
+  task automatic checked_request(input int c, input int core, input logic [33:0] line, input bit evict,
+                                 input int expected, input string what);
+    int predicted = predict(c, core, line, evict);
+    int serial;
+    if (predicted >= 0 && predicted != expected) begin
+      fail($sformatf("bench setup: the model predicts %s for %s", result_name(predicted, evict), what));
+    end
+    serial = issue(c, core, line, evict, -1);
+    check_answer(serial, evict, expected, what);
+    repeat (6) @(posedge clk);
+  endtask
+
+  // Serial of the next home snoop queued. Every queued snoop is sent with a credit, in order.
+  function automatic int next_snoop_serial();
+    return snoop_serial + home_queue.size();
+  endfunction
+
+  // One home snoop with the clusters it must find, the model kept in step
+  task automatic checked_snoop(input logic [33:0] line, input bit invalidate, input bit [3:0] expected,
+                               input string what);
+    int serial = next_snoop_serial();
+    longint start = cycle;
+    if (model_valid && snoop_predictable(line)) begin
+      bit [3:0] predicted = model.snoop(line, invalidate);
+      if (predicted != expected) begin
+        fail($sformatf("bench setup: the model predicts clusters %b for %s", predicted, what));
+      end
+    end else if (model_valid) begin
+      void'(model.snoop(line, invalidate));
+    end
+    home_snoop_expect(line, invalidate, -1);
+    while (!snoop_answered.exists(serial) && cycle - start < 400) @(posedge clk);
+    if (!snoop_answered.exists(serial)) begin
+      fail($sformatf("%s: home snoop of line %h not answered in 400 cycles", what, line));
+    end else if (snoop_found[serial] != int'(expected)) begin
+      fail($sformatf("%s: %s snoop of line %h found clusters %b, expected %b", what, snoop_kind(invalidate), line,
+                     4'(snoop_found[serial]), expected));
+    end
+  endtask
+
   // Start a request and a home snoop offset cycles apart, the snoop first when offset is negative. Only a query
   // snoop leaves both outcomes predictable.
   task automatic race(input int c, input int core, input logic [33:0] line, input bit evict,
@@ -1572,6 +1649,153 @@ module beaminster_sf_tb;
     meet_snoops(low, lines, 1'b0);
   endtask
 
+  // Traffic that keeps one line moving. Each busy cluster sends a READ of the line and then five READs of other lines
+  // of its private set, back to back, so that the misses spill the line and its next READ refetches it.
+  logic [33:0] moving_line;
+  logic [33:0] moving_others [$];
+  int moving_step [4];
+  int moving_reads [$];
+  logic [33:0] side_lines [4];
+  int side_step = 0;
+  int side_reads [$];
+
+  function automatic void keep_moving(bit [3:0] clusters, bit side_stream);
+    for (int c = 0; c < 4; c++) begin
+      while (clusters[c] && send_queue[c].size() < 2) begin
+        int core = rand_below(4);
+        if (moving_step[c] == 0) moving_reads.push_back(issue(c, core, moving_line, 1'b0, -1));
+        else void'(issue(c, core, moving_others[rand_below(moving_others.size())], 1'b0, -1));
+        moving_step[c] = (moving_step[c] + 1) % 6;
+      end
+    end
+
+    // Add quiet hits of other sets from cluster 3
+    while (side_stream && send_queue[3].size() < 2) begin
+      side_reads.push_back(issue(3, side_step, side_lines[side_step], 1'b0, -1));
+      side_step = (side_step + 1) % 4;
+    end
+  endfunction
+
+  // The snoop waits only for the moves of its line that are live when it arrives or already issued, and a move holds
+  // its entry for at most 16 cycles without contention. With the lookup, the cluster snoops and the answer on the
+  // link, 100 cycles leave room for the bank contention of this traffic.
+  localparam int MOVING_SNOOP_CYCLES = 100;
+
+  // Send one home snoop of the moving line and keep the traffic going until it is answered
+  task automatic snoop_moving_line(input bit invalidate, input bit [3:0] clusters, input bit side_stream,
+                                   output longint waited);
+    int serial = next_snoop_serial();
+    int moved = 0;
+    longint start = cycle;
+    home_snoop_expect(moving_line, invalidate, -1);
+    waited = -1;
+    forever begin
+      keep_moving(clusters, side_stream);
+      @(posedge clk);
+      if (snoop_answered.exists(serial)) break;
+      if (snoop_sent.exists(serial) && cycle - snoop_sent[serial] > MOVING_SNOOP_CYCLES) break;
+      if (cycle - start > MOVING_SNOOP_CYCLES + 50) break;
+    end
+    if (!snoop_sent.exists(serial)) begin
+      fail($sformatf("bench setup: home snoop of line %h not sent", moving_line));
+    end else if (!snoop_answered.exists(serial)) begin
+      foreach (moving_reads[i]) begin
+        if (answer_cycle.exists(moving_reads[i]) && answer_accepted[moving_reads[i]] > snoop_sent[serial]) moved++;
+      end
+      fail($sformatf("%s snoop of line %h not answered %0d cycles after it arrived, %0d READs of the line %s",
+                     snoop_kind(invalidate), moving_line, cycle - snoop_sent[serial], moved,
+                     "accepted and answered since"));
+    end else begin
+      waited = snoop_answered[serial] - snoop_sent[serial];
+    end
+  endtask
+
+  // Home snoops of a line that keeps moving, each kind once after 300 cycles of traffic. Then three clusters keep
+  // the line moving while cluster 3 sends quiet hits of other sets and home snoops of the line follow one another.
+  // Only requests of the snoop's own set wait for it, so the hits must keep their rate.
+  task automatic run_moving_line_snoops();
+    int delay_before = snoop_delay_max;
+    int credit_before = tx_credit_delay;
+    longint waited;
+    longint longest = 0;
+    longint base_start;
+    longint window_start;
+    longint base_cycles;
+    longint window_cycles;
+    int base_answers = 0;
+    int window_answers = 0;
+
+    // Answer snoops and return transmit credits in one cycle
+    snoop_delay_max = 1;
+    tx_credit_delay = 0;
+
+    // Take the line and 22 others of its set outside the model, and a quiet line of cluster 3 in each of four sets
+    moving_line = fresh_line(136);
+    moving_others.delete();
+    for (int k = 0; k < 22; k++) moving_others.push_back(fresh_line(136));
+    for (int c = 0; c < 4; c++) begin
+      model.mark_unknown(c, moving_line);
+      foreach (moving_others[k]) model.mark_unknown(c, moving_others[k]);
+    end
+    model_exact = 1'b0;
+    foreach (side_lines[k]) begin
+      side_lines[k] = fresh_line(137 + k);
+      serial_read(3, k, side_lines[k]);
+    end
+
+    // Send one snoop of each kind after 300 cycles
+    for (int invalidate = 0; invalidate < 2; invalidate++) begin
+      name_case($sformatf("%s home snoop of a line that keeps moving", snoop_kind(invalidate)));
+      moving_reads.delete();
+      foreach (moving_step[c]) moving_step[c] = 0;
+      repeat (300) begin
+        keep_moving(4'b1111, 1'b0);
+        @(posedge clk);
+      end
+      snoop_moving_line(invalidate, 4'b1111, 1'b0, waited);
+      if (waited >= 0) begin
+        progress($sformatf("%s snoop answered %0d cycles after it arrived, %0d READs of the line sent",
+                           snoop_kind(invalidate), waited, moving_reads.size()));
+      end
+      if (waited > longest) longest = waited;
+      wait_quiet();
+    end
+
+    // Send eight snoops in a row beside the quiet hits
+    name_case("home snoops in a row of a line that keeps moving, with quiet hits of other sets");
+    moving_reads.delete();
+    side_reads.delete();
+    base_start = cycle;
+    repeat (300) begin
+      keep_moving(4'b0111, 1'b1);
+      @(posedge clk);
+    end
+    foreach (side_reads[i]) if (answer_cycle.exists(side_reads[i])) base_answers++;
+    window_start = cycle;
+    for (int n = 0; n < 8; n++) begin
+      snoop_moving_line(n % 2, 4'b0111, 1'b1, waited);
+      if (waited > longest) longest = waited;
+    end
+    foreach (side_reads[i]) begin
+      if (answer_cycle.exists(side_reads[i]) && answer_cycle[side_reads[i]] > window_start) window_answers++;
+    end
+    base_cycles = window_start - base_start;
+    window_cycles = cycle - window_start;
+    progress($sformatf("cluster 3: %0d quiet hits answered in %0d cycles before the snoops, %0d in %0d with them",
+                       base_answers, base_cycles, window_answers, window_cycles));
+
+    // Allow for a hold of every pipeline of about four cycles a snoop, a tenth of the time between snoops here
+    if (window_answers * base_cycles * 4 < base_answers * window_cycles * 3) begin
+      fail($sformatf("cluster 3 answered %0d quiet hits of other sets in %0d cycles of snoops, %0d in %0d before",
+                     window_answers, window_cycles, base_answers, base_cycles));
+    end
+    wait_quiet();
+    progress($sformatf("longest wait of a home snoop of the moving line: %0d cycles", longest));
+    snoop_delay_max = delay_before;
+    tx_credit_delay = credit_before;
+    name_case("");
+  endtask
+
   // Snoops run
   task automatic run_snoops();
     logic [33:0] a;
@@ -1718,6 +1942,11 @@ module beaminster_sf_tb;
       invalidate_race(3, b, offset);
       it++;
     end
+
+    progress("home snoops of a line that keeps moving");
+    fork
+      run_moving_line_snoops();
+    join
   endtask
 
   // Hold bank 0 with transmit credits withheld. Its answer credits run out, and misses of bank 0 then fill its input
@@ -1931,6 +2160,86 @@ module beaminster_sf_tb;
     wait_quiet();
   endtask
 
+  // A READ miss of a spilled line, an EVICT from its core and a second READ of the line, accepted in consecutive
+  // cycles. The second READ must hit the way that the miss allocated, so the line takes one way of its set and
+  // EVICTs from every core leave it untracked.
+  task automatic run_read_evict_read();
+    for (int c = 0; c < 4; c++) begin
+      for (int core = 0; core < 4; core += 2) begin
+        logic [33:0] line = fresh_line(8 + 4 * (core / 2) + c);
+        logic [31:0] spills_before;
+        logic [31:0] spills_after;
+        int unsigned predicted;
+        int serials [3];
+        int serial;
+        name_case($sformatf("%s, cluster %0d, second READ from core %0d",
+                            "READ, EVICT and READ of one line in consecutive cycles", c, core));
+        spill_line(c, line);
+        wait_quiet();
+        @(posedge pclk);
+        apb_read(REG_SPILLS, spills_before);
+
+        // Send the three requests back to back
+        @(posedge clk);
+        predicted = model.spills;
+        void'(predict(c, 2, line, 1'b0));
+        serials[0] = issue(c, 2, line, 1'b0, -1);
+        void'(predict(c, 2, line, 1'b1));
+        serials[1] = issue(c, 2, line, 1'b1, -1);
+        void'(predict(c, core, line, 1'b0));
+        serials[2] = issue(c, core, line, 1'b0, -1);
+        predicted = model.spills - predicted;
+        if (predicted != 1) fail($sformatf("bench setup: the model predicts %0d spills, not 1", predicted));
+        if (core != 2) begin
+          check_answer(serials[0], 1'b0, RESULT_REFETCHED, "READ from core 2");
+          check_answer(serials[2], 1'b0, RESULT_HIT, "READ from core 0 two cycles after the first");
+        end
+        check_answer(serials[1], 1'b1, RESULT_HIT, "EVICT from core 2 one cycle after the first READ");
+        wait_quiet();
+
+        // Answers of two READs from one core may leave in either order, so only their results are paired
+        if (core == 2 && answer_result.exists(serials[0]) && answer_result.exists(serials[2])) begin
+          int results [2];
+          results[0] = answer_result[serials[0]];
+          results[1] = answer_result[serials[2]];
+          results.sort();
+          if (results[0] != RESULT_HIT || results[1] != RESULT_REFETCHED) begin
+            fail($sformatf("READs from core 2, two cycles apart, answered %s and %s, expected %s and %s",
+                           result_name(results[0], 1'b0), result_name(results[1], 1'b0), "private hit", "refetched"));
+          end
+        end
+        if (answer_accepted[serials[1]] != answer_accepted[serials[0]] + 1
+            || answer_accepted[serials[2]] != answer_accepted[serials[0]] + 2) begin
+          fail($sformatf("bench setup: requests accepted at %0d, %0d and %0d", answer_accepted[serials[0]],
+                         answer_accepted[serials[1]], answer_accepted[serials[2]]));
+        end
+        @(posedge pclk);
+        apb_read(REG_SPILLS, spills_after);
+        if (spills_after - spills_before != 1) begin
+          fail($sformatf("%0d spills counted for the three requests, expected 1 for the miss",
+                         spills_after - spills_before));
+        end
+
+        // The refetch sets core 2 again after its EVICT, but the model applied the refetch at the READ, so the model
+        // takes the second EVICT from core 2 only when it holds the bit
+        if (model.private_cores_of(c, line)[2]) void'(model.evict(c, 2, line));
+        serial = issue(c, 2, line, 1'b1, -1);
+        check_answer(serial, 1'b1, RESULT_HIT, "second EVICT from core 2");
+        repeat (6) @(posedge clk);
+        checked_request(c, 0, line, 1'b1, RESULT_HIT, "EVICT from core 0");
+        checked_request(c, 1, line, 1'b1, RESULT_HIT, "EVICT from core 1");
+        checked_request(c, 3, line, 1'b1, RESULT_HIT, "EVICT from core 3");
+
+        // Snoop and read the line again
+        checked_snoop(line, 1'b0, 4'b0000, "snoop after EVICTs from every core");
+        checked_request(c, 1, line, 1'b0, RESULT_NEW, "READ after EVICTs from every core");
+        checked_snoop(line, 1'b0, 4'b0001 << c, "snoop after the new READ");
+        wait_quiet();
+      end
+    end
+    name_case("");
+  endtask
+
   // Review run
   task automatic run_review();
     logic [33:0] a;
@@ -1991,6 +2300,11 @@ module beaminster_sf_tb;
       wait_quiet();
       check_waited(first, second);
     end
+
+    progress("READ miss, EVICT and READ of one line in consecutive cycles");
+    fork
+      run_read_evict_read();
+    join
 
     // EVICT miss
     progress("EVICT that misses");
@@ -2087,6 +2401,97 @@ module beaminster_sf_tb;
     logic [31:0] value;
     value = {16'(model.parity_count), 4'h0, model.parity_where};
     apb_expect(REG_PARITY_LOG, value, 32'hffff_0fff, what);
+  endtask
+
+  // Home snoops of a way whose parity bit alone is wrong. The snoop must find the cluster, and an invalidating one
+  // clears the presence but leaves the error for the next request of the cluster to log.
+  task automatic run_snoop_failed_way();
+    for (int c = 0; c < 4; c++) begin
+      for (int invalidate = 0; invalidate < 2; invalidate++) begin
+        int set = 40 + 4 * invalidate + c;
+        logic [33:0] a = fresh_line(set);
+        name_case($sformatf("%s snoop of a way with a parity error, cluster %0d", snoop_kind(invalidate), c));
+
+        // Corrupt the way with a writing hit
+        serial_read(c, 0, a);
+        @(posedge pclk);
+        apb_write(REG_CONTROL, 32'(1) << c);
+        model.inject[c] = 1'b1;
+        serial_read(c, 1, a);
+        @(posedge pclk);
+        apb_expect(REG_CONTROL, 32'h0, 32'hffff_ffff, "bench setup: CONTROL once the injection was taken");
+
+        // Snoop it
+        checked_snoop(a, invalidate, 4'b0001 << c, "snoop of the corrupt way");
+        if (invalidate) checked_snoop(a, 1'b0, 4'b0000, "query snoop after the invalidating snoop");
+        @(posedge pclk);
+        apb_expect(REG_STATUS, 32'h0000_0100, 32'hffff_ffff, "STATUS after the home snoops");
+        expect_parity_log("PARITY_LOG after the home snoops");
+
+        // Log the error with the next request of the cluster
+        serial_read(c, 2, fresh_line(set));
+        @(posedge pclk);
+        apb_expect(REG_STATUS, 32'h0000_0101, 32'hffff_ffff, "STATUS after the next request of the cluster");
+        expect_parity_log("PARITY_LOG after the next request of the cluster");
+        apb_write(REG_STATUS, 32'h0000_0001);
+        if (!invalidate) stop_holding(c, a);
+      end
+    end
+    name_case("");
+  endtask
+
+  // A READ of spilled line A refetches into a way stored with a parity error, and a READ of line B of the same set
+  // finds the error some cycles later and zeroes the way. A refetch still pending then writes nothing, so A is lost
+  // as in any failed way and line 0 of the set, which the cluster never read, stays untracked.
+  task automatic run_refetch_failed_way();
+    int gaps [10] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 12};
+    foreach (gaps[i]) begin
+      int c = i % 4;
+      int set = 64 + i;
+      logic [33:0] a = fresh_line(set);
+      logic [33:0] b = fresh_line(set);
+      logic [33:0] zero_line = {26'h0, 8'(set)};
+      int first;
+      int second;
+      name_case($sformatf("%s, cluster %0d, READ of B at cycle %0d after READ of A",
+                          "refetch into a way zeroed for a parity error", c, gaps[i]));
+
+      // Spill A, then set NRU on B's way so that A's miss takes another victim
+      serial_read(c, 0, a);
+      serial_read(c, 0, b);
+      for (int k = 0; k < 3; k++) serial_read(c, 1, fresh_line(set));
+      serial_read(c, 0, b);
+      if (model.private_tracks(c, a) || !model.global_clusters_of(a)[c]) fail("bench setup: line A not spilled");
+
+      // Refetch A with the parity error, then READ B
+      @(posedge pclk);
+      apb_write(REG_CONTROL, 32'(1) << c);
+      model.inject[c] = 1'b1;
+      @(posedge clk);
+      void'(predict(c, 1, a, 1'b0));
+      first = issue(c, 1, a, 1'b0, -1);
+      if (!model.private_tracks(c, b)) fail("bench setup: the miss of line A spills line B");
+      repeat (gaps[i]) @(posedge clk);
+      void'(predict(c, 0, b, 1'b0));
+      second = issue(c, 0, b, 1'b0, -1);
+      check_answer(first, 1'b0, RESULT_REFETCHED, "READ of line A");
+      check_answer(second, 1'b0, RESULT_HIT, "READ of line B");
+      wait_quiet();
+      if (answer_accepted[second] - answer_accepted[first] != gaps[i]) begin
+        fail($sformatf("bench setup: READs accepted %0d cycles apart",
+                       answer_accepted[second] - answer_accepted[first]));
+      end
+      @(posedge pclk);
+      expect_parity_log("PARITY_LOG after the READ of line B");
+      apb_write(REG_STATUS, 32'h0000_0001);
+      stop_holding(c, a);
+
+      // Find neither line A nor line 0 of the set
+      checked_snoop(a, 1'b0, 4'b0000, "line A after its way failed");
+      checked_snoop(zero_line, 1'b0, 4'b0000, "line 0 of the set, which no cluster read");
+      checked_request(c, 2, zero_line, 1'b0, RESULT_NEW, "READ of line 0 of the set");
+    end
+    name_case("");
   endtask
 
   // Parity run
@@ -2295,6 +2700,17 @@ module beaminster_sf_tb;
     end
     apb_expect(REG_STATUS, 32'h0000_0101, 32'hffff_ffff, "STATUS after errors found beside the corrupt way");
     apb_write(REG_STATUS, 32'h0000_0001);
+    apb_write(REG_CONTROL, 32'h0000_0000);
+
+    progress("home snoops of a way with a parity error");
+    fork
+      run_snoop_failed_way();
+    join
+
+    progress("refetch pending for a way that a parity error zeroes");
+    fork
+      run_refetch_failed_way();
+    join
   endtask
 
   // APB run

@@ -380,9 +380,8 @@ package sf_ref_pkg;
       int g;
       for (int c = 0; c < 4; c++) begin
         int w;
-        // A snoop lookup does not check parity; a corrupt way is not a hit and stays for the next request
+        // A snoop lookup does not check parity, so it finds a corrupt way and leaves the error for the next request
         w = private_find(c, line);
-        if (w >= 0 && private_corrupt[c][s][w]) w = -1;
         if (w >= 0) begin
           found[c] = 1;
           if (invalidate) begin
