@@ -419,9 +419,9 @@ window that the derate already covers.
 Before the real views, the check runs on a copy whose SS view has every home link setup 20 ps later, the hold of
 ``scan_en`` and ``test_mode`` removed and the cluster 1 clock-to-output shortened by 10%, and whose ``shift`` SDC
 sources a file, sets a variable, holds a clock gate's enable low and sets a false hold path on the scan inputs, and
-whose ``shift`` SS view has the scan input setup 20 ps later and no arcs for ``scan_out[2]``. It must fail, and each rule that ``tests/cases/broken_views.expect`` lists must fail, among them
-``sdc_shift``, ``setup_hn_SS``, ``hold_test_SS``, ``output_clu1_SS`` and the ``shift`` rules on scan port arcs and
-register clocks.
+whose ``shift`` SS view has the scan input setup 20 ps later and no arcs for ``scan_out[2]``. It must fail, and each
+rule that ``tests/cases/broken_views.expect`` lists must fail, among them ``sdc_shift``, ``setup_hn_SS``,
+``hold_test_SS``, ``output_clu1_SS`` and the ``shift`` rules on scan port arcs and register clocks.
 
 On the views of F8, written with the parasitics of S12, the check finds the differences in the table below.
 
@@ -506,9 +506,10 @@ high and without effect.
 
 ``rst_n`` must also reset the far end of every core interface, because the home link and the cluster ports have no
 ready on some paths. The home node must reset its side of the link with ``rst_n``. Its receive buffer must then be
-empty, because the slice starts with 8 transmit credits, and it must send nothing until the slice has returned its
-8 receive credits. Every cluster must reset its side of the request, snoop and response ports with ``rst_n`` and hold
-no lines when it is released, because the slice forgets every line that it tracked.
+empty, because the slice starts with 8 transmit credits. It holds no receive credit after the reset and may send one
+flit for each receive credit that the slice returns, from the first one on. Every cluster must reset its side of the
+request, snoop and response ports with ``rst_n`` and hold no lines when it is released, because the slice forgets
+every line that it tracked.
 
 Power
 -----

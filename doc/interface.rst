@@ -171,7 +171,9 @@ Snoop response
      - Ignored
 
 A cluster answers every snoop exactly once, in any order. The back-invalidation queue is sized for a cluster that
-answers within 8 cycles. A slower cluster only slows the slice down.
+answers within 8 cycles. A slower cluster only slows the slice down. A cluster must take snoops and send their
+responses without waiting for any of its requests to be accepted, because its requests can wait for room in a global
+bank whose spills wait for back-invalidations to that cluster.
 
 Home link flits
 ~~~~~~~~~~~~~~~
@@ -224,7 +226,8 @@ is empty.
      - 2, miss
      - The private tier did not track the line. Nothing changed
 
-Request answers use slots 0 and 1 and never slot 2. A snoop answer uses slot 2 only. Result 3 is never sent.
+Request answers use slots 0 and 1 and never slot 2. A snoop answer uses slot 2 only. Result 3 is never sent. The slice
+never sends a flit whose slots are all empty.
 
 .. list-table:: Inbound slot (``hn_rx_data``)
    :header-rows: 1
@@ -238,7 +241,8 @@ Request answers use slots 0 and 1 and never slot 2. A snoop answer uses slot 2 o
    * - 41:36
      - reserved, ignored
 
-A slot of type 3 is dropped and sets STATUS.PROTOCOL_ERROR.
+A slot of type 3 is dropped and sets STATUS.PROTOCOL_ERROR. The snoops of one flit are taken in slot order, slot 0
+first.
 
 Normal operation
 ----------------
@@ -255,8 +259,11 @@ all four core bits, and the answer is *refetched*. If not, the answer is *new*. 
 entry, which is then spilled to its global bank (see the replacement rules below).
 
 An EVICT that hits clears the core's bit and is answered *hit*. When the last core bit of a way is cleared, the way
-becomes invalid. An EVICT that misses is answered *miss*, allocates nothing and sends nothing to the global tier. A
-copy that was spilled earlier therefore keeps its cluster bit in the global tier until the line is looked up again.
+becomes invalid. The exception is a way that a READ miss allocated, which keeps matching its line until the miss's
+move completes, even when an EVICT has cleared its last core bit. A request of the same cluster for that line that
+issues within 2 cycles of the miss therefore hits that way. If the miss refetches, the refetch then sets all four core
+bits. An EVICT that misses is answered *miss*, allocates nothing and sends nothing to the global tier. A copy that was
+spilled earlier therefore keeps its cluster bit in the global tier until the line is looked up again.
 
 Spills and back-invalidations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -271,22 +278,23 @@ Replacement
 
 The private tier chooses, among the ways of the set that are not *pending*: the lowest-numbered invalid way, else the
 lowest-numbered way whose NRU bit is clear, else the lowest-numbered way. A way is pending from the miss that
-allocated it until the global bank has answered and any refetch has been written. A request that hits or allocates a
-way and writes the row sets that way's NRU bit, and clears the other three when all four would be set. A READ hit
-whose core bit and NRU bit are both already set writes nothing. When every way of the set is pending, the READ waits
-inside the slice and is tried again once a move of that cluster completes.
+allocated it until the global bank has answered and any refetch has been written. A READ that hits or allocates a way
+and writes the row sets that way's NRU bit, and clears the other three when all four would be set. A READ hit whose
+core bit and NRU bit are both already set writes nothing. An EVICT leaves the NRU bits unchanged. When every way of
+the set is pending, the READ waits inside the slice and is tried again once a move of that cluster completes.
 
 The global tier chooses the lowest-numbered invalid way, else the tree pseudo-LRU victim. Node 0 is the root, nodes 1
 and 2 cover ways 0 to 3 and 4 to 7, nodes 3 to 6 cover way pairs 0-1, 2-3, 4-5 and 6-7. A node bit of 0 points the
 victim to its lower half. A spill that writes way w sets every node on w's path to point away from w. Nothing else
-changes the pseudo-LRU bits.
+changes the pseudo-LRU bits. A global entry whose last cluster is dropped, by a refetch or an invalidating home
+snoop, becomes invalid.
 
 Home snoops
 ~~~~~~~~~~~
 
 A home snoop looks the line up in all four private tiers and in its global bank at one point in time. Every cluster
-found in either tier is snooped, with ``invalidate`` copied from the home snoop. An invalidating snoop removes the line
-from both tiers at its lookup, so a READ that is accepted after the lookup is tracked again. When every snooped
+found in either tier is snooped, with ``invalidate`` copied from the home snoop. An invalidating snoop removes the
+line from both tiers at its lookup, so a READ that is accepted after the lookup is tracked again. When every snooped
 cluster has answered, the slice sends the snoop answer: the clusters found, and whether any answered held or dirty.
 Snoop answers leave in the order in which the snoops arrived.
 
@@ -295,7 +303,8 @@ Ordering
 
 The slice keeps this rule: a cluster that holds a line is always found by a home snoop. A cluster holds line L from
 the answer to its READ of L until it has sent an EVICT of L from each core that read it, or until it has received an
-invalidating snoop of L. The filter may still report a cluster that no longer holds the line, never the reverse.
+invalidating snoop of L. An invalidating snoop of L that reaches the cluster after it has sent a READ of L also ends
+the hold of that READ. The filter may still report a cluster that no longer holds the line, never the reverse.
 
 .. list-table:: Requests that meet
    :header-rows: 1
@@ -314,24 +323,29 @@ invalidating snoop of L. The filter may still report a cluster that no longer ho
        A request of the same cluster that issues before that, at most 2 cycles after the first, sees the way that
        the miss allocated and is answered *private hit* without waiting
    * - A home snoop for a line that is moving
-     - The snoop waits until the move completes, so the line is found in exactly one tier
+     - The snoop waits until the move completes, so the line is found in exactly one tier. Only requests that issued
+       before the snoop became the next one to issue can start such a move
    * - A home snoop for a line in the back-invalidation queue
      - The snoop is answered only after that back-invalidation is complete
    * - A home snoop and a request of one line in the same cycles
      - The request is either fully before the snoop's lookup (it is found, and invalidated if the snoop
        invalidates) or fully after it (it is tracked anew)
    * - Two home snoops of one line
-     - Looked up and answered in order of arrival
+     - Looked up and answered in order of arrival. Their snoops may reach a cluster in either order
    * - Requests for one private set in consecutive cycles
      - Each sees the row that every earlier request has left, through a bypass of the row still to be written
    * - A private miss while all four ways of its set are pending
      - Waits in the slice, as above. No way is shared by two lines
+   * - The lookup of a READ miss and the spill of its victim in one global bank
+     - A miss's lookup reaches its bank before the spill of its victim
    * - A home snoop and a back-invalidation waiting for one cluster's snoop port
-     - The port takes them in turn. While snoops of both kinds wait, the next one sent is of the other kind than
-       the snoop that the port took last, so neither kind waits behind more than one snoop of the other
+     - The port takes them in turn. While snoops of both kinds wait at the port, the next one sent is of the other
+       kind than the snoop that the port took last, so a snoop already waiting there waits behind at most one snoop
+       of the other kind. A home snoop whose global bank's input queue holds spills that wait for room in the
+       back-invalidation queue waits for those back-invalidations, so a port can send many of them ahead of it
 
-The slice never holds a request to wait for another cluster's response, and nothing that the back-invalidation queue
-waits for waits on a move, so a cluster that is slow to answer snoops slows the slice but cannot stop it.
+Nothing that the back-invalidation queue waits for waits on a move, so a cluster that is slow to answer snoops slows
+the slice but cannot stop it.
 
 Back-pressure
 ~~~~~~~~~~~~~
@@ -344,8 +358,9 @@ Back-pressure
    * - ``cluN_req_ready``
      - Low while the port's two-entry buffer is full, during reset and during initialization
    * - ``cluN_snp_valid``
-     - Waits for ``cluN_snp_ready``. Snoops queue inside the slice; a full queue stops new back-invalidations and home
-       snoop issue
+     - Waits for ``cluN_snp_ready``. Snoops queue inside the slice. While the back-invalidation queue (16 entries)
+       is full, each global bank stops at the next spill in its input queue, so no new back-invalidation starts, and
+       home snoops of a bank stop issuing once its input queue is full
    * - ``cluN_srsp_ready``
      - High whenever the core domain is out of reset
    * - ``hn_tx_valid``
@@ -361,19 +376,26 @@ Performance
 
 Latency counts from the edge at which a request is accepted to the edge at which the home node samples its answer
 with ``hn_tx_valid`` high. In an otherwise idle slice with credits available, a private hit takes 6 cycles and a
-READ miss, answered by its global bank, takes 10 cycles.
+READ miss, answered by its global bank, takes 10 cycles. An EVICT, hit or miss, takes 6 cycles.
 
 Each private pipeline does one SRAM read or write a cycle. A request that writes its row costs two cycles, one that
 writes nothing costs one. The link carries two request answers a flit. A workload in which every request writes its
 row therefore runs at 2 requests a cycle in all, with each port taking a request every other cycle. A refetch costs
 its pipeline two more cycles, and a home snoop takes one read slot in every pipeline.
 
+The rate of 2 requests a cycle is met only when the global lookups spread over the four banks and the misses spill
+nothing. A miss that spills makes two moves and takes three bank slots, and misses that all spill run at about 1,050
+requests per thousand cycles. READ misses whose lookups all go to one bank run at about 540 requests per thousand
+cycles.
+
 Registers
 ---------
 
-Every access completes with ``apb_pready`` after a handshake with the core domain, in about 4 to 6 ``pclk`` cycles.
-Offsets are in bytes. An access to any other offset completes with ``apb_pslverr`` high, reads 0 and has no effect.
-A write to a read-only register is ignored without an error.
+Every access completes with ``apb_pready`` after a handshake with the core domain. At the rated clocks an access
+takes 6 ``pclk`` cycles, its setup phase included. One that starts soon after a reset can take longer, as the Resets
+section says. Offsets are in bytes. An access to any other offset completes with ``apb_pslverr`` high, reads 0 and
+has no effect. A write to a read-only register is ignored without an error. Bits outside the listed fields read as 0,
+and writes to them are ignored.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -442,14 +464,19 @@ Parity
 
 Each private entry carries even parity over its 32 bits. The read of every cluster request checks all four ways of
 its row. A way that fails counts as invalid for hits and victim choice, is written back as zero, and is logged in
-PARITY_LOG with STATUS.PARITY_ERROR set. Refetch updates and home snoop lookups do not check parity, and they keep
-the parity bit of the way that they change, so an error stays visible to the next cluster request. Global entries
-carry no parity.
+PARITY_LOG with STATUS.PARITY_ERROR set. Only cluster requests treat a failed way as invalid. Refetch updates and home
+snoop lookups do not check parity, and they keep the parity bit of the way that they change, so an error stays
+visible to the next cluster request. A home snoop therefore finds a way whose parity is wrong, and an invalidating
+snoop clears the cluster's presence in it and keeps the error, which the next cluster request to that set logs. A
+refetch whose way a cluster request zeroed for a parity error while the refetch was pending writes nothing. The
+refetched line's tracking is then lost as for any way that fails, and its READ is still answered *refetched*.
+Global entries carry no parity.
 
 To test this path, set INJECT_PARITY bit N. The next request of cluster N that writes its private row stores the way
-it hit or allocated with the parity bit inverted, and the bit clears itself. The next request of that cluster to the
-same set detects the error. A READ of the corrupted line then misses and is answered *refetched* or *new* as the
-global tier decides.
+it hit or allocated with the parity bit inverted, and the bit clears itself. Writing 0 to the bit before it clears
+cancels the injection. A request that writes only to zero a failed way takes no injection. The next request of that
+cluster to the same set detects the error. A READ of the corrupted line then misses and is answered *refetched* or
+*new* as the global tier decides.
 
 Resets
 ------
@@ -471,7 +498,8 @@ flip-flops, and the flip-flops behind it reset synchronously, so its clock must 
        credits, at the edges given below
    * - ``presetn``
      - 4 ``pclk`` cycles
-     - Clears the APB completer. An access in progress is abandoned. The core registers keep their values
+     - Clears the APB completer. An access in progress is abandoned. A write whose request has reached the core
+       domain may still take effect. The core registers keep their values
    * - Both
      - 4 cycles of each clock
      - As both rows above
@@ -505,6 +533,8 @@ their far ends. The home node and every cluster must reset their side of each in
 clusters must hold no lines when it is released, because the slice forgets every line that it tracked.
 
 An APB access that is in the core domain when ``rst_n`` is asserted completes, after the reset, with
-``apb_pslverr`` high and without effect. A new access may start in the first ``pclk`` cycle after either reset ends.
+``apb_pslverr`` high and without effect. An access that starts while ``rst_n`` is low, or that is still in the APB
+domain when ``rst_n`` is asserted, either completes with ``apb_pslverr`` high and without effect, or is served
+normally, before or after the reset acts. A new access may start in the first ``pclk`` cycle after either reset ends.
 It is answered once the handshake of any abandoned access has returned to idle. An access during the initialization
 after ``rst_n`` is served normally.

@@ -108,9 +108,12 @@ written. The tracker holds the line of every move from the update stage that cre
 cluster request whose line is held waits in its port's buffer. Requests of one pipeline to one set in consecutive
 cycles are ordered by the row bypass, and the spill and lookup of one pipeline reach a bank in the order in which they
 were sent, because each pipeline's crossbar queue is served in order. A home snoop issues in all four pipelines in
-one cycle, only when no move of its line is live and the back-invalidation queue does not hold it. While a snoop
-waits to issue, no pipeline takes a new cluster request, so every write in flight drains within three cycles and
-the snoop finds a free read slot everywhere. An invalidating snoop clears presence at its lookup.
+one cycle, only when no move of its line is live and the back-invalidation queue does not hold it. While a home
+snoop waits to issue, no pipeline takes a new cluster request of the snoop's private set (line bits 7:0), so the
+snoop waits only for moves of its line that come from requests issued before its wait began. Requests of other sets
+keep flowing. Once its line has no move and no back-invalidation and its bank's input queue can take the
+lookup, no pipeline takes any new cluster request until the snoop issues, so every write in flight drains within
+three cycles and the snoop finds a free read slot everywhere. An invalidating snoop clears presence at its lookup.
 
 The protocol was checked with two Murphi models before the tracker and pipeline RTL were written (``make model``).
 The message model covers clusters, both tiers, moves, home snoops and back-invalidations at the smallest size at
@@ -124,10 +127,10 @@ Size
 
 The plan assumed about 56,000 cells at synthesis. The first complete synthesis gives 103,849 cells with
 ``TRACKER_ENTRIES`` at 32, about twice the plan, because the flow maps for delay at 1.111 ns and the queues and
-pipeline registers hold about 12,600 flip-flops. The planned size is corrected to about 104,000 cells. The requirements
-ask for ``TRACKER_ENTRIES`` between 24 and 48, set nearest the planned size, which is 24. At 24 the tracker partitions
-of six entries hold misses at issue and the workload reached 1979 requests per thousand cycles, below the required
-2000, so the tracker keeps 32 entries.
+pipeline registers hold about 12,600 flip-flops. The planned size is corrected to about 104,000 cells. The
+requirements ask for ``TRACKER_ENTRIES`` between 24 and 48, set nearest the planned size, which is 24. At 24 the
+tracker partitions of six entries hold misses at issue and the workload reached 1979 requests per thousand cycles,
+below the required 2000, so the tracker keeps 32 entries.
 
 .. list-table:: Cells by unit at synthesis (run P3)
    :header-rows: 1
@@ -191,8 +194,8 @@ A pipeline issues a request only when its answer queue, its crossbar queue and i
 most that the request and the two ahead of it may still produce. With four entries in each queue that rule held the
 pipelines below the link: on the workload run the rate was 1681 requests per thousand cycles. The answer and crossbar
 queues hold eight entries, so a credit is free again before the pipeline needs it, and the rate is 2000. A home snoop
-stops new requests in every pipeline for about three cycles while their writes drain, which the workload counts in
-its slots.
+stops new requests of its own set for the whole of its wait, and new requests in every pipeline for about three cycles
+while their writes drain, which the workload counts in its slots.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -363,7 +366,8 @@ four cluster ports of 182 pins each. Data flows from the cluster ports in the we
 The core is sized from the cell area of the scan netlist and the sixteen macros at 53% utilization with the 1.4 to 1
 aspect ratio, which gives 203.7 um by 287.3 um (run P6), larger than the 180 um by 252 um that the plan assumed from
 its cell estimate. The core starts 2.16 um inside the die, a common multiple of the row height and the M4 track
-pitch, because the macros are placed on a grid that counts from the core origin and their M4 pins must lie on tracks. The floorplan script finds every SRAM by its instance path, places the cluster bands and bank rows
+pitch, because the macros are placed on a grid that counts from the core origin and their M4 pins must lie on tracks.
+The floorplan script finds every SRAM by its instance path, places the cluster bands and bank rows
 from the core size, and keeps every channel at 20 um and a 2 um halo around each macro. All fakeram pins are on one
 edge of the macro, so the orientation of each macro turns its pins toward its channel.
 
@@ -429,5 +433,5 @@ only, which keep every wire, and B's GDS is built from that (run B10). B's route
 pins' access points that each routing session adds, which otherwise double with every session, and the check
 after each route keeps a marker only if the checker finds it again on the router's own grid in a box centred on it
 (run B11, B built from its placement). At global
-route (run G1) the cells fill 58% of the core, and the worst setup paths are the scan enable and one clock gate enable,
-not the tag compares.
+route (run G1) the cells fill 58% of the core, and the worst setup paths are the scan enable and one clock gate
+enable, not the tag compares.
