@@ -143,13 +143,25 @@ check-clock-tree-b: $(REV_B_BUILD)/final.odb $(FLOW_BUILD)/placed.odb
 	$(call check_broken,broken_clock_tree,$(FLOW_BUILD)/placed.odb,check_clock_tree)
 	$(call check_real,check_clock_tree)
 
+# Transition at every pin outside the clock network against B's data limit, in each mode at SS, FF and TT, first
+# on a copy of B's final database whose data nets of highest fanout are driven by the weakest buffer
+.PHONY: check-data-transition-b
+check-data-transition-b: CASES := $(REV_B_BUILD)/cases
+check-data-transition-b: FLOW_LOGS := $(REV_B_LOGS)
+check-data-transition-b: CHECK_DB := $(REV_B_BUILD)/final.odb
+check-data-transition-b: override CHECK_SPEF_DIR := $(REV_B_CHECK_SPEF)
+
+check-data-transition-b: $(REV_B_BUILD)/final.odb
+	$(call check_broken,broken_data_transition,$(REV_B_BUILD)/final.odb,check_data_transition)
+	$(call check_real,check_data_transition)
+
 check-scan-b: $(REV_B_BUILD)/final.gds
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(REV_B_BUILD)/final.v \
 	  SCAN_REPORT=$(FLOW_BUILD)/reports/scan_chains.txt SCAN_SIM_BUILD=$(REV_B_BUILD)/scan-sim
 
 rev-b-checks:
 	@passed=0; failed=0; \
-	for step in check-eco-size check-cells-b check-clock-tree-b check-scan-b; do \
+	for step in check-eco-size check-cells-b check-clock-tree-b check-data-transition-b check-scan-b; do \
 	  echo "[rev_b] $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "[rev_b] $$step failed"; fi; \
 	done; \
