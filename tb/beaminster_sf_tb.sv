@@ -1655,7 +1655,8 @@ module beaminster_sf_tb;
   logic [33:0] moving_others [$];
   int moving_step [4];
   int moving_reads [$];
-  logic [33:0] side_lines [4];
+  logic [33:0] side_lines [4][4];
+  int quiet_cluster = 3;
   int side_step = 0;
   int side_reads [$];
 
@@ -1669,9 +1670,9 @@ module beaminster_sf_tb;
       end
     end
 
-    // Add quiet hits of other sets from cluster 3
-    while (side_stream && send_queue[3].size() < 2) begin
-      side_reads.push_back(issue(3, side_step, side_lines[side_step], 1'b0, -1));
+    // Add quiet hits of other sets from the quiet cluster
+    while (side_stream && send_queue[quiet_cluster].size() < 2) begin
+      side_reads.push_back(issue(quiet_cluster, side_step, side_lines[quiet_cluster][side_step], 1'b0, -1));
       side_step = (side_step + 1) % 4;
     end
   endfunction
@@ -1711,8 +1712,9 @@ module beaminster_sf_tb;
   endtask
 
   // Home snoops of a line that keeps moving, each kind once after 300 cycles of traffic. Then three clusters keep
-  // the line moving while cluster 3 sends quiet hits of other sets and home snoops of the line follow one another.
-  // Only requests of the snoop's own set wait for it, so the hits must keep their rate.
+  // the line moving while the fourth sends quiet hits of other sets and home snoops of the line follow one another,
+  // with each cluster quiet in turn. Only requests of the snoop's own set wait for it, so the hits must keep their
+  // rate in every pipeline.
   task automatic run_moving_line_snoops();
     int delay_before = snoop_delay_max;
     int credit_before = tx_credit_delay;
@@ -1729,7 +1731,7 @@ module beaminster_sf_tb;
     snoop_delay_max = 1;
     tx_credit_delay = 0;
 
-    // Take the line and 22 others of its set outside the model, and a quiet line of cluster 3 in each of four sets
+    // Take the line and 22 others of its set outside the model, and a quiet line of each cluster in each of four sets
     moving_line = fresh_line(136);
     moving_others.delete();
     for (int k = 0; k < 22; k++) moving_others.push_back(fresh_line(136));
@@ -1738,9 +1740,9 @@ module beaminster_sf_tb;
       foreach (moving_others[k]) model.mark_unknown(c, moving_others[k]);
     end
     model_exact = 1'b0;
-    foreach (side_lines[k]) begin
-      side_lines[k] = fresh_line(137 + k);
-      serial_read(3, k, side_lines[k]);
+    foreach (side_lines[c, k]) begin
+      side_lines[c][k] = fresh_line(137 + k);
+      serial_read(c, k, side_lines[c][k]);
     end
 
     // Send one snoop of each kind after 300 cycles
@@ -1761,35 +1763,41 @@ module beaminster_sf_tb;
       wait_quiet();
     end
 
-    // Send eight snoops in a row beside the quiet hits
-    name_case("home snoops in a row of a line that keeps moving, with quiet hits of other sets");
-    moving_reads.delete();
-    side_reads.delete();
-    base_start = cycle;
-    repeat (300) begin
-      keep_moving(4'b0111, 1'b1);
-      @(posedge clk);
-    end
-    foreach (side_reads[i]) if (answer_cycle.exists(side_reads[i])) base_answers++;
-    window_start = cycle;
-    for (int n = 0; n < 8; n++) begin
-      snoop_moving_line(n % 2, 4'b0111, 1'b1, waited);
-      if (waited > longest) longest = waited;
-    end
-    foreach (side_reads[i]) begin
-      if (answer_cycle.exists(side_reads[i]) && answer_cycle[side_reads[i]] > window_start) window_answers++;
-    end
-    base_cycles = window_start - base_start;
-    window_cycles = cycle - window_start;
-    progress($sformatf("cluster 3: %0d quiet hits answered in %0d cycles before the snoops, %0d in %0d with them",
-                       base_answers, base_cycles, window_answers, window_cycles));
+    // Send eight snoops in a row beside the quiet hits of each cluster in turn
+    for (int q = 0; q < 4; q++) begin
+      name_case($sformatf("home snoops in a row of a line that keeps moving, with quiet hits of cluster %0d", q));
+      quiet_cluster = q;
+      moving_reads.delete();
+      side_reads.delete();
+      side_step = 0;
+      base_answers = 0;
+      window_answers = 0;
+      base_start = cycle;
+      repeat (300) begin
+        keep_moving(~(4'b0001 << q), 1'b1);
+        @(posedge clk);
+      end
+      foreach (side_reads[i]) if (answer_cycle.exists(side_reads[i])) base_answers++;
+      window_start = cycle;
+      for (int n = 0; n < 8; n++) begin
+        snoop_moving_line(n % 2, ~(4'b0001 << q), 1'b1, waited);
+        if (waited > longest) longest = waited;
+      end
+      foreach (side_reads[i]) begin
+        if (answer_cycle.exists(side_reads[i]) && answer_cycle[side_reads[i]] > window_start) window_answers++;
+      end
+      base_cycles = window_start - base_start;
+      window_cycles = cycle - window_start;
+      progress($sformatf("cluster %0d: %0d quiet hits answered in %0d cycles before the snoops, %0d in %0d with them",
+                         q, base_answers, base_cycles, window_answers, window_cycles));
 
-    // Allow for a hold of every pipeline of about four cycles a snoop, a tenth of the time between snoops here
-    if (window_answers * base_cycles * 4 < base_answers * window_cycles * 3) begin
-      fail($sformatf("cluster 3 answered %0d quiet hits of other sets in %0d cycles of snoops, %0d in %0d before",
-                     window_answers, window_cycles, base_answers, base_cycles));
+      // Allow for a hold of every pipeline of about four cycles a snoop, a tenth of the time between snoops here
+      if (window_answers * base_cycles * 4 < base_answers * window_cycles * 3) begin
+        fail($sformatf("cluster %0d answered %0d quiet hits of other sets in %0d cycles of snoops, %0d in %0d before",
+                       q, window_answers, window_cycles, base_answers, base_cycles));
+      end
+      wait_quiet();
     end
-    wait_quiet();
     progress($sformatf("longest wait of a home snoop of the moving line: %0d cycles", longest));
     snoop_delay_max = delay_before;
     tx_credit_delay = credit_before;
@@ -2120,6 +2128,123 @@ module beaminster_sf_tb;
     serial_read(c, 2, line);
   endtask
 
+  // Find a private set of cluster c in a bank that no request has touched. A set with unknown NRU bits would leave
+  // the victim of a full set unknown.
+  function automatic int untouched_set(int c, int bank);
+    for (int s = 252 + bank; s >= 0; s -= 4) begin
+      bit untouched = !set_taken[s] && !model.private_set_unknown[c][s];
+      for (int w = 0; w < 4; w++) begin
+        if (model.private_valid(c, s, w) || model.private_pending[c][s][w] || model.private_nru[c][s][w]
+            || model.private_nru_unknown[c][s][w]) begin
+          untouched = 1'b0;
+        end
+      end
+      if (untouched) begin
+        set_taken[s] = 1'b1;
+        return s;
+      end
+    end
+    fail($sformatf("bench setup: no untouched private set of cluster %0d in bank %0d", c, bank));
+    return bank;
+  endfunction
+
+  localparam int REFETCH_ENTRIES = 7;
+
+  // Spill a line of cluster c in each of seven untouched sets of a bank and leave another way of each set invalid,
+  // so that a READ of the line refetches it and spills nothing. Each set keeps a line for hits. Every set takes
+  // one request in each round.
+  task automatic spill_beside_free_way(input int c, input int bank, output logic [33:0] lines [REFETCH_ENTRIES],
+                                       output logic [33:0] kept [REFETCH_ENTRIES]);
+    logic [33:0] set_lines [REFETCH_ENTRIES][5];
+    int serials [REFETCH_ENTRIES];
+
+    foreach (set_lines[i]) begin
+      int set = untouched_set(c, bank);
+
+      // Take tags whose global sets the model still predicts. A miss in any other makes the private set unknown.
+      foreach (set_lines[i][n]) begin
+        set_lines[i][n] = fresh_line(set);
+        for (int t = 0; t < 8 && model.set_unknown(c, set_lines[i][n]); t++) set_lines[i][n] = fresh_line(set);
+      end
+    end
+
+    // Fill each set with the line and three others, spill the line with a fifth, then free the way of the second.
+    // The line of set i is read by core i modulo 4, which also refetches it later.
+    for (int round = 0; round < 6; round++) begin
+      foreach (serials[i]) begin
+        if (round < 5) serials[i] = request(c, (i + round) % 4, set_lines[i][round], 1'b0);
+        else serials[i] = request(c, (i + 1) % 4, set_lines[i][1], 1'b1);
+      end
+      foreach (serials[i]) wait_answer(serials[i]);
+      repeat (6) @(posedge clk);
+    end
+
+    foreach (lines[i]) begin
+      lines[i] = set_lines[i][0];
+      kept[i] = set_lines[i][2];
+      if (model.private_tracks(c, lines[i]) || !model.global_clusters_of(lines[i])[c]
+          || model.private_tracks(c, set_lines[i][1]) || !model.private_tracks(c, kept[i])
+          || model.set_unknown(c, lines[i])) begin
+        fail($sformatf("bench setup: line %h of cluster %0d not spilled beside a free way", lines[i], c));
+      end
+    end
+  endtask
+
+  // Hold the lookups of a bank. Quiet hits of another cluster spend the transmit credits that the slice holds, and
+  // eight misses of cluster c then fill the answer queue of the bank, so that its next query waits in its input
+  // queue and keeps its tracker entry until the credits come back.
+  task automatic hold_bank_queries(input int c, input int bank);
+    spend_tx_credits(c == 0 ? 1 : 0);
+    for (int k = 0; k < 8; k++) void'(request(c, k % 4, open_line(c, bank), 1'b0));
+    repeat (60) @(posedge clk);
+  endtask
+
+  // Refetches into tracker entries 0 to 6 of pipe c. With the lookups of bank 0 held, each READ of a spilled line
+  // of the bank keeps its entry, so the next one takes the entry above. A READ issues only with two free entries, so
+  // no refetch takes entry 7. Once the credits return, every refetch must set all four core bits, and the line must
+  // stay tracked after an EVICT from the core that read it.
+  task automatic run_refetch_entries(input int c);
+    logic [33:0] lines [REFETCH_ENTRIES];
+    logic [33:0] kept [REFETCH_ENTRIES];
+    int serials [REFETCH_ENTRIES];
+    int snoops [REFETCH_ENTRIES];
+    longint start;
+
+    name_case($sformatf("refetches into tracker entries 0 to %0d of cluster %0d", REFETCH_ENTRIES - 1, c));
+    foreach (set_taken[s]) set_taken[s] = 1'b0;
+    spill_beside_free_way(c, 0, lines, kept);
+    hold_bank_queries(c, 0);
+
+    // Send the READs one after another, each while the ones before it wait
+    foreach (lines[k]) begin
+      serials[k] = request(c, k % 4, lines[k], 1'b0);
+      start = cycle;
+      while (!accepted(serials[k]) && cycle - start < 100) @(posedge clk);
+      if (!accepted(serials[k])) fail($sformatf("bench setup: READ for tracker entry %0d not accepted", k));
+      repeat (4) @(posedge clk);
+    end
+    tx_withhold = 1'b0;
+    wait_quiet();
+    foreach (serials[k]) check_answer(serials[k], 1'b0, RESULT_REFETCHED, $sformatf("READ for tracker entry %0d", k));
+
+    // EVICT each line from the core that read it, then find it in the cluster
+    foreach (lines[k]) serials[k] = request(c, k % 4, lines[k], 1'b1);
+    wait_quiet();
+    foreach (lines[k]) begin
+      snoops[k] = next_snoop_serial();
+      if (model.snoop(lines[k], 1'b0) != 4'b0001 << c) fail("bench setup: the model does not predict the cluster");
+      home_snoop_expect(lines[k], 1'b0, -1);
+    end
+    wait_quiet();
+    foreach (lines[k]) begin
+      if (!snoop_found.exists(snoops[k]) || snoop_found[snoops[k]] != 1 << c) begin
+        fail($sformatf("line %h, refetched through tracker entry %0d and then evicted by the core that read it, %s",
+                       lines[k], k, "not found by a query snoop, so the refetch did not set the other core bits"));
+      end
+    end
+    name_case("");
+  endtask
+
   // A READ miss takes way 3 of a bank 0 set while bank 0 is held, and writing hits then leave NRU set in ways 0 to 2
   // only. The next miss of the set must pass over the pending way 3 and take way 0. The lines of each cluster share
   // one global set of their own, so that no other test makes it unpredictable.
@@ -2353,6 +2478,14 @@ module beaminster_sf_tb;
     for (int c = 0; c < 4; c++) run_deep_refetch(c);
     check_counters();
 
+    progress("refetches into every tracker entry that a READ can take");
+    for (int c = 0; c < 4; c++) begin
+      fork
+        run_refetch_entries(c);
+      join
+    end
+    check_counters();
+
     // Back-invalidation against a spill
     progress("back-invalidation racing a spill of the same line");
     model_exact = 1'b0;
@@ -2490,6 +2623,74 @@ module beaminster_sf_tb;
       checked_snoop(a, 1'b0, 4'b0000, "line A after its way failed");
       checked_snoop(zero_line, 1'b0, 4'b0000, "line 0 of the set, which no cluster read");
       checked_request(c, 2, zero_line, 1'b0, RESULT_NEW, "READ of line 0 of the set");
+    end
+    name_case("");
+  endtask
+
+  // The case above for refetches in tracker entries 0 to 6 of pipe c. With the lookups of bank 0 held, each READ of
+  // a spilled line refetches into a way stored with a parity error and keeps its entry, and a READ hit of the same
+  // set zeroes the way. The hit beside entry 6 waits for a free entry, and it still comes before the refetch of
+  // entry 6, whose lookup is the last in the queue of the bank.
+  task automatic run_refetch_entries_failed(input int c);
+    logic [33:0] lines [REFETCH_ENTRIES];
+    logic [33:0] kept [REFETCH_ENTRIES];
+    logic [33:0] zero_lines [REFETCH_ENTRIES];
+    int refetches [REFETCH_ENTRIES];
+    int hits [REFETCH_ENTRIES];
+    int snoops [2 * REFETCH_ENTRIES];
+    longint start;
+
+    name_case($sformatf("refetches into ways zeroed for a parity error, tracker entries 0 to %0d of cluster %0d",
+                        REFETCH_ENTRIES - 1, c));
+    foreach (set_taken[s]) set_taken[s] = 1'b0;
+    spill_beside_free_way(c, 0, lines, kept);
+    hold_bank_queries(c, 0);
+
+    // Refetch each line into a corrupt way, then READ the kept line of its set
+    foreach (lines[k]) begin
+      zero_lines[k] = {26'h0, lines[k][7:0]};
+      @(posedge pclk);
+      apb_write(REG_CONTROL, 32'(1) << c);
+      model.inject[c] = 1'b1;
+      @(posedge clk);
+      refetches[k] = request(c, k % 4, lines[k], 1'b0);
+      hits[k] = request(c, (k + 1) % 4, kept[k], 1'b0);
+      start = cycle;
+      while (!accepted(hits[k]) && cycle - start < 100) @(posedge clk);
+      if (!accepted(hits[k])) fail($sformatf("bench setup: READ hit beside tracker entry %0d not accepted", k));
+      repeat (4) @(posedge clk);
+    end
+    tx_withhold = 1'b0;
+    wait_quiet();
+    foreach (lines[k]) begin
+      check_answer(refetches[k], 1'b0, RESULT_REFETCHED, $sformatf("READ for tracker entry %0d", k));
+      check_answer(hits[k], 1'b0, RESULT_HIT, $sformatf("READ hit beside tracker entry %0d", k));
+      stop_holding(c, lines[k]);
+    end
+    @(posedge pclk);
+    expect_parity_log("PARITY_LOG after the READ hits");
+    apb_write(REG_STATUS, 32'h0000_0001);
+
+    // Find neither the refetched lines nor line 0 of their sets
+    foreach (lines[k]) begin
+      if (model.snoop(lines[k], 1'b0) != 4'b0000 || model.snoop(zero_lines[k], 1'b0) != 4'b0000) begin
+        fail("bench setup: the model predicts a cluster for a line of a zeroed way");
+      end
+      snoops[2 * k] = next_snoop_serial();
+      home_snoop_expect(lines[k], 1'b0, -1);
+      snoops[2 * k + 1] = next_snoop_serial();
+      home_snoop_expect(zero_lines[k], 1'b0, -1);
+    end
+    wait_quiet();
+    foreach (lines[k]) begin
+      if (!snoop_found.exists(snoops[2 * k]) || snoop_found[snoops[2 * k]] != 0) begin
+        fail($sformatf("line %h found after its way failed while its refetch waited in tracker entry %0d",
+                       lines[k], k));
+      end
+      if (!snoop_found.exists(snoops[2 * k + 1]) || snoop_found[snoops[2 * k + 1]] != 0) begin
+        fail($sformatf("line %h, which no cluster read, found after a refetch in tracker entry %0d %s",
+                       zero_lines[k], k, "was written into a way zeroed for a parity error"));
+      end
     end
     name_case("");
   endtask
@@ -2711,6 +2912,13 @@ module beaminster_sf_tb;
     fork
       run_refetch_failed_way();
     join
+
+    progress("refetches pending in every tracker entry for ways that a parity error zeroes");
+    for (int c = 0; c < 4; c++) begin
+      fork
+        run_refetch_entries_failed(c);
+      join
+    end
   endtask
 
   // APB run
