@@ -520,10 +520,32 @@ proc place_new_cell {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# Repair on the extracted wires against the sign-off limits, with margins of
+# the ECO's own. This extraction gave the sign-off's slews and slacks on F4
+# (run E5 against S8), so only setup and hold keep a small margin. The flow's margins,
+# meant for the estimates of placement and global routing, made run E3's ECO
+# change 2,150 nets, which its route could not take.
+set eco_slew_margin 0
+set eco_cap_margin 0
+set eco_setup_margin 2
+set eco_hold_margin 2
+
+# Revision B freezes the clock tree and the registers that it clocks
+set frozen_clock [info exists ::env(ECO_FROZEN_CLOCK)]
+if {$frozen_clock} { keep_clock_tree }
+
+# Open the global routes for incremental change
+set_routing_layers -signal $min_signal_layer-$max_layer -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
 # Check that every switching data port has a buffer of its own, with nothing
-# else on its net. Placement buffers the ports, and its buffers may end up tens
-# of um from their ports (up to 68 um on run F4); they still serve alone, so
-# this should find none on a new database, and it buffers any it finds.
+# else on its net. Placement buffers the ports, but the repairs after it can
+# leave a port driving several cells, as scan_en did on run F14, so buffer any
+# such port. This runs after the incremental global route has opened, because
+# a net made before it gets no route guides and stays unrouted.
 set buffered 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -559,27 +581,6 @@ foreach bterm [$block getBTerms] {
   step "eco: [$bterm getName] had no buffer of its own, buffered by $name"
 }
 step "eco: $buffered ports without a buffer of their own, buffered now"
-
-# Repair on the extracted wires against the sign-off limits, with margins of
-# the ECO's own. This extraction gave the sign-off's slews and slacks on F4
-# (run E5 against S8), so only setup and hold keep a small margin. The flow's margins,
-# meant for the estimates of placement and global routing, made run E3's ECO
-# change 2,150 nets, which its route could not take.
-set eco_slew_margin 0
-set eco_cap_margin 0
-set eco_setup_margin 2
-set eco_hold_margin 2
-
-# Revision B freezes the clock tree and the registers that it clocks
-set frozen_clock [info exists ::env(ECO_FROZEN_CLOCK)]
-if {$frozen_clock} { keep_clock_tree }
-
-# Open the global routes for incremental change
-set_routing_layers -signal $min_signal_layer-$max_layer -clock $clock_layers
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 
 # Repair transition with buffers. Vt swaps ahead of it left repair_design
 # without a global route to read for a swapped driver's net (RSZ-0074).
