@@ -13,7 +13,9 @@ fourth routed layout with its timing ECO) with the parasitics of its sign-off ru
 The clock figures come from F4 with the parasitics of S8; no clock net has changed since, and the clock tree check
 on F8 with the parasitics of S12 gives the same insertion delay and skew. The tables of figures from the hand-off
 views are generated from the views and their comparison with flat timing (``make integration-tables``).
-Times are in ps and capacitances in fF.
+Times are in ps and capacitances in fF. Revision A has since been laid out again with the RTL mends of ea26811
+(run F14, sign-off S27), which is not signed off. Only the Power section gives F14's figures. F14's views pass the
+same comparison with flat timing, but the tables below have not been written from them.
 
 Hand-off views
 --------------
@@ -520,10 +522,35 @@ at a pitch of 32 um and running from y = 2.151 um to 289.449 um. The ``VDD`` str
 power straps on M8 and M9. Signals use M1 to M7 and never M8 or M9. The abstract obstructs M1 to M9 over the whole
 block, so route nothing across it and join its supplies only at the M9 pins.
 
-The limit on static IR drop is 3% per rail. Sign-off measured 2.88% (20.1 mV) on ``VDD`` and 2.83% on ``VSS`` at
-106.5 mW in the ``func`` mode at the typical corner (S4, on F1), with each 256x64 SRAM counted at 2.0 mW and each
-256x128 SRAM at 3.0 mW. That analysis feeds each net over the whole length of its seven M9 pins. A chiplet grid that
-feeds the pins at fewer points adds drop, and only 0.12 points of the 3% remain, so include the block in the
+The limit on static IR drop is 3% per rail. The sign-off measures it in the ``func`` mode at the typical corner, with
+each 256x64 SRAM counted at 2.0 mW and each 256x128 SRAM at 3.0 mW, and feeds each net over the whole length of its
+seven M9 pins.
+
+.. list-table:: Static IR drop of the layouts in the hand-off folders
+   :header-rows: 1
+
+   * - Layout
+     - Power
+     - ``VDD``
+     - ``VSS``
+     - Margin to 3%
+   * - Revision A, run F14 (sign-off S27, not signed off)
+     - 106.3 mW
+     - 2.29% (16.1 mV)
+     - 2.00% (14.0 mV)
+     - 0.71 points
+   * - Revision A of release 1.0, run F8 (sign-off S20, signed off)
+     - 106.0 mW
+     - 2.29% (16 mV)
+     - 1.99%
+     - 0.71 points
+   * - Revision B, run B11 (sign-off S21, on revision A of release 1.0)
+     - 106.0 mW
+     - 2.29%
+     - 1.99%
+     - 0.71 points
+
+A chiplet grid that feeds the pins at fewer points adds drop to these figures, so include the block in the
 chiplet's own drop analysis with your real bumps.
 
 Scan and test

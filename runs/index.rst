@@ -801,6 +801,18 @@ the testbench. A dash means that the stage was not reached, so the figure does n
      - -
      - 0 (S24)
      - -
+   * - F14
+     - ea26811 (RTL), fc0de2b (ECO), from an empty build folder
+     - A with the four pipeline mends, synthesis to GDS with its ECO (59 Vt swaps, 11 new cells, 184 nets routed,
+       none left unrouted; the first ECO attempt, before fc0de2b, left one net unrouted); sign-off S27 SIGNOFF FAIL
+       on clock slew at 2 register clock pins (61.8 ps at TT) and on the die area goal (60,781 um2)
+     - 126,218
+     - 0.0 (+1.1 worst, S27)
+     - 0.0
+     - 2.1 (FF, S27)
+     - -
+     - 0 (S27)
+     - -
 
 .. list-table:: Workload runs
    :header-rows: 1
@@ -861,8 +873,9 @@ Records
    b4_revision_b_rebuild
    r2_release_1_0
    r3_revision_a_from_empty
+   r4_pipeline_mends
 
-``runs/signoff.csv`` holds the figures of run S12 on F8 (rows ``beaminster_sf``) and of run S19 on B11 (rows
+``runs/signoff.csv`` holds the figures of run S27 on F14 (rows ``beaminster_sf``) and of run S19 on B11 (rows
 ``beaminster_sf_b``), written by ``signoff run --record``. The ``record`` check compares every later whole run with
 them.
 

@@ -8,64 +8,69 @@ node over a credit-based 128-bit link. It is implemented flat as `beaminster_sf`
 
 <img src="doc/images/routed.png" width="360" alt="Routed revision A: SRAMs along the west, north and south edges, logic and wiring in the centre">
 
-The picture is the routed revision A of run F8, drawn from its final database with the power grid hidden, as
+The picture is the routed revision A of run F14, drawn from its final database with the power grid hidden, as
 `make routed-picture` draws it from the flow's own report. `make picture` gives the placed design.
 
-## Release 1.0
+## Status
 
-Release 1.0 is the design and flow of commit 2bb2677. `make signoff` ran at that commit in one call (run M1,
-[runs/r2_release_1_0.rst](runs/r2_release_1_0.rst)) and closed with `signoff: 10 passed, 2 failed`. M1 ran in a fresh
-clone whose build folder held the stages that earlier runs had built there from empty folders: revision A at 7ff08c7
-(run F9, brought forward to the same databases by runs F10 to F13) and revision B at 53e31f1 (run B11). Every stage's
-inputs were unchanged at 2bb2677, so make rebuilt no stage and M1 ran every sign-off step, check and view on those
-databases. The later commits change no input of a flow stage. They add `make check-route-markers` and `make
-signoff-a`, make `make signoff-full` and `make signoff-b` fail on any verdict other than SIGNOFF PASS (M1 counted B's
-SIGNOFF OPEN as a passed step), give the project's own rows in `signoff/pending` keys without a colon and add B's,
-state the order of the two snoop kinds at a cluster's snoop port and test it, and update the documents.
+The RTL of ea26811 mends four defects of the private pipeline and the home snoop issue: a home snoop of a line that
+the clusters keep moving went unanswered, a home snoop missed a way whose parity bit alone was wrong, a refetch into a
+way that a parity error had zeroed tracked a line that no cluster read, and a READ, EVICT and READ of one line in
+consecutive cycles left the line in two ways. Each has a bench case that fails on the RTL before the mend
+([runs/r4_pipeline_mends.rst](runs/r4_pipeline_mends.rst)).
 
-Run M2 then rebuilt revision A from an empty build folder, in a fresh clone of f912162, with `make signoff-a` in one
-call: the steps of `make signoff` that belong to A
-([runs/r3_revision_a_from_empty.rst](runs/r3_revision_a_from_empty.rst)). Every database, both netlists, the DEF and
-the Liberty views came out byte for byte those that M1 signed off, the GDS differs only in the dates of its headers,
-A's sign-off in M2 (run S24) ended in SIGNOFF PASS with S20's figures, and M2 closed with `signoff-a: 7 passed, 1
-failed` in 13,617 s, the failure being the pending clock tree check. No single run has built both revisions from an
-empty build folder and signed them off, which would take about 9 hours by the sum of M2, B11's stages and B's steps in
-M1.
+Revision A was laid out again with these mends from an empty build folder (run F14, 12,553 s of stages from synthesis
+to GDS, with release 1.0's flow and the ECO fix of fc0de2b), and its whole sign-off (run S27) ended in SIGNOFF FAIL on
+two items. Two register clock pins reach 61.8 ps of clock slew at TT against the sign-off's 60 ps, and the die is
+60,781 um2 against the goal of at most 60,700 um2, because the floorplan sized the core from the cell area and the
+mends added cells. Revision A is therefore not signed off. Revision B has not been rebuilt on F14. The B layout that
+`make rev-b` last built, its views and every B figure below are those of run B11, which was built at 53e31f1 on
+release 1.0's revision A and so has none of the four mends. B must be rebuilt on a signed-off revision A (`make
+rev-b`, about 3.5 hours by B11) and signed off before it is handed off again.
+
+Release 1.0 was the design and flow of commit 2bb2677, with the RTL of 16ed8ff. `make signoff` ran there in one call
+(run M1, [runs/r2_release_1_0.rst](runs/r2_release_1_0.rst)), and run M2 rebuilt its revision A from an empty build
+folder with `make signoff-a` ([runs/r3_revision_a_from_empty.rst](runs/r3_revision_a_from_empty.rst)). No single
+run has built both revisions from an empty build folder and signed them off, which would take about 9 hours.
 
 | Revision | Sign-off | Project checks | Hand-off views |
 |---|---|---|---|
-| A | **Signed off.** SIGNOFF PASS with 28 checks (run S20 in M1), again with the release bars (`--release`, run S22, beside M1), and again rebuilt from an empty build folder (run S24 in M2) | Four-state, floorplan, cells and scan pass. The clock tree check fails (pending). | `build/flow/handoff`, 113 of 113 comparison rules (M1) |
-| B | **Not signed off.** SIGNOFF OPEN (run S21 in M1), open only on the slew of 16 clock pins of the frozen tree over B's 90 ps (pending) | Added instances, cells and scan pass. The clock tree check fails (pending). | `build/rev_b/handoff`, 113 of 113 comparison rules (M1) |
+| A (F14) | **Not signed off.** SIGNOFF FAIL (run S27) on clock slew at 2 register clock pins (61.8 ps at TT, at most 60) and on the die area goal (60,781 um2, at most 60,700); 26 checks passed | Four-state, floorplan, cells and scan pass. The clock tree check: see [Open items](#open-items) | `build/flow/handoff`, of F14 with S27's parasitics, 113 of 113 comparison rules |
+| B (B11, release 1.0's RTL) | **Not signed off, and without the mends.** SIGNOFF OPEN (run S21 in M1), open only on the slew of 16 clock pins of the frozen tree over B's 90 ps (pending). The data transition check that B's own checks now include has not run on a B database | Added instances, cells and scan passed in M1; the clock tree check fails (pending) | `build/rev_b/handoff`, 113 of 113 comparison rules (M1), of B11 |
 
 `make handoff` and `make handoff-b` build each revision's views in the folders above: the GDS, the netlist, the
 abstract LEF, the Liberty of the `func` and `shift` modes and the SPEF at SS, TT and FF, and a resolved SDC for each
 mode. [doc/integration.rst](doc/integration.rst) gives the integrator the clock insertion delay at each corner, the
 port budgets, the reset order, the supplies and the scan chains.
 
-The open items of the release, each with its best figure and cause:
+The open items, each with its best figure and cause:
 
-- The clock tree misses insertion delay, skew and clock transition: 402.3 ps, 97.7 ps and 117.3 ps at SS on A
-  (403.6 ps, 96.2 ps and 117.8 ps on B) against 350 ps, 80 ps and 80 ps. Three attempts missed, and no tree from
-  the southwest clock pin estimates under about 330 ps at the 0.6 ps per um that the trunk takes at SS
-  ([runs/f4_clock_tree_rebuild.rst](runs/f4_clock_tree_rebuild.rst)). The sign-off's own clock checks pass on A.
-- B keeps A's clock tree, its cells and its wires, so B's sign-off holds A's 16 slow clock pins to B's 90 ps slew
-  limit and stays open. A fix belongs to A's tree stage, and B would then be rebuilt on it.
-- Detailed routing of the whole block peaks at 41.0 to 42.1 GB at 10 threads (R5, M2) against the aim of about 32 GB.
+- Revision A (F14) fails two items of its sign-off: clock slew at 2 register clock pins and the die area goal.
+- Revision B is not rebuilt with the mends and not signed off.
+- The clock tree misses insertion delay, skew and clock transition: 417.4 ps, 104.3 ps and 119.2 ps at SS on A (F14;
+  F8: 402.3 ps, 97.7 ps and 117.3 ps) against 350 ps, 80 ps and 80 ps. Three attempts missed, and no tree from the
+  southwest clock pin estimates under about 330 ps at the 0.6 ps per um that the trunk takes at SS
+  ([runs/f4_clock_tree_rebuild.rst](runs/f4_clock_tree_rebuild.rst)). The sign-off's tree and port skew items pass on
+  A.
+- Detailed routing of the whole block peaks at 41.0 to 42.7 GB at 10 threads (R5, M2, F14) against the aim of about 32
+  GB.
 
 The rest are in [Open items](#open-items).
 
 ## Revision A
 
-Revision A is run F8: the flow of 93da207 (RTL of 16ed8ff) built to GDS with its ECO, which is a stage of the chain
-(`make final` builds from the ECO's database). The ECO repaired the last timing and transition misses of the routed
-database with 3 Vt swaps in place and 3 buffers, and routed the 27 nets that it changed with every other wire kept,
-the 1,718 clock nets among them (run E14). Its sign-off in M1 (run S20) measured setup +3.1 ps at SS, hold +2.5 ps
-at FF, no data pin over 120 ps, 0 routing violations, shorts or opens, a clean deck and trace, IR drop 2.29% and
-port skew 50.4 ps, the figures of run S12, with which its record check compared them. A fresh clone of 7ff08c7 with
-an empty build folder rebuilt revision A to GDS with `make grt` and `make final` (run F9, 9,417 s of stages): every
-database, the netlist and the DEF are byte for byte F8's, and the GDS differs only in the dates of its record
-headers. Run M2 did the same from an empty build folder at f912162 with `make signoff-a`, which also signed A off (run
-S24, SIGNOFF PASS) and ran its views and checks in the same call.
+Revision A is run F14: the RTL of ea26811 built to GDS with its ECO, which is a stage of the chain (`make final`
+builds from the ECO's database), from an empty build folder at fc0de2b. The flow is release 1.0's with one fix of the
+ECO (fc0de2b), which now buffers a port that lost its own buffer after the incremental global route opens, so that the
+new net is routed. The ECO repaired the routed database's last misses (WNS -19.5 ps and hold -0.5 ps on its own
+extraction) with 59 Vt swaps in place and 11 new cells, one of them a buffer for the `scan_en` port, and routed the
+184 nets that it changed or that cross its changed cells with every other wire held. Its sign-off (run S27) measured
+setup +1.1 ps at SS, hold +2.1 ps at FF and +17.9 ps at SS, no data pin over 120 ps, 0 routing violations, shorts or
+opens, a clean deck and trace, IR drop 2.29% and port skew 44.7 ps, and failed on two items. The register clock pins
+`u_tracker.g_entry[17].way_q[0]` and one other reach 61.8 ps of clock slew at TT against the sign-off's 60 ps,
+because the first lies at the far end of its gated clock net. The die is 60,781 um2 against the goal of 60,700 um2,
+because the floorplan sizes the core from the cell area of the scan netlist at 53% utilization, and the mends added
+1,012 cells.
 
 The ECO's route holds the wires near the nets that it routes as special wires. Until 93da207 it made each held box
 with its ends in it and gave it the shape NONE, which the router extends by half its width at both ends, so every
@@ -78,13 +83,22 @@ decision to the last gates and only moved the misses to the cluster port's head 
 (run G10). The second gave the check select a register of its own and gained nothing before repair at global route
 (run G12: -32.1 ps against -30.1 ps), because the path's time is in the wire from the pipes to the tracker and back
 and in the clock gate's early clock; comparing both request sources in the tracker would have added 12,451 cells
-and outgrown the outline. The RTL at HEAD is that of F3 to F8.
+and outgrown the outline.
 
 The RTL was frozen at 16ed8ff. From that commit on, RTL changes only for a reason from a report, a review or a failing
 test, and the commit names it. 750cee6 was such a change, for the setup misses of runs S6 and G9, and 0c6e6eb
-reverts it on the report of G10.
+reverts it on the report of G10. ea26811 is another, for the four failing cases above; it adds 1,012 cells at
+synthesis (104,370 against 103,358, as the sign-off counts them).
+
+Two trial scripts stand outside the build and CI, because the layout no longer needs them:
+`scripts/trial_clock_tree.tcl` (the distribution trials C17 to C21, as of 4028209) and
+`scripts/trial_clock_layers.tcl` (run G7, as of c4fcba8).
 
 ## Revision B
+
+Everything in this section and in B's targets below is of run B11, which `make rev-b` built on release 1.0's
+revision A (F8). B11 therefore has the RTL of 16ed8ff, without the four mends of ea26811, and B has not yet been
+rebuilt on F14.
 
 Revision B has its timing ECO (`make rev-b`), its own limits and sign-off configuration
 (`signoff/beaminster_sf_b.toml`) and a size check. B was built from an empty build folder in a fresh clone at
@@ -111,7 +125,8 @@ access points that each routing session adds, which had grown B's database to 3.
 
 ## Targets
 
-Each figure below comes from run M1 (`make signoff` at 2bb2677) unless the table names another run. Sign-off
+Revision A's figures come from run F14 and its sign-off S27 at fc0de2b, and the project's checks on F14, unless the
+table names another run. Revision B's come from run M1 (`make signoff` at 2bb2677) on B11. Sign-off
 figures are extracted; figures from placement and global route rest on estimated parasitics, and every figure that
 touches an SRAM rests on the SRAMs' typical-only Liberty, so those are estimates.
 
@@ -119,25 +134,27 @@ touches an SRAM rests on the SRAMs' typical-only Liberty, so those are estimates
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Requests per 1000 cycles, sustained workload | at least 2000 | 2000 | S20 (bench `workload`) |
-| Private hit latency | at most 6 cycles | 6 | S20 (bench `latency`) |
-| Global lookup latency | at most 10 cycles | 10 | S20 (bench `latency`) |
-| Setup WNS at SS with 5% OCV | 0 ps or better | met: worst slack +3.1 ps | S20 on F8 |
-| Hold at SS and FF, 5 ps uncertainty | 0 ps or better | met: worst slack +2.5 ps at FF, +20.0 ps at SS | S20 on F8 |
-| Data transition | at most 120 ps | met: no pin over | S20 on F8 |
-| Clock transition | at most 80 ps | not met: 117.3 ps at SS and FF, 115.2 ps at TT, 16 of 17,251 clock network pins over (`make check-clock-tree`, pending) | M1 on F8 with the parasitics of S20 |
-| Clock insertion delay at SS | at most 350 ps | not met: 402.3 ps (`make check-clock-tree`, pending) | M1 on F8 with the parasitics of S20 |
-| Clock skew at SS | at most 80 ps | not met: 97.7 ps (`make check-clock-tree`, pending) | M1 on F8 with the parasitics of S20 |
-| Port skew | within 5% of the period of the mean | met: 50.4 ps | S20 on F8 |
-| SLVT share of cells | at most 28% | 14.2% (`make check-cells`) | M1 on F8 |
-| Hold buffers, share of cell area | under 10% | 3.58%, 7,939 buffers (`make check-cells`) | M1 on F8 |
-| Static IR drop per rail | within 3% | 2.29% on the worse rail, 105.98 mW | S20 on F8 |
-| Starting utilization | 53% | 53% at floorplan, 57% routed (33,273 um2 of cells and macros) | P6; F8 |
-| Cells at synthesis | about 50,000 planned | 103,358 (the plan's size is corrected) | S4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (S20 at 2bb2677: 18 of 20) | S23 (`make mutants` in CI at 6299d2f) |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | S20 |
-| Scan chains shift | every chain | 16 of 16 on the final netlist (`make check-scan`) | M1 on F8 |
-| Views against flat timing | within 5 ps or 3% | 113 of 113 rules (`make check-views`) | M1 on F8 with the parasitics of S20 |
+| Requests per 1000 cycles, sustained workload | at least 2000 | 2000 | S27 (bench `workload`) |
+| Private hit latency | at most 6 cycles | 6 | S27 (bench `latency`) |
+| Global lookup latency | at most 10 cycles | 10 | S27 (bench `latency`) |
+| Setup WNS at SS with 5% OCV | 0 ps or better | met: worst slack +1.1 ps | S27 on F14 |
+| Hold at SS and FF, 5 ps uncertainty | 0 ps or better | met: worst slack +2.1 ps at FF, +17.9 ps at SS | S27 on F14 |
+| Data transition | at most 120 ps | met: no pin over (worst 119.7 ps at FF, a clock leaf buffer input) | S27 on F14 |
+| Clock transition | at most 80 ps | not met: 119.2 ps at SS, 119.7 ps at FF, 117.3 ps at TT, 16 of 17,313 clock network pins over at SS (`make check-clock-tree`, pending) | F14 with the parasitics of S27 |
+| Clock insertion delay at SS | at most 350 ps | not met: 417.4 ps (`make check-clock-tree`, pending) | F14 with the parasitics of S27 |
+| Clock skew at SS | at most 80 ps | not met: 104.3 ps (`make check-clock-tree`, pending) | F14 with the parasitics of S27 |
+| Port skew | within 5% of the period of the mean | met: 44.7 ps | S27 on F14 |
+| Clock slew at register clock pins, the sign-off's bar | at most 60 ps at TT | not met: 61.8 ps, 2 of 14,749 pins | S27 on F14 |
+| Die area, goal of the specification | at most 60,700 um2 | not met: 60,781 um2 | S27 on F14 |
+| SLVT share of cells | at most 28% | 13.8% (`make check-cells`) | F14 |
+| Hold buffers, share of cell area | under 10% | 3.79%, 8,507 buffers (`make check-cells`) | F14 |
+| Static IR drop per rail | within 3% | 2.29% on VDD, 2.00% on VSS, 106.3 mW | S27 on F14 |
+| Starting utilization | 53% | 53% at floorplan, 57% routed | P6; F14 |
+| Cells at synthesis | about 50,000 planned | 104,370 (the plan's size is corrected) | S27 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | S27 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | S27 |
+| Scan chains shift | every chain | 16 of 16 on the final netlist (`make check-scan`) | F14 |
+| Views against flat timing | within 5 ps or 3% | 113 of 113 rules (`make check-views`) | F14 with the parasitics of S27 |
 
 ### Revision B
 
@@ -189,7 +206,7 @@ they lie under `$FLOW_HOME`.
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | Flow stages; each restarts from the saved database of the stage before and reruns only when its inputs change. `final` writes the filled database, DEF, netlist, SPEF and GDS of the ECO's database |
 | `make eco` | The timing ECO on the routed database, part of the chain to GDS: extraction in its own session, Vt swaps in place, then buffers for what is left, incremental global route, and detailed routing of the changed nets only, with every other wire held as fixed shapes, then the router's checker on the routed window and a route again of the nets of any marker |
 | `make rev-b` | Revision B, the timing ECO at B's limits on A's final database, through its own routing, a timing ECO on its routed wires, a setup stage of Vt swaps in place on their extraction, fill and GDS in `build/rev_b` |
-| `make rev-b-checks`, `make signoff-b`, `make handoff-b`, `make check-views-b` | B's own checks (added instances, cell shares, clock tree, scan), B's sign-off, and B's views and their comparison with flat timing, on B's sign-off parasitics |
+| `make rev-b-checks`, `make signoff-b`, `make handoff-b`, `make check-views-b` | B's own checks (added instances, cell shares, clock tree, data transition against 90 ps in the `func` and `shift` modes at SS, TT and FF, scan), each after its broken case, B's sign-off, and B's views and their comparison with flat timing, on B's sign-off parasitics |
 | `make report-hold-cells`, `make report-rev-b-sizing` | Hold cells by endpoint class, and what revision B would have to add, on a routed database |
 | `make handoff` | The hand-off views of a revision in `<build>/handoff`: GDS, netlist, abstract LEF, Liberty of the `func` and `shift` modes and SPEF at SS, TT and FF, and a resolved SDC for each mode (`HANDOFF_BUILD=build/rev_b` for revision B) |
 | `make check-views` | Compares each Liberty view with flat timing of the same database on every port group, and the shift-mode views on the scan ports, within 5 ps or 3%, after its broken case |
@@ -211,62 +228,72 @@ runs only outside CI.
 
 ## Open items
 
-- The clock tree misses its targets: 402.3 ps of insertion delay and 97.7 ps of skew at SS on F8's sign-off parasitics
-  (S20 in M1, as S12; F3: 399.4 ps and 95.5 ps), and 117.3 ps of clock transition at the inputs of 14 leaf buffers on
-  one distribution net and at 2 SRAM clock pins. Three attempts (the tuned tree builder, a distribution built by the
-  flow, and the upper levels alone on M6 and M7) estimate 388.9 to 426.6 ps. At the 0.6 ps per um that the trunk takes
-  at SS, no tree from the southwest clock pin estimates under about 330 ps (runs/f4_clock_tree_rebuild.rst).
+- Revision A (F14) is not signed off. Its sign-off S27 fails on two items:
+  - Clock slew at register clock pins at TT, the sign-off's bar of 60 ps: `u_tracker.g_entry[17].way_q[0]` and one
+    other reach 61.8 ps, at the far end of their gated clock net. The flow has no step that holds register clock pins
+    to that bar; F8 met it by its placement (45.8 ps on F4).
+  - The die area goal of at most 60,700 um2: the die is 60,781 um2 (F8: 60,655 um2), because the floorplan sizes the
+    core from the cell area of the scan netlist at 53% utilization and the mends of ea26811 added 1,012 cells. The
+    floorplan must hold the die to the goal, and A must then be laid out again.
+- Revision B is not rebuilt with the mends of ea26811 and not signed off. Its whole sign-off on B11 (run S21 in M1, as
+  S19) is SIGNOFF OPEN on the electrical check's slew, 16 clock pins of the frozen tree over 90 ps (up to 117.8 ps),
+  the clock transition miss of A's pending rows, which B may not change. B11's margins are thin: setup +3.2 ps at SS
+  and hold +0.8 ps at FF (S21), the hold on a scan path inside the back-invalidation queue.
+- B's data transition check (`make check-data-transition-b`) has not run on a B database. On A's placed database
+  and on F14's final database its broken case failed all six rules, and on F14's final database with S27's parasitics
+  it found 1,417 data pins over 90 ps in the `shift` mode at SS (worst 119.0 ps; A's limit is 120 ps), which B's
+  repair must remove. The broken case also fails without its breakage on those databases, because they hold pins over
+  90 ps already; only the worst pins, which lie on the weakened nets, show the breakage.
+- The clock tree misses its targets: 417.4 ps of insertion delay and 104.3 ps of skew at SS on F14's sign-off
+  parasitics (S27; F8: 402.3 ps and 97.7 ps), and 119.2 ps of clock transition at SS, 16 of 17,313 clock network
+  pins over 80 ps, the worst at the input of a leaf buffer on one distribution net (`make check-clock-tree`).
+  Three attempts (the tuned tree builder, a distribution built by the flow, and the upper levels alone on M6 and M7)
+  estimate 388.9 to 426.6 ps. At the 0.6 ps per um that the trunk takes at SS, no tree from the southwest clock pin
+  estimates under about 330 ps (runs/f4_clock_tree_rebuild.rst).
 - No run of `make signoff` has built both revisions from an empty build folder. Run M1 ran it in one call at
-  2bb2677 on the stages that runs F9 (A, from an empty folder at 7ff08c7, brought forward by F10 to F13) and B11 (B,
-  from an empty folder at 53e31f1) had built in the same clone, whose inputs were all unchanged, so make rebuilt
-  nothing ([runs/r2_release_1_0.rst](runs/r2_release_1_0.rst)). Run M2 built revision A from an empty folder and
-  signed it off with `make signoff-a` in one call (13,617 s, S24 SIGNOFF PASS); B was not rebuilt there. Both in one
-  run would take about 9 hours.
-- Detailed routing of the whole block peaks at 41.0 GB at 10 threads (run R5; R4: 41.8 GB), against the aim of about
-  32 GB. About 37 GB of it does not depend on the thread count, fixing glibc's mmap threshold did not change it (run
-  E4), nor did jemalloc in place of glibc's allocator (trial T15: 21.3 GB against 22.5 GB at 20% of iteration 0), and
-  it grows with the share of iteration 0 that is routed, before any violation appears (R5). M2's route peaked at 42.1
-  GB. Iteration 0's 33,443 violations are spacing, end-of-line and short markers in the lower layers, 63% of them on
-  M2, none of a macro pin class. Routing took 6,646 s on R5 and ended with no violation at iteration 7.
+  2bb2677 on stages built earlier in the same clone ([runs/r2_release_1_0.rst](runs/r2_release_1_0.rst)), M2 built
+  and signed off revision A of release 1.0 from an empty folder with `make signoff-a`, and F14 was built from an empty
+  folder stage by stage, not by one `make signoff-a`. Both revisions in one run would take about 9 hours.
+- Detailed routing of the whole block peaks at 41.0 to 42.7 GB at 10 threads (runs R5, M2 and F14), against the aim of
+  about 32 GB. About 37 GB of it does not depend on the thread count, fixing glibc's mmap threshold did not change it
+  (run E4), nor did jemalloc in place of glibc's allocator (trial T15: 21.3 GB against 22.5 GB at 20% of iteration 0),
+  and it grows with the share of iteration 0 that is routed, before any violation appears (R5). F14's iteration 0 left
+  33,223 violations, and routing took 6,112 s and ended with no violation at iteration 5.
 - The drc check ran the deck on 126 of the die's 630 windows, as the sign-off does by default, and does not judge
-  17 rules that stock blocks also break (51,451 markers on F8, run S20).
-- Revision B is not signed off: its whole sign-off (run S21 in M1 on B11, as S19) is SIGNOFF OPEN on the electrical
-  check's slew, 16 clock pins of the frozen tree over 90 ps (up to 117.8 ps), the clock transition miss of A's pending
-  rows, which B may not change. B11 was built from an empty build folder at 53e31f1; its first route's repairs, which
-  strip the nets beside each confirmed marker, rerouted 933 nets after the first check and peaked at 18.3 GB, under
-  the 25.8 GB of its regions ([runs/b4_revision_b_rebuild.rst](runs/b4_revision_b_rebuild.rst)). B's margins are thin:
-  setup +3.2 ps at SS and hold +0.8 ps at FF (S21), the hold on a scan path inside the back-invalidation queue.
+  17 rules that stock blocks also break.
+- Placement of F14 took 3,153 s and left 1,166 scan enable pins failing behind a chain of 22 buffers from the
+  `scan_en` port, and the repairs after it left that port without a buffer of its own. The ECO now buffers such a
+  port in time for its net to be routed (fc0de2b); its first attempt on F14 left that net unrouted.
 - The repair's Vt swaps lose the wires of the nets that they touch (trial T11). B's setup stage therefore makes its
   swaps on a fresh copy of the database; revision A's ECO and B's timing ECO route those nets again, so their
-  results are routed with more nets than the swaps needed. `flow/eco.tcl` says so since 2d96165, whose comment
-  change reran A's ECO stages (run F12); B's stages ran from B's placement at 53e31f1 (run B11).
-- The flow's route check reported false markers along lines of its checker's coarse grid (one M3 track at x = 63.18 um
-  and M2 tracks on B), which the sign-off does not flag and which vanish on the router's own grid. Since 53e31f1 the
-  check keeps a marker only if the checker finds it again on the router's grid in a 10 um box centred on it: on B9's
-  first route that dropped 15 of 16 markers and kept the one real short (trial T13,
-  [runs/b4_revision_b_rebuild.rst](runs/b4_revision_b_rebuild.rst)). On A's ECO database with a short and a spacing
-  fault planted on M2, it kept both (trial T14, `make check-route-markers`); no other kind of fault was planted. A's
-  ECO route at 53e31f1 gave F8's databases byte for byte (run F13).
-- The hand-off views of F8, with timing models of the `shift` mode, agree with flat timing within 5 ps or 3% at SS, TT
-  and FF on every port group and on the scan ports in shift, 113 of 113 rules (`make check-views` in M1 on F8 with the
-  parasitics of S20, after its broken case failed on its listed rules). The `shift` sessions hold SE of every clock
-  gate low, because OpenSTA passes no clock through a gate whose SE is held high, and so they also time the gates'
-  enable checks, which do not exist in shift. The views carry no derate and only the late clock-to-output, because
-  `write_timing_model` writes no early arc, so a receiver's hold check on them is optimistic; doc/integration.rst
-  gives the margins to add, from tables that `make integration-tables` writes from the views. B11's views, built in M1
-  with S21's parasitics (`make handoff-b` and `make check-views-b`), pass the same 113 rules; B is not signed off, so
-  they carry its open item.
+  results are routed with more nets than the swaps needed.
+- The flow's route check reported false markers along lines of its checker's coarse grid, which the sign-off does not
+  flag and which vanish on the router's own grid. Since 53e31f1 the check keeps a marker only if the checker finds it
+  again on the router's grid in a 10 um box centred on it: on B9's first route that dropped 15 of 16 markers and kept
+  the one real short (trial T13, [runs/b4_revision_b_rebuild.rst](runs/b4_revision_b_rebuild.rst)). On A's ECO
+  database of F8 with a short and a spacing fault planted on M2, it kept both (trial T14, `make
+  check-route-markers`); no other kind of fault was planted, and it has not run on F14.
+- The hand-off views carry no derate and only the late clock-to-output, because `write_timing_model` writes no early
+  arc, so a receiver's hold check on them is optimistic; doc/integration.rst gives the margins to add, from tables
+  that `make integration-tables` writes from the views. The `shift` sessions hold SE of every clock gate low, because
+  OpenSTA passes no clock through a gate whose SE is held high, and so they also time the gates' enable checks, which
+  do not exist in shift. F14's views, written with S27's parasitics, pass 113 of 113 rules of
+  `make check-views` after its broken case failed on its listed rules. The figure tables of doc/integration.rst are
+  still those of F8's views, because `make integration-tables` has not run on F14's, which are not signed off.
 - One control mutant survives: bank 1's initialization counter bit 5 inverted, which writes every row in another
   order, reaches the last row in the same cycle and cannot be seen at the pins. The sign-off's proof of it ran out of
-  time. The mutant of cluster port 1 that always gives home snoops priority over back-invalidations survived S20,
-  because no test held a snoop port while both kinds waited. The interface document (Ordering) now states that the
-  port takes the two kinds in turn, and since 6299d2f the `snoops` run checks that order at every port, once with each
-  kind arriving first (S23, `make mutants` in CI). The check starts at the first snoop of the second kind, because the
-  pins do not show which snoops entered the slice before it, and it waits a fixed 64 cycles for each kind to reach the
-  ports, a margin that the specification does not bound. Only the `snoops` run checks the order.
+  time. Tracker entry 7 of a partition never holds a refetch, because a READ issues only with two free entries, so a
+  fault in the refetch cancel bit of entry 7 cannot be seen at the pins either.
+- The bench's cases for the mends have limits. The moving-line case requires an answer within 100 cycles, a bound
+  derived from the 16-cycle hold of a move with room for contention, not one that the specification gives, and its
+  rate check catches a pipeline that holds every request while a snoop waits, not a hold of a few extra cycles. The
+  cancelled-refetch cases rely on the pipe taking the lowest free tracker entry and on the gaps of 1 to 8 cycles
+  falling inside the refetch's wait, which only the failures of the RTL before the mend show. The snoop turn check
+  waits a fixed 64 cycles for each kind to reach the ports and starts at the first snoop of the second kind; only
+  the `snoops` run checks that order.
 - The sign-off extraction gives the same parasitics at every corner, because the kit's extraction rules hold one RC
   corner, so FF timing differs from SS only by the cells.
 - CI's placement is not timing-driven and skips repair, so the flow's placement repair runs only outside CI.
 - The home snoop in the workload comes every 64 cycles. At one every 16 cycles the rate is 1957 (run W6).
-- The message model leaves out replay and the global replacement order, and the completion check is shown only by
-  its fault run (model/README.rst).
+- The message model leaves out replay, the global replacement order and the hold of a waiting snoop's set, and the
+  completion check is shown only by its fault run (model/README.rst).
