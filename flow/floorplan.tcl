@@ -11,14 +11,15 @@ load_timing
 source $root/flow/scan_swap.tcl
 set block [ord::get_db_block]
 
-# Size the core from the synthesized area
+# Sum the synthesized cell and macro area
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-lassign [core_size $cell_area] core_width core_height
-step [format "cell and macro area %.0f um2, core %.3f x %.3f um" $cell_area $core_width $core_height]
+lassign $core_outline core_width core_height
+step [format "cell and macro area %.0f um2, core %.3f x %.3f um, utilization %.3f" $cell_area $core_width \
+  $core_height [expr {$cell_area / ($core_width * $core_height)}]]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site -die_area "0 0 $die_width $die_height" \

@@ -1,9 +1,5 @@
 # Floorplan rules
 
-proc snap_up {value grid} {
-  return [expr {ceil($value / $grid - 1e-9) * $grid}]
-}
-
 proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-9) * $grid}]
 }
@@ -30,15 +26,6 @@ proc sram_pair {unit} {
 proc macro_size {inst} {
   set master [$inst getMaster]
   return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
-}
-
-# Return the core width and height that hold an area at the target utilization
-proc core_size {area} {
-  lassign $::core_grid grid_x grid_y
-  set width [expr {sqrt($area / $::utilization / $::aspect_ratio)}]
-  set width [snap_up $width $grid_x]
-  set height [snap_up [expr {$width * $::aspect_ratio}] $grid_y]
-  return [list [format %.3f $width] [format %.3f $height]]
 }
 
 # Return {instance {x y orientation}} for every SRAM instance

@@ -98,10 +98,13 @@ set units {
 set utilization 0.53
 set utilization_tolerance 0.03
 set aspect_ratio 1.4
+
+# Core outline, fixed at RTL freeze from the scan netlist of 16ed8ff at 53% utilization and 1.4 to 1 (run P6).
+# Later RTL keeps it, because the specification's die area goal holds the outline.
+set core_outline {203.688 287.280}
 set channel_width 20.0
 set row_min_width 14.0
 set macro_halo 2.0
-set core_grid {0.216 2.16}
 # Put the core origin on the M4 track grid (0.048 um) as well as on the rows, so
 # that the SRAMs' M4 pins lie on tracks; at 1.08 um they lay half a pitch off and
 # detailed routing stopped with DRT-0255 at an SRAM data input

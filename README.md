@@ -28,6 +28,10 @@ mends added cells. Revision A is therefore not signed off. Revision B has not be
 release 1.0's revision A and so has none of the four mends. B must be rebuilt on a signed-off revision A (`make
 rev-b`, about 3.5 hours by B11) and signed off before it is handed off again.
 
+Since F14 the floorplan keeps the core outline of RTL freeze, 203.688 um by 287.280 um, whatever the cell area, so
+that the die stays at 60,655 um2 within the goal. That flow has run to the floorplan (52.8% utilization with the RTL
+of ea26811); revision A has not yet been laid out with it.
+
 Release 1.0 was the design and flow of commit 2bb2677, with the RTL of 16ed8ff. `make signoff` ran there in one call
 (run M1, [runs/r2_release_1_0.rst](runs/r2_release_1_0.rst)), and run M2 rebuilt its revision A from an empty build
 folder with `make signoff-a` ([runs/r3_revision_a_from_empty.rst](runs/r3_revision_a_from_empty.rst)). No single
