@@ -367,10 +367,11 @@ The core is sized from the cell area of the scan netlist and the sixteen macros 
 aspect ratio, which gives 203.7 um by 287.3 um (run P6), larger than the 180 um by 252 um that the plan assumed from
 its cell estimate. That outline is fixed from RTL freeze on, as the die area goal of at most 60,700 um2 requires, so
 later RTL changes the utilization instead: the RTL of ea26811 fills 52.8% of it at the floorplan. The core starts
-2.16 um inside the die, a common multiple of the row height and the M4 track pitch, because the macros are placed on a grid that counts from the core origin and their M4 pins must lie on tracks.
-The floorplan script finds every SRAM by its instance path, places the cluster bands and bank rows
-from the core size, and keeps every channel at 20 um and a 2 um halo around each macro. All fakeram pins are on one
-edge of the macro, so the orientation of each macro turns its pins toward its channel.
+2.16 um inside the die, a common multiple of the row height and the M4 track pitch, because the macros are placed on
+a grid that counts from the core origin and their M4 pins must lie on tracks. The floorplan script finds every SRAM
+by its instance path, places the cluster bands and bank rows from the core size, and keeps every channel at 20 um
+and a 2 um halo around each macro. All fakeram pins are on one edge of the macro, so the orientation of each macro
+turns its pins toward its channel.
 
 Pins are placed by edge: cluster ports on the west edge in four groups with cluster 0 northmost, the home link on the
 east edge between the two macro rows, and APB, clocks, resets and test pins on the south edge, with ``clk`` at the
