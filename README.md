@@ -167,7 +167,7 @@ touches an SRAM rests on the SRAMs' typical-only Liberty, so those are estimates
 | Instances added | at most 3% | 1,175, 0.94% of 124,668 (`make check-eco-size`) | M1 on B11 |
 | Setup at SS, 33 ps uncertainty | 0 ps or better | met: worst slack +3.2 ps | S21 on B11 |
 | Hold at SS and FF, 10 ps uncertainty | 0 ps or better | met: worst slack +0.8 ps at FF, +14.8 ps at SS | S21 on B11 |
-| Data transition | at most 90 ps | met: no data pin over | S21 on B11 |
+| Data transition | at most 90 ps | not judged by a check on B11: S21's slew items stand open for the frozen tree's clock pins, and its list of pins over 90 ps, read by hand, held no data pin. `make check-data-transition-b` judges it from B's next build on | S21 on B11 |
 | Clock transition | at most 80 ps | not met: the frozen tree's 16 clock pins, up to 117.8 ps, which the sign-off also holds to 90 ps (pending) | S21 on B11 |
 | Routing and LVS | no violation, short or open | met | S21 on B11 |
 | Clock tree and cells frozen, equivalence to A | unchanged | met: 0 of 1,716 clock drivers and 0 of 1,718 clock nets changed, equivalent | S21 on B11, `make check-eco-size` in M1 |
