@@ -73,8 +73,8 @@ setup +1.1 ps at SS, hold +2.1 ps at FF and +17.9 ps at SS, no data pin over 120
 opens, a clean deck and trace, IR drop 2.29% and port skew 44.7 ps, and failed on two items. The register clock pins
 `u_tracker.g_entry[17].way_q[0]` and one other reach 61.8 ps of clock slew at TT against the sign-off's 60 ps,
 because the first lies at the far end of its gated clock net. The die is 60,781 um2 against the goal of 60,700 um2,
-because the floorplan sizes the core from the cell area of the scan netlist at 53% utilization, and the mends added
-1,012 cells.
+because the floorplan then sized the core from the cell area of the scan netlist at 53% utilization, and the mends
+added 1,012 cells. 9c37e45 keeps the outline of RTL freeze instead (Status above).
 
 The ECO's route holds the wires near the nets that it routes as special wires. Until 93da207 it made each held box
 with its ends in it and gave it the shape NONE, which the router extends by half its width at both ends, so every
@@ -236,9 +236,9 @@ runs only outside CI.
   - Clock slew at register clock pins at TT, the sign-off's bar of 60 ps: `u_tracker.g_entry[17].way_q[0]` and one
     other reach 61.8 ps, at the far end of their gated clock net. The flow has no step that holds register clock pins
     to that bar; F8 met it by its placement (45.8 ps on F4).
-  - The die area goal of at most 60,700 um2: the die is 60,781 um2 (F8: 60,655 um2), because the floorplan sizes the
-    core from the cell area of the scan netlist at 53% utilization and the mends of ea26811 added 1,012 cells. The
-    floorplan must hold the die to the goal, and A must then be laid out again.
+  - The die area goal of at most 60,700 um2: the die is 60,781 um2 (F8: 60,655 um2), because the floorplan then
+    sized the core from the cell area of the scan netlist at 53% utilization and the mends of ea26811 added 1,012
+    cells. Since 9c37e45 the floorplan keeps the outline of RTL freeze; A has not been laid out with it.
 - Revision B is not rebuilt with the mends of ea26811 and not signed off. Its whole sign-off on B11 (run S21 in M1, as
   S19) is SIGNOFF OPEN on the electrical check's slew, 16 clock pins of the frozen tree over 90 ps (up to 117.8 ps),
   the clock transition miss of A's pending rows, which B may not change. B11's margins are thin: setup +3.2 ps at SS
