@@ -225,7 +225,7 @@ they lie under `$FLOW_HOME`.
 | `make model` | Both Murphi models and their fault runs (outside CI) |
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a clean clone. Everything is
-rebuilt from the committed files. CI took 10 minutes (568 s) from a fresh clone of 27ff3c8 with an empty home folder.
+rebuilt from the committed files. CI took 9 minutes (533 s) from a fresh clone of 74a3f1e with an empty home folder.
 Do not run a `check-*` target while flow stages are being rebuilt, because make then starts the changed stages again
 beside them. Its placement is not timing-driven and skips repair, so the full flow's placement (41 minutes in run P11)
 runs only outside CI.
