@@ -801,6 +801,16 @@ the testbench. A dash means that the stage was not reached, so the figure does n
      - -
      - 0 (S24)
      - -
+   * - P14
+     - 9c37e45 (outline of RTL freeze), RTL of ea26811, in a clone of its own
+     - Placement, 1,869 s, 52.8% utilization at the floorplan
+     - not counted
+     - -135.2
+     - -67,460.1
+     - -0.3
+     - -
+     - -
+     - -
    * - F14
      - ea26811 (RTL), fc0de2b (ECO), from an empty build folder
      - A with the four pipeline mends, synthesis to GDS with its ECO (59 Vt swaps, 11 new cells, 184 nets routed,

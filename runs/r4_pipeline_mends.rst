@@ -234,3 +234,24 @@ Not run
 
 Revision B was not rebuilt on F14; its chain takes about 3.5 hours (B11), and F14 is not signed off. ``make
 check-route-markers`` did not run on F14. The routing memory aim of about 32 GB is still missed (42,662 MB).
+
+The outline of RTL freeze (run P14)
+-----------------------------------
+
+9c37e45 makes the floorplan keep the core outline of RTL freeze, 203.688 um by 287.280 um, the one of F8 and of its
+die of 60,655 um2, in place of a core sized from the cell area. In a fresh clone of 9c37e45 with a build folder of
+its own, synthesis, the floorplan and the placement ran on the RTL of ea26811 (run P14):
+
+.. code-block:: text
+
+   [flow] cell and macro area 30874 um2, core 203.688 x 287.280 um, utilization 0.528
+   [flow] place done in 1869 s
+   Stage placed, corners SS, mode func, clocks ideal
+   setup WNS -135.2 ps
+   setup TNS -67460.1 ps
+   worst hold slack -0.3 ps
+
+The worst paths are the scan enable's, as in F14 (-142.1 ps there). CI at 74a3f1e placed the same outline at 53.3%
+utilization and passed the floorplan check (533 s, ``ci: 2 passed, 0 failed``, mutants 30 of 30 and 19 of 20).
+Revision A has not been laid out past placement with this outline, so the die area goal and the register clock pin
+slew of S27 are still open.

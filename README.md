@@ -29,8 +29,9 @@ release 1.0's revision A and so has none of the four mends. B must be rebuilt on
 rev-b`, about 3.5 hours by B11) and signed off before it is handed off again.
 
 Since F14 the floorplan keeps the core outline of RTL freeze, 203.688 um by 287.280 um, whatever the cell area, so
-that the die stays at 60,655 um2 within the goal. That flow has run to the floorplan (52.8% utilization with the RTL
-of ea26811); revision A has not yet been laid out with it.
+that the die stays at 60,655 um2 within the goal. That flow has run to placement (run P14: 52.8% utilization at the
+floorplan, WNS -135.2 ps on the scan enable's paths before the clock tree, as F14's -142.1 ps); revision A has not yet
+been laid out past placement with it.
 
 Release 1.0 was the design and flow of commit 2bb2677, with the RTL of 16ed8ff. `make signoff` ran there in one call
 (run M1, [runs/r2_release_1_0.rst](runs/r2_release_1_0.rst)), and run M2 rebuilt its revision A from an empty build
