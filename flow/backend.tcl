@@ -20,6 +20,9 @@ set sram_clock_pin clk
 set sram_clock_levels 3
 set sram_clock_buffer BUFx8_ASAP7_75t_SL
 set sram_clock_reach 50.0
+# Farthest sink of a leaf clock net from its buffer; leaves of the main tree reach at most
+# 38 um, and gated leaves that reached 76 to 88 um broke the 60 ps clock slew at TT (S27)
+set clock_leaf_reach 60.0
 set clock_gate_master ICGx4_ASAP7_75t_SL
 set trunk_pitch 80.0
 # The trunk keeps the minimum width at double spacing. The kit allows only the widths of

@@ -220,3 +220,100 @@ proc build_clock_trunk {clock} {
     [ord::dbu_to_microns $length] [ord::dbu_to_microns [lindex $centre 0]] [ord::dbu_to_microns [lindex $centre 1]]]
   return $previous
 }
+
+# Give each group of far sinks of a leaf clock net a buffer of its own. The tree builder
+# does not cluster the few sinks of a gated clock, so a leaf of a tracker entry's gated
+# tree reached the entry's way registers 88 um from its buffer, beside the pipelines
+# that read them, and their clock pins reached 61.8 ps at TT on the routed wires (run
+# S27), against the sign-off's 60 ps. The new buffer is a sibling of the leaf's driver,
+# on the same input net and of the same cell, so the far sinks keep about the same
+# arrival. The sinks nearer the farthest sink than the driver form the far group, and
+# the split repeats until every leaf reaches its sinks within the limit.
+proc split_far_clock_sinks {reach_um} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $reach_um]
+  set file [open $::reports/clock_splits.txt w]
+  puts $file [format "%-60s %6s %8s %6s %8s" "Leaf net" Sinks "Reach um" Moved "Left um"]
+  set index 0
+  set left_over 0
+  set nets [$block getNets]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+    set driver ""
+    set sinks {}
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} { set leaf -1; break }
+      if {![regexp {^(BUF|INV)} [$master getName]]} { set leaf 1 }
+      lappend sinks $iterm
+    }
+    if {$leaf != 1 || $driver eq ""} continue
+    lassign [inst_centre $driver] driver_x driver_y
+    set far 0
+    set seed ""
+    foreach iterm $sinks {
+      lassign [inst_centre [$iterm getInst]] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $far} {
+        set far $distance
+        set seed [list $x $y]
+      }
+    }
+    if {$far <= $reach} continue
+
+    # A leaf behind a clock gate, or whose sinks all lie nearer the farthest one than
+    # the driver, is left and counted
+    set input "NULL"
+    if {[[$driver getMaster] getName] in $::clock_buffers} { set input [[$driver findITerm A] getNet] }
+    lassign $seed seed_x seed_y
+    set group {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $sinks {
+      lassign [inst_centre [$iterm getInst]] x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) >= abs($x - $driver_x) + abs($y - $driver_y)} continue
+      lappend group $iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    if {$input eq "NULL" || [llength $group] == [llength $sinks]} {
+      puts $file [format "%-60s %6d %8.1f %6s %8s" [$net getName] [llength $sinks] [ord::dbu_to_microns $far] - left]
+      incr left_over
+      continue
+    }
+
+    # Move the far group to a new buffer at its centre
+    set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_far_$index"]
+    set box [[$buffer getMaster] getWidth]
+    $buffer setLocation [expr {round($sum_x / [llength $group]) - $box / 2}] [expr {round($sum_y / [llength $group])}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    set far_net [odb::dbNet_create $block "clknet_far_$index"]
+    $far_net setSigType CLOCK
+    [$buffer findITerm Y] connect $far_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    incr index
+
+    # Judge both nets again
+    set left 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [inst_centre [$iterm getInst]] x y
+      set left [expr {max($left, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    puts $file [format "%-60s %6d %8.1f %6d %8.1f" [$net getName] [llength $sinks] [ord::dbu_to_microns $far] \
+      [llength $group] [ord::dbu_to_microns $left]]
+    lappend nets $net $far_net
+  }
+  close $file
+  step "$index far groups of clock sinks got a buffer of their own (reach at most $reach_um um),\
+ $left_over leaf nets over it left"
+  return $index
+}

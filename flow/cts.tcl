@@ -40,6 +40,9 @@ set_propagated_clock [all_clocks]
 # Hang each SRAM clock pin on the nearest leaf net of the register tree
 hang_sram_clocks $sram_clocks
 repair_clock_nets
+
+# Give far groups of sinks on long leaves a buffer of their own
+split_far_clock_sinks $clock_leaf_reach
 detailed_placement
 step "built the clock tree"
 
