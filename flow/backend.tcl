@@ -18,11 +18,14 @@ set sink_cluster_diameter 50
 set sram_clock clk
 set sram_clock_pin clk
 set sram_clock_levels 3
-set sram_clock_buffer BUFx8_ASAP7_75t_SL
+# On F14's routed wires at SS, BUFx12f in place of BUFx8 took the worst SRAM clock pin
+# from 93.6 to 87.1 ps; the rest is wire
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set sram_clock_reach 50.0
-# Farthest sink of a leaf clock net from its buffer; leaves of the main tree reach at most
-# 38 um, and gated leaves that reached 76 to 88 um broke the 60 ps clock slew at TT (S27)
-set clock_leaf_reach 60.0
+# Clock slew that the tree stage allows on placement parasitics at SS, below the sign-off's
+# 60 ps at TT on register clock pins and the 80 ps clock transition target on the rest
+set clock_register_slew 55.0
+set clock_buffer_slew 75.0
 set clock_gate_master ICGx4_ASAP7_75t_SL
 set trunk_pitch 80.0
 # The trunk keeps the minimum width at double spacing. The kit allows only the widths of

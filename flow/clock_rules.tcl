@@ -221,40 +221,69 @@ proc build_clock_trunk {clock} {
   return $previous
 }
 
-# Give each group of far sinks of a leaf clock net a buffer of its own. The tree builder
-# does not cluster the few sinks of a gated clock, so a leaf of a tracker entry's gated
-# tree reached the entry's way registers 88 um from its buffer, beside the pipelines
-# that read them, and their clock pins reached 61.8 ps at TT on the routed wires (run
-# S27), against the sign-off's 60 ps. The new buffer is a sibling of the leaf's driver,
-# on the same input net and of the same cell, so the far sinks keep about the same
-# arrival. The sinks nearer the farthest sink than the driver form the far group, and
-# the split repeats until every leaf reaches its sinks within the limit.
-proc split_far_clock_sinks {reach_um} {
+# Return the slew at a pin of the database, or 0 where timing has none
+proc iterm_slew {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} { return 0 }
+  set slew [get_property $pin slew_max]
+  if {$slew eq ""} { return 0 }
+  return $slew
+}
+
+# Split the clock nets whose sinks see too slow a clock edge, judged on the placement
+# parasitics at the loaded corners, which the caller estimates first. The tree builder does
+# not cluster the few sinks of a gated clock, so a leaf of a tracker entry's gated tree
+# reached the entry's way registers 88 um from its buffer, beside the pipelines that read
+# them, and their clock pins reached 61.8 ps at TT on the routed wires (run S27), against
+# the sign-off's 60 ps. One net of the register tree reached its 13 leaf buffers 108 um
+# from its driver, and they saw 119.2 ps at SS against the 80 ps of the clock transition
+# target.
+#
+# Every net with a register or clock gate pin over the register limit, or a buffer pin
+# over the buffer limit, is split once. The sinks nearer the farthest sink than the driver
+# form the far group. A group with register or clock gate pins, behind a clock buffer that
+# keeps sinks of its own, gets a sibling of the driver, on the same input net and of the
+# same cell, placed at the group's centre, so that the group keeps about the same arrival.
+# Any other group gets a repeater of the root buffer's cell, driven from the net itself, at
+# the group's centre or, for the whole net, halfway to it. A sibling of a buffer of the
+# tree would move the long wire to the net above: in trials on F14's tree, that net's
+# buffer pins rose to 114 ps at SS. The trunk, with its own wire rule, and the nets that
+# feed SRAM clock pins or their buffers, which hang_sram_clocks spaces, are left. The split
+# is judged once: within the same procedure, estimates after the edits still showed the
+# old slews in trials, so the caller reports the result.
+proc split_slow_clock_nets {register_limit buffer_limit} {
   set block [ord::get_db_block]
-  set reach [ord::microns_to_dbu $reach_um]
-  set file [open $::reports/clock_splits.txt w]
-  puts $file [format "%-60s %6s %8s %6s %8s" "Leaf net" Sinks "Reach um" Moved "Left um"]
-  set index 0
-  set left_over 0
-  set nets [$block getNets]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
+  set repeater_master [[ord::get_db] findMaster $::clock_root_buffer]
+  set slow {}
+  foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
     set driver ""
     set sinks {}
-    set leaf 0
+    set macro 0
+    set over 0
+    set worst 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock]} { set leaf -1; break }
-      if {![regexp {^(BUF|INV)} [$master getName]]} { set leaf 1 }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match sram_clock_buffer_* [$inst getName]]} { set macro 1 }
       lappend sinks $iterm
+      set slew [iterm_slew $iterm]
+      set worst [expr {max($worst, $slew)}]
+      set limit $register_limit
+      if {[regexp {^(BUF|INV)} [$master getName]]} { set limit $buffer_limit }
+      if {$slew > $limit} { set over 1 }
     }
-    if {$leaf != 1 || $driver eq ""} continue
+    if {$over && !$macro && $driver ne ""} { lappend slow [list $net $driver $sinks $worst] }
+  }
+
+  set file [open $::reports/clock_splits.txt w]
+  puts $file [format "%-60s %6s %8s %8s %-8s %6s" "Clock net" Sinks "Slew ps" "Reach um" Buffer Moved]
+  set index 0
+  foreach item $slow {
+    lassign $item net driver sinks worst
     lassign [inst_centre $driver] driver_x driver_y
-    set far 0
-    set seed ""
+    set far -1
     foreach iterm $sinks {
       lassign [inst_centre [$iterm getInst]] x y
       set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
@@ -263,57 +292,71 @@ proc split_far_clock_sinks {reach_um} {
         set seed [list $x $y]
       }
     }
-    if {$far <= $reach} continue
-
-    # A leaf behind a clock gate, or whose sinks all lie nearer the farthest one than
-    # the driver, is left and counted
-    set input "NULL"
-    if {[[$driver getMaster] getName] in $::clock_buffers} { set input [[$driver findITerm A] getNet] }
     lassign $seed seed_x seed_y
     set group {}
+    set registers 0
     set sum_x 0.0
     set sum_y 0.0
     foreach iterm $sinks {
       lassign [inst_centre [$iterm getInst]] x y
-      if {abs($x - $seed_x) + abs($y - $seed_y) >= abs($x - $driver_x) + abs($y - $driver_y)} continue
+      if {abs($x - $seed_x) + abs($y - $seed_y) > abs($x - $driver_x) + abs($y - $driver_y)} continue
       lappend group $iterm
+      if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set registers 1 }
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    if {$input eq "NULL" || [llength $group] == [llength $sinks]} {
-      puts $file [format "%-60s %6d %8.1f %6s %8s" [$net getName] [llength $sinks] [ord::dbu_to_microns $far] - left]
-      incr left_over
-      continue
-    }
+    set centre_x [expr {$sum_x / [llength $group]}]
+    set centre_y [expr {$sum_y / [llength $group]}]
 
-    # Move the far group to a new buffer at its centre
-    set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_far_$index"]
-    set box [[$buffer getMaster] getWidth]
-    $buffer setLocation [expr {round($sum_x / [llength $group]) - $box / 2}] [expr {round($sum_y / [llength $group])}]
+    set input "NULL"
+    if {[[$driver getMaster] getName] in $::clock_buffers} { set input [[$driver findITerm A] getNet] }
+    if {$registers && $input ne "NULL" && [llength $group] < [llength $sinks]} {
+      set kind sibling
+      set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_split_$index"]
+      [$buffer findITerm A] connect $input
+    } else {
+      set kind repeater
+      set buffer [odb::dbInst_create $block $repeater_master "clkbuf_split_$index"]
+      [$buffer findITerm A] connect $net
+      if {[llength $group] == [llength $sinks]} {
+        set centre_x [expr {($centre_x + $driver_x) / 2}]
+        set centre_y [expr {($centre_y + $driver_y) / 2}]
+      }
+    }
+    $buffer setLocation [expr {round($centre_x) - [[$buffer getMaster] getWidth] / 2}] [expr {round($centre_y)}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $input
-    set far_net [odb::dbNet_create $block "clknet_far_$index"]
-    $far_net setSigType CLOCK
-    [$buffer findITerm Y] connect $far_net
+    set split_net [odb::dbNet_create $block "clknet_split_$index"]
+    $split_net setSigType CLOCK
+    [$buffer findITerm Y] connect $split_net
     foreach iterm $group {
       $iterm disconnect
-      $iterm connect $far_net
+      $iterm connect $split_net
     }
     incr index
-
-    # Judge both nets again
-    set left 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      lassign [inst_centre [$iterm getInst]] x y
-      set left [expr {max($left, abs($x - $driver_x) + abs($y - $driver_y))}]
-    }
-    puts $file [format "%-60s %6d %8.1f %6d %8.1f" [$net getName] [llength $sinks] [ord::dbu_to_microns $far] \
-      [llength $group] [ord::dbu_to_microns $left]]
-    lappend nets $net $far_net
+    puts $file [format "%-60s %6d %8.1f %8.1f %-8s %6d" [$net getName] [llength $sinks] $worst \
+      [ord::dbu_to_microns $far] $kind [llength $group]]
   }
   close $file
-  step "$index far groups of clock sinks got a buffer of their own (reach at most $reach_um um),\
- $left_over leaf nets over it left"
+  step "split $index clock nets with register pins over $register_limit ps or buffer pins over $buffer_limit ps"
   return $index
+}
+
+# Write the clock pins over a slew limit, worst first, and return their number
+proc report_slow_clock_pins {limit file_name} {
+  set rows {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set slew [iterm_slew $iterm]
+      if {$slew > $limit} {
+        lappend rows [list $slew "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$net getName]]
+      }
+    }
+  }
+  set file [open $::reports/$file_name w]
+  puts $file [format "%8s %-70s %s" "Slew ps" Pin Net]
+  foreach row [lsort -real -decreasing -index 0 $rows] { puts $file [format "%8.1f %-70s %s" {*}$row] }
+  close $file
+  return [llength $rows]
 }

@@ -41,9 +41,14 @@ set_propagated_clock [all_clocks]
 hang_sram_clocks $sram_clocks
 repair_clock_nets
 
-# Give far groups of sinks on long leaves a buffer of their own
-split_far_clock_sinks $clock_leaf_reach
+# Split the clock nets whose sinks see too slow an edge, and report what is left
 detailed_placement
+estimate_parasitics -placement
+split_slow_clock_nets $clock_register_slew $clock_buffer_slew
+detailed_placement
+estimate_parasitics -placement
+step "[report_slow_clock_pins $clock_buffer_slew cts_slow_clock_pins.txt] clock pins over $clock_buffer_slew ps\
+ after the split"
 step "built the clock tree"
 
 # Source the constraints again, so that port budgets count from the built tree
