@@ -823,6 +823,30 @@ the testbench. A dash means that the stage was not reached, so the figure does n
      - -
      - 0 (S27)
      - -
+   * - T16 to T18
+     - d2e284f and a027ab6, on F14's databases
+     - Clock net splits by reach on the tree stage's database (T16: siblings on tree nets raised a level 3 net to
+       114 ps at SS), by slew through the tree stage from F14's placement (T17: 8 nets split, 6 SRAM clock pins
+       left over 75 ps), and stronger SRAM clock buffers on the final database (T18: 93.6 to 87.1 ps at SS)
+     - not counted
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - F15
+     - a027ab6 (clock net splits, BUFx12f SRAM clock buffers, outline of RTL freeze), RTL of ea26811, from F14's
+       build folder with every stage rerun
+     - A signed off: synthesis to GDS with its ECO (50 Vt swaps, 14 new cells, 190 nets routed), 9,786 s of
+       stages; sign-off S29 SIGNOFF PASS (clock slew 59.8 ps at TT, die 60,655 um2)
+     - 125,452
+     - 0.0 (+4.1 worst, S29)
+     - 0.0
+     - 2.2 (FF, S29)
+     - -
+     - 0 (S29)
+     - 33,134 with macros
 
 .. list-table:: Workload runs
    :header-rows: 1
@@ -884,8 +908,9 @@ Records
    r2_release_1_0
    r3_revision_a_from_empty
    r4_pipeline_mends
+   r5_clock_slew
 
-``runs/signoff.csv`` holds the figures of run S27 on F14 (rows ``beaminster_sf``) and of run S19 on B11 (rows
+``runs/signoff.csv`` holds the figures of run S29 on F15 (rows ``beaminster_sf``) and of run S19 on B11 (rows
 ``beaminster_sf_b``), written by ``signoff run --record``. The ``record`` check compares every later whole run with
 them.
 

@@ -8,7 +8,7 @@ node over a credit-based 128-bit link. It is implemented flat as `beaminster_sf`
 
 <img src="doc/images/routed.png" width="360" alt="Routed revision A: SRAMs along the west, north and south edges, logic and wiring in the centre">
 
-The picture is the routed revision A of run F14, drawn from its final database with the power grid hidden, as
+The picture is the routed revision A of run F15, drawn from its final database with the power grid hidden, as
 `make routed-picture` draws it from the flow's own report. `make picture` gives the placed design.
 
 ## Status
@@ -19,19 +19,12 @@ way that a parity error had zeroed tracked a line that no cluster read, and a RE
 consecutive cycles left the line in two ways. Each has a bench case that fails on the RTL before the mend
 ([runs/r4_pipeline_mends.rst](runs/r4_pipeline_mends.rst)).
 
-Revision A was laid out again with these mends from an empty build folder (run F14, 12,553 s of stages from synthesis
-to GDS, with release 1.0's flow and the ECO fix of fc0de2b), and its whole sign-off (run S27) ended in SIGNOFF FAIL on
-two items. Two register clock pins reach 61.8 ps of clock slew at TT against the sign-off's 60 ps, and the die is
-60,781 um2 against the goal of at most 60,700 um2, because the floorplan sized the core from the cell area and the
-mends added cells. Revision A is therefore not signed off. Revision B has not been rebuilt on F14. The B layout that
-`make rev-b` last built, its views and every B figure below are those of run B11, which was built at 53e31f1 on
-release 1.0's revision A and so has none of the four mends. B must be rebuilt on a signed-off revision A (`make
-rev-b`, about 3.5 hours by B11) and signed off before it is handed off again.
-
-Since F14 the floorplan keeps the core outline of RTL freeze, 203.688 um by 287.280 um, whatever the cell area, so
-that the die stays at 60,655 um2 within the goal. That flow has run to placement (run P14: 52.8% utilization at the
-floorplan, WNS -135.2 ps on the scan enable's paths before the clock tree, as F14's -142.1 ps); revision A has not yet
-been laid out past placement with it.
+Revision A is run F15: the RTL of ea26811 laid out by the flow of a027ab6, whose floorplan keeps the core outline
+of RTL freeze and whose clock tree stage splits clock nets that see a slow edge. Its whole sign-off (run S29) ended in
+SIGNOFF PASS, so revision A is signed off ([runs/r5_clock_slew.rst](runs/r5_clock_slew.rst)). Revision B has not
+been rebuilt on F15. The B layout that `make rev-b` last built, its views and every B figure below are those of run
+B11, which was built at 53e31f1 on release 1.0's revision A and so has none of the four mends. B must be rebuilt on
+F15 (`make rev-b`, about 3.5 hours by B11) and signed off before it is handed off again.
 
 Release 1.0 was the design and flow of commit 2bb2677, with the RTL of 16ed8ff. `make signoff` ran there in one call
 (run M1, [runs/r2_release_1_0.rst](runs/r2_release_1_0.rst)), and run M2 rebuilt its revision A from an empty build
@@ -40,7 +33,7 @@ run has built both revisions from an empty build folder and signed them off, whi
 
 | Revision | Sign-off | Project checks | Hand-off views |
 |---|---|---|---|
-| A (F14) | **Not signed off.** SIGNOFF FAIL (run S27) on clock slew at 2 register clock pins (61.8 ps at TT, at most 60) and on the die area goal (60,781 um2, at most 60,700); 26 checks passed | Four-state, floorplan, cells and scan pass. The clock tree check: see [Open items](#open-items) | `build/flow/handoff`, of F14 with S27's parasitics, 113 of 113 comparison rules |
+| A (F15) | **Signed off.** SIGNOFF PASS (run S29), 28 checks passed | Four-state, floorplan, cells and scan pass. The clock tree check fails (pending): see [Open items](#open-items) | `build/flow/handoff`, of F15 with S29's parasitics, 113 of 113 comparison rules |
 | B (B11, release 1.0's RTL) | **Not signed off, and without the mends.** SIGNOFF OPEN (run S21 in M1), open only on the slew of 16 clock pins of the frozen tree over B's 90 ps (pending). The data transition check that B's own checks now include has not run on a B database | Added instances, cells and scan passed in M1; the clock tree check fails (pending) | `build/rev_b/handoff`, 113 of 113 comparison rules (M1), of B11 |
 
 `make handoff` and `make handoff-b` build each revision's views in the folders above: the GDS, the netlist, the
@@ -50,32 +43,40 @@ port budgets, the reset order, the supplies and the scan chains.
 
 The open items, each with its best figure and cause:
 
-- Revision A (F14) fails two items of its sign-off: clock slew at 2 register clock pins and the die area goal.
 - Revision B is not rebuilt with the mends and not signed off.
-- The clock tree misses insertion delay, skew and clock transition: 417.4 ps, 104.3 ps and 119.2 ps at SS on A (F14;
-  F8: 402.3 ps, 97.7 ps and 117.3 ps) against 350 ps, 80 ps and 80 ps. Three attempts missed, and no tree from the
-  southwest clock pin estimates under about 330 ps at the 0.6 ps per um that the trunk takes at SS
-  ([runs/f4_clock_tree_rebuild.rst](runs/f4_clock_tree_rebuild.rst)). The sign-off's tree and port skew items pass on
-  A.
-- Detailed routing of the whole block peaks at 41.0 to 42.7 GB at 10 threads (R5, M2, F14) against the aim of about 32
-  GB.
+- The clock tree misses insertion delay, skew and clock transition: 392.9 ps, 97.6 ps and 88.8 ps at SS on A (F15;
+  F8: 402.3 ps, 97.7 ps and 117.3 ps) against 350 ps, 80 ps and 80 ps. The transition miss is at two SRAM clock
+  pins. Three attempts missed the insertion delay, and no tree from the southwest clock pin estimates under about
+  330 ps at the 0.6 ps per um that the trunk takes at SS
+  ([runs/f4_clock_tree_rebuild.rst](runs/f4_clock_tree_rebuild.rst)). The sign-off's tree and port skew items pass
+  on A.
+- The worst register clock pin of F15 sees 59.8 ps at TT, 0.2 ps inside the sign-off's bar.
+- Detailed routing of the whole block peaks at 41.0 to 42.7 GB at 10 threads (R5, M2, F14, F15) against the aim of
+  about 32 GB.
 
 The rest are in [Open items](#open-items).
 
 ## Revision A
 
-Revision A is run F14: the RTL of ea26811 built to GDS with its ECO, which is a stage of the chain (`make final`
-builds from the ECO's database), from an empty build folder at fc0de2b. The flow is release 1.0's with one fix of the
-ECO (fc0de2b), which now buffers a port that lost its own buffer after the incremental global route opens, so that the
-new net is routed. The ECO repaired the routed database's last misses (WNS -19.5 ps and hold -0.5 ps on its own
-extraction) with 59 Vt swaps in place and 11 new cells, one of them a buffer for the `scan_en` port, and routed the
-184 nets that it changed or that cross its changed cells with every other wire held. Its sign-off (run S27) measured
-setup +1.1 ps at SS, hold +2.1 ps at FF and +17.9 ps at SS, no data pin over 120 ps, 0 routing violations, shorts or
-opens, a clean deck and trace, IR drop 2.29% and port skew 44.7 ps, and failed on two items. The register clock pins
-`u_tracker.g_entry[17].way_q[0]` and one other reach 61.8 ps of clock slew at TT against the sign-off's 60 ps,
-because the first lies at the far end of its gated clock net. The die is 60,781 um2 against the goal of 60,700 um2,
-because the floorplan then sized the core from the cell area of the scan netlist at 53% utilization, and the mends
-added 1,012 cells. 9c37e45 keeps the outline of RTL freeze instead (Status above).
+Revision A is run F15: the RTL of ea26811 built to GDS with its ECO, which is a stage of the chain (`make final`
+builds from the ECO's database), by the flow of a027ab6. F15 reran every stage from synthesis in F14's build folder,
+9,786 s of stages, because the floorplan and the clock tree stage had changed since F14.
+
+- The floorplan keeps the core outline of RTL freeze, 203.688 um by 287.280 um, whatever the cell area (9c37e45), so
+  the die is 60,655 um2 within the goal of 60,700 um2. F14's floorplan had sized the core from the cell area of the
+  scan netlist, and the mends' 1,012 cells took its die to 60,781 um2.
+- The clock tree stage splits each clock net whose register or clock gate pins see more than 55 ps at SS on
+  placement parasitics, or whose buffer pins see more than 75 ps. The tree builder places the few sinks of a gated
+  clock by its binary topology alone, and F14's tracker entries reached their way registers 76 to 88 um from the
+  leaf buffer, which gave 61.8 ps at TT. On F15 the stage split 8 nets.
+- The SRAM clock buffers are BUFx12f in place of BUFx8, which took the worst SRAM clock pin of F14 from 93.6 to
+  87.1 ps at SS.
+
+The ECO repaired the routed database's last misses (WNS -6.6 ps and hold -0.8 ps on its own extraction) with 50 Vt
+swaps in place and 14 new cells, one of them a buffer for the `scan_en` port, and routed the 190 nets that it changed
+or that cross its changed cells with every other wire held. Its sign-off (run S29) measured setup +4.1 ps at SS,
+hold +2.2 ps at FF and +21.5 ps at SS, no pin over 120 ps, clock slew at register clock pins 59.8 ps at TT against
+60 ps, 0 routing violations, shorts or opens, a clean deck and trace, IR drop 2.30% and port skew 41.3 ps, and passed.
 
 The ECO's route holds the wires near the nets that it routes as special wires. Until 93da207 it made each held box
 with its ends in it and gave it the shape NONE, which the router extends by half its width at both ends, so every
@@ -103,7 +104,7 @@ Two trial scripts stand outside the build and CI, because the layout no longer n
 
 Everything in this section and in B's targets below is of run B11, which `make rev-b` built on release 1.0's
 revision A (F8). B11 therefore has the RTL of 16ed8ff, without the four mends of ea26811, and B has not yet been
-rebuilt on F14.
+rebuilt on F15.
 
 Revision B has its timing ECO (`make rev-b`), its own limits and sign-off configuration
 (`signoff/beaminster_sf_b.toml`) and a size check. B was built from an empty build folder in a fresh clone at
@@ -130,7 +131,7 @@ access points that each routing session adds, which had grown B's database to 3.
 
 ## Targets
 
-Revision A's figures come from run F14 and its sign-off S27 at fc0de2b, and the project's checks on F14, unless the
+Revision A's figures come from run F15 and its sign-off S29 at a027ab6, and the project's checks on F15, unless the
 table names another run. Revision B's come from run M1 (`make signoff` at 2bb2677) on B11. Sign-off
 figures are extracted; figures from placement and global route rest on estimated parasitics, and every figure that
 touches an SRAM rests on the SRAMs' typical-only Liberty, so those are estimates.
@@ -139,27 +140,27 @@ touches an SRAM rests on the SRAMs' typical-only Liberty, so those are estimates
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Requests per 1000 cycles, sustained workload | at least 2000 | 2000 | S27 (bench `workload`) |
-| Private hit latency | at most 6 cycles | 6 | S27 (bench `latency`) |
-| Global lookup latency | at most 10 cycles | 10 | S27 (bench `latency`) |
-| Setup WNS at SS with 5% OCV | 0 ps or better | met: worst slack +1.1 ps | S27 on F14 |
-| Hold at SS and FF, 5 ps uncertainty | 0 ps or better | met: worst slack +2.1 ps at FF, +17.9 ps at SS | S27 on F14 |
-| Data transition | at most 120 ps | met: no pin over (worst 119.7 ps at FF, a clock leaf buffer input) | S27 on F14 |
-| Clock transition | at most 80 ps | not met: 119.2 ps at SS, 119.7 ps at FF, 117.3 ps at TT, 16 of 17,313 clock network pins over at SS (`make check-clock-tree`, pending) | F14 with the parasitics of S27 |
-| Clock insertion delay at SS | at most 350 ps | not met: 417.4 ps (`make check-clock-tree`, pending) | F14 with the parasitics of S27 |
-| Clock skew at SS | at most 80 ps | not met: 104.3 ps (`make check-clock-tree`, pending) | F14 with the parasitics of S27 |
-| Port skew | within 5% of the period of the mean | met: 44.7 ps | S27 on F14 |
-| Clock slew at register clock pins, the sign-off's bar | at most 60 ps at TT | not met: 61.8 ps, 2 of 14,749 pins | S27 on F14 |
-| Die area, goal of the specification | at most 60,700 um2 | not met: 60,781 um2 | S27 on F14 |
-| SLVT share of cells | at most 28% | 13.8% (`make check-cells`) | F14 |
-| Hold buffers, share of cell area | under 10% | 3.79%, 8,507 buffers (`make check-cells`) | F14 |
-| Static IR drop per rail | within 3% | 2.29% on VDD, 2.00% on VSS, 106.3 mW | S27 on F14 |
-| Starting utilization | 53% | 53% at floorplan, 57% routed | P6; F14 |
-| Cells at synthesis | about 50,000 planned | 104,370 (the plan's size is corrected) | S27 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | S27 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | S27 |
-| Scan chains shift | every chain | 16 of 16 on the final netlist (`make check-scan`) | F14 |
-| Views against flat timing | within 5 ps or 3% | 113 of 113 rules (`make check-views`) | F14 with the parasitics of S27 |
+| Requests per 1000 cycles, sustained workload | at least 2000 | 2000 | S29 (bench `workload`) |
+| Private hit latency | at most 6 cycles | 6 | S29 (bench `latency`) |
+| Global lookup latency | at most 10 cycles | 10 | S29 (bench `latency`) |
+| Setup WNS at SS with 5% OCV | 0 ps or better | met: worst slack +4.1 ps | S29 on F15 |
+| Hold at SS and FF, 5 ps uncertainty | 0 ps or better | met: worst slack +2.2 ps at FF, +21.5 ps at SS | S29 on F15 |
+| Data transition | at most 120 ps | met: no pin over (worst 113.8 ps at SS) | S29 on F15 |
+| Clock transition | at most 80 ps | not met: 88.8 ps at SS, 84.9 ps at TT, 82.7 ps at FF, 2 of 17,284 clock network pins over at SS, both SRAM clock pins (`make check-clock-tree`, pending) | F15 with the parasitics of S29 |
+| Clock insertion delay at SS | at most 350 ps | not met: 392.9 ps (`make check-clock-tree`, pending) | F15 with the parasitics of S29 |
+| Clock skew at SS | at most 80 ps | not met: 97.6 ps (`make check-clock-tree`, pending) | F15 with the parasitics of S29 |
+| Port skew | within 5% of the period of the mean | met: 41.3 ps | S29 on F15 |
+| Clock slew at register clock pins, the sign-off's bar | at most 60 ps at TT | met: 59.8 ps, none of 14,749 pins over | S29 on F15 |
+| Die area, goal of the specification | at most 60,700 um2 | met: 60,655 um2 | S29 on F15 |
+| SLVT share of cells | at most 28% | 13.8% (`make check-cells`) | F15 |
+| Hold buffers, share of cell area | under 10% | 3.53%, 7,889 buffers (`make check-cells`) | F15 |
+| Static IR drop per rail | within 3% | 2.30% on VDD, 2.00% on VSS, 106.2 mW | S29 on F15 |
+| Starting utilization | 53% | 52.8% at the floorplan, 57.0% routed | P14; S29 on F15 |
+| Cells at synthesis | about 50,000 planned | 104,370 (the plan's size is corrected) | S29 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | S29 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | S29 |
+| Scan chains shift | every chain | 16 of 16 on the final netlist (`make check-scan`) | F15 |
+| Views against flat timing | within 5 ps or 3% | 113 of 113 rules (`make check-views`) | F15 with the parasitics of S29 |
 
 ### Revision B
 
@@ -233,42 +234,44 @@ runs only outside CI.
 
 ## Open items
 
-- Revision A (F14) is not signed off. Its sign-off S27 fails on two items:
-  - Clock slew at register clock pins at TT, the sign-off's bar of 60 ps: `u_tracker.g_entry[17].way_q[0]` and one
-    other reach 61.8 ps, at the far end of their gated clock net. The flow has no step that holds register clock pins
-    to that bar; F8 met it by its placement (45.8 ps on F4).
-  - The die area goal of at most 60,700 um2: the die is 60,781 um2 (F8: 60,655 um2), because the floorplan then
-    sized the core from the cell area of the scan netlist at 53% utilization and the mends of ea26811 added 1,012
-    cells. Since 9c37e45 the floorplan keeps the outline of RTL freeze; A has not been laid out with it.
+- The worst register clock pin of F15, `u_tracker.g_entry[18].way_q[1]`, sees 59.8 ps at TT, 0.2 ps inside the
+  sign-off's bar (S29). Its leaf stayed under the clock tree stage's 55 ps at SS on placement parasitics, so that
+  limit holds the estimate and not the routed slew, and a new layout can cross the bar again. The stage's limits of
+  55 and 75 ps were chosen from F14's tree alone ([runs/r5_clock_slew.rst](runs/r5_clock_slew.rst)).
 - Revision B is not rebuilt with the mends of ea26811 and not signed off. Its whole sign-off on B11 (run S21 in M1, as
   S19) is SIGNOFF OPEN on the electrical check's slew, 16 clock pins of the frozen tree over 90 ps (up to 117.8 ps),
   the clock transition miss of A's pending rows, which B may not change. B11's margins are thin: setup +3.2 ps at SS
-  and hold +0.8 ps at FF (S21), the hold on a scan path inside the back-invalidation queue.
+  and hold +0.8 ps at FF (S21), the hold on a scan path inside the back-invalidation queue. On F15 the worst clock
+  network pin sees 88.8 ps at SS with S29's parasitics, under B's 90 ps, but only B's own sign-off on a B built from
+  F15 can show whether those items now pass.
 - B's data transition check (`make check-data-transition-b`) has not run on a B database. On A's placed database
   and on F14's final database its broken case failed all six rules, and on F14's final database with S27's parasitics
   it found 1,417 data pins over 90 ps in the `shift` mode at SS (worst 119.0 ps; A's limit is 120 ps), which B's
   repair must remove. The broken case also fails without its breakage on those databases, because they hold pins over
   90 ps already; only the worst pins, which lie on the weakened nets, show the breakage.
-- The clock tree misses its targets: 417.4 ps of insertion delay and 104.3 ps of skew at SS on F14's sign-off
-  parasitics (S27; F8: 402.3 ps and 97.7 ps), and 119.2 ps of clock transition at SS, 16 of 17,313 clock network
-  pins over 80 ps, the worst at the input of a leaf buffer on one distribution net (`make check-clock-tree`).
+- The clock tree misses its targets: 392.9 ps of insertion delay and 97.6 ps of skew at SS on F15's sign-off
+  parasitics (S29; F14: 417.4 ps and 104.3 ps), and 88.8 ps of clock transition at SS, 2 of 17,284 clock network
+  pins over 80 ps, both SRAM clock pins at the end of their buffer chains (`make check-clock-tree`).
   Three attempts (the tuned tree builder, a distribution built by the flow, and the upper levels alone on M6 and M7)
   estimate 388.9 to 426.6 ps. At the 0.6 ps per um that the trunk takes at SS, no tree from the southwest clock pin
   estimates under about 330 ps (runs/f4_clock_tree_rebuild.rst).
 - No run of `make signoff` has built both revisions from an empty build folder. Run M1 ran it in one call at
   2bb2677 on stages built earlier in the same clone ([runs/r2_release_1_0.rst](runs/r2_release_1_0.rst)), M2 built
-  and signed off revision A of release 1.0 from an empty folder with `make signoff-a`, and F14 was built from an empty
-  folder stage by stage, not by one `make signoff-a`. Both revisions in one run would take about 9 hours.
-- Detailed routing of the whole block peaks at 41.0 to 42.7 GB at 10 threads (runs R5, M2 and F14), against the aim of
-  about 32 GB. About 37 GB of it does not depend on the thread count, fixing glibc's mmap threshold did not change it
-  (run E4), nor did jemalloc in place of glibc's allocator (trial T15: 21.3 GB against 22.5 GB at 20% of iteration 0),
-  and it grows with the share of iteration 0 that is routed, before any violation appears (R5). F14's iteration 0 left
-  33,223 violations, and routing took 6,112 s and ended with no violation at iteration 5.
+  and signed off revision A of release 1.0 from an empty folder with `make signoff-a`, F14 was built from an empty
+  folder stage by stage, and F15 by one `make final` that reran every stage in F14's folder, then signed off by
+  `signoff run` and the checks' own make targets, not by one `make signoff-a`. Both revisions in one run would take
+  about 9 hours.
+- Detailed routing of the whole block peaks at 41.0 to 42.7 GB at 10 threads (runs R5, M2, F14 and F15), against the
+  aim of about 32 GB. About 37 GB of it does not depend on the thread count, fixing glibc's mmap threshold did not
+  change it (run E4), nor did jemalloc in place of glibc's allocator (trial T15: 21.3 GB against 22.5 GB at 20% of
+  iteration 0), and it grows with the share of iteration 0 that is routed, before any violation appears (R5). F15's
+  iteration 0 left 33,685 violations, and routing took 5,072 s, peaked at 42.6 GB and ended with no violation at
+  iteration 7.
 - The drc check ran the deck on 126 of the die's 630 windows, as the sign-off does by default, and does not judge
   17 rules that stock blocks also break.
-- Placement of F14 took 3,153 s and left 1,166 scan enable pins failing behind a chain of 22 buffers from the
-  `scan_en` port, and the repairs after it left that port without a buffer of its own. The ECO now buffers such a
-  port in time for its net to be routed (fc0de2b); its first attempt on F14 left that net unrouted.
+- Placement of F15 took 1,779 s and left WNS -135.2 ps on the scan enable's paths, as P14 and F14 (-142.1 ps), and
+  the repairs after it again left the `scan_en` port without a buffer of its own. The ECO buffers such a port in time
+  for its net to be routed (fc0de2b), and on F15 it did.
 - The repair's Vt swaps lose the wires of the nets that they touch (trial T11). B's setup stage therefore makes its
   swaps on a fresh copy of the database; revision A's ECO and B's timing ECO route those nets again, so their
   results are routed with more nets than the swaps needed.
@@ -277,14 +280,14 @@ runs only outside CI.
   again on the router's grid in a 10 um box centred on it: on B9's first route that dropped 15 of 16 markers and kept
   the one real short (trial T13, [runs/b4_revision_b_rebuild.rst](runs/b4_revision_b_rebuild.rst)). On A's ECO
   database of F8 with a short and a spacing fault planted on M2, it kept both (trial T14, `make
-  check-route-markers`); no other kind of fault was planted, and it has not run on F14.
+  check-route-markers`); no other kind of fault was planted, and it has not run on F14 or F15.
 - The hand-off views carry no derate and only the late clock-to-output, because `write_timing_model` writes no early
   arc, so a receiver's hold check on them is optimistic; doc/integration.rst gives the margins to add, from tables
   that `make integration-tables` writes from the views. The `shift` sessions hold SE of every clock gate low, because
   OpenSTA passes no clock through a gate whose SE is held high, and so they also time the gates' enable checks, which
-  do not exist in shift. F14's views, written with S27's parasitics, pass 113 of 113 rules of
-  `make check-views` after its broken case failed on its listed rules. The figure tables of doc/integration.rst are
-  still those of F8's views, because `make integration-tables` has not run on F14's, which are not signed off.
+  do not exist in shift. F15's views, written with S29's parasitics, pass 113 of 113 rules of
+  `make check-views` after its broken case failed on its listed rules, and the figure tables of doc/integration.rst
+  are written from them.
 - One control mutant survives: bank 1's initialization counter bit 5 inverted, which writes every row in another
   order, reaches the last row in the same cycle and cannot be seen at the pins. The sign-off's proof of it ran out of
   time. Tracker entry 7 of a partition never holds a refetch, because a READ issues only with two free entries, so a
