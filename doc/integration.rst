@@ -8,14 +8,12 @@ runs on ``clk`` at 900 MHz and the register block on ``pclk`` at 200 MHz. What t
 specified in the interface specification. This guide tells you what you need to place, clock, power and time the
 block in the chiplet.
 
-Every figure below names the run that made it. Most come from the signed-off layout of revision A (run F8, the
-fourth routed layout with its timing ECO) with the parasitics of its sign-off run S12, which ended in SIGNOFF PASS.
-The clock figures come from F4 with the parasitics of S8; no clock net has changed since, and the clock tree check
-on F8 with the parasitics of S12 gives the same insertion delay and skew. The tables of figures from the hand-off
-views are generated from the views and their comparison with flat timing (``make integration-tables``).
-Times are in ps and capacitances in fF. Revision A has since been laid out again with the RTL mends of ea26811
-(run F14, sign-off S27), which is not signed off. Only the Power section gives F14's figures. F14's views pass the
-same comparison with flat timing, but the tables below have not been written from them.
+Every figure below names the run that made it. Most come from run F15 with the parasitics of its sign-off run S29,
+which ended in SIGNOFF PASS. F15 is the signed-off layout of revision A, laid out from synthesis to GDS with its
+timing ECO on the RTL of ea26811, and it supersedes revision A of release 1.0 (run F8). Revision B (run B11) is still
+built on release 1.0's revision A, and its figures say so. The tables of figures from the hand-off views are
+generated from the views and their comparison with flat timing (``make integration-tables``). Times are in ps and
+capacitances in fF.
 
 Hand-off views
 --------------
@@ -25,8 +23,8 @@ netlist and GDS of its final stage. ``make handoff-b`` and ``make check-views-b`
 B's constraints read after each mode's own and the parasitics of B's own sign-off. When a folder of sign-off
 parasitics is given (``HANDOFF_SPEF_DIR``, or ``CHECK_SPEF_DIR`` as ``make signoff`` passes it), the parasitics are
 copied from the sign-off extraction. Otherwise the final stage's own extraction is copied. The kit's extraction rules
-hold one RC corner, so the three SPEF files are the same parasitics under three names. The views of F8 carry the
-parasitics of S12.
+hold one RC corner, so the three SPEF files are the same parasitics under three names. The views of F15 carry the
+parasitics of S29.
 
 .. list-table:: Hand-off files
    :header-rows: 1
@@ -63,7 +61,7 @@ clock tree starts at each pin. Balance the mesh stop and the L3 slice to the blo
 below. The arrivals are measured from the pin with no driver, so your own clock driver comes on top. They carry no
 derate.
 
-.. list-table:: Clock arrival at the register and SRAM clock pins in ps (F4 with the parasitics of S8)
+.. list-table:: Clock arrival at the register and SRAM clock pins in ps (F15 with the parasitics of S29)
    :header-rows: 1
 
    * - Clock
@@ -73,52 +71,53 @@ derate.
      - Reference register
    * - ``clk``
      - SS
-     - 264.2
-     - 368.9
-     - 333.6
+     - 258.1
+     - 360.0
+     - 326.7
    * - ``clk``
      - TT
-     - 212.6
-     - 301.5
-     - 264.7
+     - 206.5
+     - 290.3
+     - 259.1
    * - ``clk``
      - FF
-     - 185.4
-     - 267.6
-     - 228.9
+     - 180.4
+     - 254.9
+     - 224.0
    * - ``pclk``
      - SS
-     - 73.5
-     - 82.7
-     - 103.4
+     - 73.2
+     - 82.1
+     - 103.0
    * - ``pclk``
      - TT
-     - 57.4
-     - 64.7
-     - 77.5
+     - 57.1
+     - 64.1
+     - 77.2
    * - ``pclk``
      - FF
-     - 49.2
-     - 55.7
-     - 63.9
+     - 48.8
+     - 55.1
+     - 63.7
 
 The earliest and latest arrivals are those of the Liberty views, ``min_clock_tree_path`` and ``max_clock_tree_path``
-on each clock pin, from the pin with no driver (``make check-views`` on F4, which finds flat timing equal to them).
+on each clock pin, from the pin with no driver (``make check-views`` on F15, which finds flat timing equal to them).
 The reference register is the one that the hand-off ``func`` constraints count their port budgets from
-(``g_cluster[3].u_pipe.release_index[2]$_DFF_P_/CLK`` for ``clk``, ``u_apb.apb_prdata[18]$_SDFF_PN0_/CLK`` for
-``pclk``); the constraints chose it, when they were read on the layout, as the register nearest the mean arrival at
-every corner. Its arrival in the table is the mean of its early and late arrival in flat timing with the
-constraints' BUFx2 driver on the clock pin and no derate, so it can lie above the driverless latest arrival, as for
-``pclk``. With the block's 5% derate and that driver, ``make check-clock-tree`` measured 402.3 ps of insertion delay
-and 97.7 ps of skew at SS (F4 with the parasitics of S8), against targets of 350 ps and 80 ps, which the block does
-not meet.
+(``u_apb.private_hits[1]$_SDFF_PN0_/CLK`` for ``clk``, ``u_apb.apb_prdata[3]$_SDFF_PN0_/CLK`` for ``pclk``); the
+constraints chose it, when they were read on the layout, as the register nearest the mean arrival at every corner.
+Its arrival in the table is the mean of its early and late arrival in flat timing with the constraints' BUFx2 driver
+on the clock pin and no derate, so it can lie above the driverless latest arrival, as for ``pclk``. With the block's
+5% derate and that driver, ``make check-clock-tree`` measured 392.9 ps of insertion delay and 97.6 ps of skew at SS
+(F15 with the parasitics of S29), against targets of 350 ps and 80 ps, which the block does not meet. The same check
+found 2 of the 17,284 pins of the clock network over the 80 ps transition target at SS, the worse at 88.8 ps on the
+clock pin of the SRAM ``g_cluster[0].u_pipe.u_sram_low.u_macro``.
 
 Port budgets and loads
 ----------------------
 
 Each budget is a share of the period of the port's clock, and counts from the clock arrival at the reference
 register. An input with a 444.4 ps budget must therefore settle at the pin no later than 444.4 ps after the clock edge
-reaches the reference register, which at SS is 333.6 + 444.4 = 778.0 ps after the edge at the ``clk`` pin (F4). The
+reaches the reference register, which at SS is 326.7 + 444.4 = 771.1 ps after the edge at the ``clk`` pin (F15). The
 minimum input and output delays are 0 ps against the same register, so an input must hold until the clock edge has
 reached it, and an output may change as soon as the edge has reached it.
 
@@ -159,37 +158,37 @@ reached it, and an output may change as soon as the edge has reached it.
 Every input is driven by a ``BUFx2_ASAP7_75t_R`` in the block's constraints. In the ``shift`` mode both clocks run at
 10 ns, every budget is 4000 ps (40%), and the outputs are loaded with 4 fF, the home link with 8 fF.
 
-The table below gives the largest input capacitance of each group in any of the three views of F8 (parasitics of
-S12).
+The table below gives the largest input capacitance of each group in any of the three views of F15 (parasitics of
+S29).
 
 .. generated: input_capacitance
 
-.. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F8 with the parasitics of S12' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
+.. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F15 with the parasitics of S29' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
 
-.. list-table:: Largest input capacitance by group over the SS, TT and FF views (F8 with the parasitics of S12)
+.. list-table:: Largest input capacitance by group over the SS, TT and FF views (F15 with the parasitics of S29)
    :header-rows: 1
 
    * - Group
      - Capacitance
      - Pin
    * - ``clk``, ``pclk``
-     - 3.0, 6.5
+     - 3.0, 6.4
      -
    * - ``cluN_*``
-     - 11.4
-     - ``clu0_snp_ready``
+     - 3.9
+     - ``clu3_req_data[23]``
    * - ``hn_*``
-     - 4.3
-     - ``hn_rx_data[0]``
+     - 5.1
+     - ``hn_rx_data[85]``
    * - ``apb_*``
-     - 2.0
+     - 1.8
      - ``apb_penable``
    * - ``rst_n``, ``presetn``
-     - 2.2
-     - ``rst_n``
+     - 0.8
+     - ``presetn``
    * - ``scan_en``, ``test_mode``, ``scan_in``
-     - 3.5
-     - ``scan_in[12]``
+     - 2.6
+     - ``scan_in[8]``
 
 .. end generated: input_capacitance
 
@@ -200,14 +199,14 @@ Timing with the views
 
 Each Liberty view holds, for its corner, the setup and hold of every input that reaches a register, the late
 clock-to-output delay of every output as a table over its load, and the clock tree arrival of each clock pin. There
-is no path from an input straight to an output. The table below counts the arcs of the views of F8 (parasitics of
-S12) at each corner. The outputs that the block drives constant (reserved snoop and flit bits) have no arc.
+is no path from an input straight to an output. The table below counts the arcs of the views of F15 (parasitics of
+S29) at each corner. The outputs that the block drives constant (reserved snoop and flit bits) have no arc.
 
 .. generated: view_arcs
 
-.. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F8 with the parasitics of S12' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
+.. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F15 with the parasitics of S29' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
 
-.. list-table:: Arcs in each view (F8 with the parasitics of S12)
+.. list-table:: Arcs in each view (F15 with the parasitics of S29)
    :header-rows: 1
 
    * - Arc
@@ -240,14 +239,14 @@ S12) at each corner. The outputs that the block drives constant (reserved snoop 
 Five things need care at the top:
 
 - Derate and uncertainty. The views are written without them. With the block's 5% derate, flat timing of the block
-  needs more than the views give, by up to the margins in the table below (``make check-views`` on F8 with the
-  parasitics of S12). Add that margin to the block's arcs, or time the block flat from its netlist and SPEF.
+  needs more than the views give, by up to the margins in the table below (``make check-views`` on F15 with the
+  parasitics of S29). Add that margin to the block's arcs, or time the block flat from its netlist and SPEF.
 
   .. generated: derate_margin
 
-  .. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F8 with the parasitics of S12' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
+  .. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F15 with the parasitics of S29' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
 
-  .. list-table:: Margin that the block's derate adds to the views (F8 with the parasitics of S12)
+  .. list-table:: Margin that the block's derate adds to the views (F15 with the parasitics of S29)
      :header-rows: 1
 
      * - Arc
@@ -255,17 +254,17 @@ Five things need care at the top:
        - TT
        - FF
      * - Input setup
-       - 36.0 (``hn_rx_data[42]``)
-       - 26.9 (``hn_rx_data[42]``)
-       - 21.9 (``hn_rx_data[42]``)
+       - 38.0 (``scan_en``)
+       - 26.0 (``hn_rx_data[84]``)
+       - 21.5 (``scan_en``)
      * - Input hold
-       - 27.1 (``scan_in[0]``)
-       - 21.2 (``scan_in[3]``)
-       - 17.8 (``scan_in[3]``)
+       - 25.8 (``scan_in[12]``)
+       - 20.1 (``scan_in[12]``)
+       - 17.1 (``scan_in[12]``)
      * - Clock-to-output
-       - 39.2 (``clu0_req_ready``)
-       - 30.6 (``clu0_srsp_ready``)
-       - 26.3 (``clu0_srsp_ready``)
+       - 36.2 (``clu0_snp_data[13]``)
+       - 28.7 (``clu0_snp_data[13]``)
+       - 24.7 (``clu0_snp_data[13]``)
 
   .. end generated: derate_margin
 
@@ -276,15 +275,15 @@ Five things need care at the top:
 - The reset bounds. The constraints bound ``rst_n`` to 1111 ps and ``presetn`` to 5000 ps with
   ``set_max_delay -ignore_clock_latency`` and no hold check, because each enters only through its own synchronizer.
   The views turn these into setup arcs that count the clock latency, which means nothing for an asynchronous input.
-  The table below gives those arcs of the views of F8 (parasitics of S12) and, for comparison, the figure that flat
+  The table below gives those arcs of the views of F15 (parasitics of S29) and, for comparison, the figure that flat
   timing finds for the same inputs under the block's ``set_max_delay``, which leaves the latency out. Bound both
   resets at the top in the same way as the block does.
 
   .. generated: reset_arcs
 
-  .. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F8 with the parasitics of S12' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
+  .. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F15 with the parasitics of S29' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
 
-  .. list-table:: Reset arcs (F8 with the parasitics of S12)
+  .. list-table:: Reset arcs (F15 with the parasitics of S29)
      :header-rows: 1
 
      * - Arc
@@ -292,20 +291,20 @@ Five things need care at the top:
        - TT
        - FF
      * - ``rst_n`` to ``clk``, setup arc of the view
-       - -288.5
-       - -238.6
-       - -212.6
+       - -267.9
+       - -219.5
+       - -193.5
      * - ``rst_n`` to ``clk``, flat under set_max_delay
-       - 44.5
-       - 31.4
-       - 25.3
+       - 45.1
+       - 31.0
+       - 24.8
      * - ``presetn`` to ``pclk``, setup arc of the view
-       - -32.4
-       - -27.3
-       - -27.5
+       - -31.8
+       - -26.6
+       - -27.0
      * - ``presetn`` to ``pclk``, flat under set_max_delay
-       - 47.3
-       - 35.3
+       - 47.2
+       - 35.4
        - 26.5
 
   .. end generated: reset_arcs
@@ -354,14 +353,14 @@ tolerance, but these loads also move register paths inside the block, which sign
 scan output at 4 fF or less, or time the block flat. The flow now drives each scan output from a buffer of its own,
 which separates these loads from the logic. On F3, which has those buffers, every output agrees with flat timing.
 
-The table below gives the earliest clock-to-output of each group in flat timing of F8 with the parasitics of S12,
+The table below gives the earliest clock-to-output of each group in flat timing of F15 with the parasitics of S29,
 and by how much the late delay of the view exceeds it.
 
 .. generated: early_outputs
 
-.. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F8 with the parasitics of S12' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
+.. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F15 with the parasitics of S29' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
 
-.. list-table:: Earliest clock-to-output by group, from the clock pin (F8 with the parasitics of S12)
+.. list-table:: Earliest clock-to-output by group, from the clock pin (F15 with the parasitics of S29)
    :header-rows: 1
 
    * - Outputs
@@ -370,30 +369,30 @@ and by how much the late delay of the view exceeds it.
      - FF
      - View later by up to, at SS
    * - ``cluN_*``
-     - 400.5
-     - 308.8
-     - 259.1
-     - 336.3 (``clu0_req_ready``)
+     - 409.1
+     - 316.4
+     - 266.1
+     - 245.7 (``clu3_snp_data[37]``)
    * - ``hn_*``
-     - 431.0
-     - 334.5
-     - 282.6
-     - 21.6 (``hn_rx_credit``)
+     - 430.3
+     - 332.0
+     - 279.1
+     - 20.5 (``hn_rx_credit``)
    * - ``apb_*``
-     - 179.7
-     - 132.3
-     - 105.9
-     - 70.1 (``apb_pslverr``)
+     - 178.9
+     - 131.9
+     - 105.6
+     - 104.3 (``apb_pslverr``)
    * - ``scan_out[14:0]``
-     - 396.7
-     - 308.0
-     - 258.6
-     - 19.5 (``scan_out[14]``)
+     - 386.5
+     - 298.9
+     - 250.2
+     - 20.5 (``scan_out[1]``)
    * - ``scan_out[15]``
-     - 185.1
-     - 136.3
-     - 108.3
-     - 7.2
+     - 196.6
+     - 143.7
+     - 113.4
+     - 8.4
 
 .. end generated: early_outputs
 
@@ -425,13 +424,13 @@ whose ``shift`` SS view has the scan input setup 20 ps later and no arcs for ``s
 rule that ``tests/cases/broken_views.expect`` lists must fail, among them ``sdc_shift``, ``setup_hn_SS``,
 ``hold_test_SS``, ``output_clu1_SS`` and the ``shift`` rules on scan port arcs and register clocks.
 
-On the views of F8, written with the parasitics of S12, the check finds the differences in the table below.
+On the views of F15, written with the parasitics of S29, the check finds the differences in the table below.
 
 .. generated: view_differences
 
-.. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F8 with the parasitics of S12' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
+.. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F15 with the parasitics of S29' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
 
-.. list-table:: Largest difference between view and flat timing (F8 with the parasitics of S12)
+.. list-table:: Largest difference between view and flat timing (F15 with the parasitics of S29)
    :header-rows: 1
 
    * - Arc
@@ -447,9 +446,9 @@ On the views of F8, written with the parasitics of S12, the check finds the diff
      - 0.0
      - 0.0
    * - Clock-to-output
-     - -3.5 of 471.7 (``hn_tx_data[123]``)
-     - -4.0 of 365.1 (``hn_tx_data[123]``)
-     - -4.8 of 308.4 (``hn_tx_data[123]``)
+     - -5.3 of 477.5 (``hn_tx_data[64]``)
+     - -6.3 of 367.2 (``hn_tx_data[64]``)
+     - -7.1 of 308.3 (``hn_tx_data[64]``)
    * - Clock tree arrival
      - 0.0
      - 0.0
@@ -534,16 +533,11 @@ seven M9 pins.
      - ``VDD``
      - ``VSS``
      - Margin to 3%
-   * - Revision A, run F14 (sign-off S27, not signed off)
-     - 106.3 mW
-     - 2.29% (16.1 mV)
+   * - Revision A, run F15 (sign-off S29, signed off)
+     - 106.2 mW
+     - 2.30% (16.1 mV)
      - 2.00% (14.0 mV)
-     - 0.71 points
-   * - Revision A of release 1.0, run F8 (sign-off S20, signed off)
-     - 106.0 mW
-     - 2.29% (16 mV)
-     - 1.99%
-     - 0.71 points
+     - 0.70 points
    * - Revision B, run B11 (sign-off S21, on revision A of release 1.0)
      - 106.0 mW
      - 2.29%
@@ -561,13 +555,13 @@ and ``test_mode`` low in functional operation. To shift, hold both high, which a
 clock, and run both clocks. The block's ``shift`` constraints time this at 10 ns. The scan pins are on the south edge
 in its west half.
 
-The table below lists the chains of the F8 netlist and the cell that drives each scan output.
+The table below lists the chains of the F15 netlist and the cell that drives each scan output.
 
 .. generated: scan_chains
 
-.. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F8 with the parasitics of S12' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
+.. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F15 with the parasitics of S29' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
 
-.. list-table:: Scan chains (F8 with the parasitics of S12)
+.. list-table:: Scan chains (F15 with the parasitics of S29)
    :header-rows: 1
 
    * - Chains
@@ -575,10 +569,25 @@ The table below lists the chains of the F8 netlist and the cell that drives each
      - Flip-flops each
      - Output
      - Driven by
-   * - 0 to 14
+   * - 0 to 6
      - ``clk``
-     - 977
+     - 979
      - Inverted
+     - ``BUFx4_ASAP7_75t_L``
+   * - 7
+     - ``clk``
+     - 980
+     - True
+     - ``BUFx4_ASAP7_75t_L``
+   * - 8 to 13
+     - ``clk``
+     - 979
+     - Inverted
+     - ``BUFx4_ASAP7_75t_L``
+   * - 14
+     - ``clk``
+     - 980
+     - True
      - ``BUFx4_ASAP7_75t_L``
    * - 15
      - ``pclk``
@@ -589,9 +598,9 @@ The table below lists the chains of the F8 netlist and the cell that drives each
 .. end generated: scan_chains
 
 A chain inverts at every stage because the scan flip-flops have only an inverted output, so a chain of odd length
-shifts out the inverse of what it shifted in. ``make check-scan`` shifted a pattern through all 16 chains of the F8
-netlist. In F1 no scan output had a buffer of its own, and three of them missed the 120 ps transition limit. The flow
-now gives every scan output a buffer of its own, as the table shows for F8.
+shifts out the inverse of what it shifted in. ``make check-scan`` shifted a pattern through all 16 chains of the F15
+netlist, 14,749 scan flip-flops in all. In F1 no scan output had a buffer of its own, and three of them missed the
+120 ps transition limit. The flow now gives every scan output a buffer of its own, as the table shows for F15.
 
 SRAM timing
 -----------
@@ -601,7 +610,7 @@ late at every corner, and the plan budgets their 218 ps clock-to-output and 50 p
 figures therefore rest on the typical view: every setup and hold result of the block on paths into or out of an SRAM,
 the load of the 16 SRAM clock pins in the clock tree arrivals above, and the SRAM power behind the IR drop figure. The
 hand-off views carry no derate, so an SRAM's typical delay would enter an SS or FF view unchanged. No port path that
-``make check-views`` timed on F8 passes through an SRAM (see the table of differences above), so the views themselves
+``make check-views`` timed on F15 passes through an SRAM (see the table of differences above), so the views themselves
 do not rest on the typical SRAM timing.
 
 Revisions A and B
@@ -633,10 +642,12 @@ clock tree with its wires, and adds at most 3% of instances.
      - As above
      - Same
 
-The pins and the clock tree do not change, so the abstract and the clock arrivals should stay as they are, and the
-views of revision B will show whether they do. The timing views of revision B are written again (``make
-handoff-b``), because hold buffers on input paths raise the input hold and setup arcs, and resizing for the 90 ps
-limit changes the clock-to-output tables; ``make check-views-b`` compares them with flat timing of B's database.
+B11 is built on revision A of release 1.0 (run F8) and has not been built again on F15, so its clock arrivals below
+differ from those in the table under Clocks. The pins and the clock tree do not change from the layout that B is
+built on, so the abstract and the clock arrivals should stay as they are, and the views of revision B will show
+whether they do. The timing views of revision B are written again (``make handoff-b``), because hold buffers on
+input paths raise the input hold and setup arcs, and resizing for the 90 ps limit changes the clock-to-output
+tables; ``make check-views-b`` compares them with flat timing of B's database.
 The constraints of B's views are each mode's own with B's limits read after them, written out resolved as for A.
 The views of revision B's layout B11 were built at 53e31f1 with the parasitics of B's sign-off (run S19):
 ``make handoff-b`` and ``make check-views-b``, which run ``make handoff`` and ``make check-views`` with
@@ -663,14 +674,16 @@ check passed every rule at every corner after its broken case failed on the same
 build folder of F5 with the parasitics of S9, with the timing models of the ``shift`` mode added, and on F8 in its
 build folder with the parasitics of S12: both times the check passed all 113 of its rules (the ``func`` rules, the
 ``shift`` rules on the scan ports, and a rule at each corner and mode that every register clock pin gets a clock)
-after its broken case failed on the eight rules that it lists. The tables of this guide that come from the views were
-written from F8's folder by ``make integration-tables``. Run M1 wrote A's views again with the parasitics of its
-sign-off run S20, and they passed all 113 rules. ``make integration-tables`` on those views wrote the same tables,
-whose only difference was the path of the database named in each table's comment. The generator writes each table into
-this guide between a pair of comments (``.. generated: NAME`` and ``.. end generated: NAME``), replaces what lies
-between them and leaves every other line as it was, so edit the text around a generated table and not the table
-itself. The tables are not kept in separate files because some web renderers of reStructuredText disable ``include``.
-Before writing, the generator stopped as it must, leaving the guide as it was, on a copy whose SS view ends inside a
-pin group and on copies of the guide with a marker missing, duplicated and out of order. A second run left the guide
-unchanged, and docutils 0.19 renders it without a warning. The clock arrival table and the F2 table of
-``apb_prdata[22]`` are not generated.
+after its broken case failed on the eight rules that it lists. Run M1 wrote the views of F8 again with the parasitics
+of its sign-off run S20, and they passed all 113 rules.
+
+On F15, ``make handoff`` and ``make check-views`` ran in its build folder with the parasitics of S29. The check passed
+all 113 rules after its broken case failed on the eight rules that it lists and on two more ``shift`` rules of
+``scan_out[2]``. The tables of this guide that come from the views were written from F15's folder by
+``make integration-tables``. The generator writes each table into this guide between a pair of comments
+(``.. generated: NAME`` and ``.. end generated: NAME``), replaces what lies between them and leaves every other line
+as it was, so edit the text around a generated table and not the table itself. The tables are not kept in separate
+files because some web renderers of reStructuredText disable ``include``. Before writing, the generator stopped as it
+must, leaving the guide as it was, on a copy whose SS view ends inside a pin group and on copies of the guide with a
+marker missing, duplicated and out of order. A second run left the guide unchanged, and docutils 0.19 renders it
+without a warning. The clock arrival table and the F2 table of ``apb_prdata[22]`` are not generated.
