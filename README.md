@@ -227,7 +227,7 @@ they lie under `$FLOW_HOME`.
 | `make model` | Both Murphi models and their fault runs (outside CI) |
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a clean clone. Everything is
-rebuilt from the committed files. CI took 9 minutes (533 s) from a fresh clone of 74a3f1e with an empty home folder.
+rebuilt from the committed files. CI took 9 minutes (568 s) from a fresh clone of 1ea653c with an empty home folder.
 Do not run a `check-*` target while flow stages are being rebuilt, because make then starts the changed stages again
 beside them. Its placement is not timing-driven and skips repair, so the full flow's placement (41 minutes in run P11)
 runs only outside CI.
@@ -245,10 +245,10 @@ runs only outside CI.
   network pin sees 88.8 ps at SS with S29's parasitics, under B's 90 ps, but only B's own sign-off on a B built from
   F15 can show whether those items now pass.
 - B's data transition check (`make check-data-transition-b`) has not run on a B database. On A's placed database
-  and on F14's final database its broken case failed all six rules, and on F14's final database with S27's parasitics
-  it found 1,417 data pins over 90 ps in the `shift` mode at SS (worst 119.0 ps; A's limit is 120 ps), which B's
-  repair must remove. The broken case also fails without its breakage on those databases, because they hold pins over
-  90 ps already; only the worst pins, which lie on the weakened nets, show the breakage.
+  and on F14's final database its broken case failed all six rules. On F15's final database with S29's parasitics
+  the check itself found 1,357 data pins over 90 ps in the `shift` mode at SS (worst 113.8 ps; A's limit is 120 ps),
+  which B's repair must remove. The broken case also fails without its breakage on such databases, because they hold
+  pins over 90 ps already; only the worst pins, which lie on the weakened nets, show the breakage.
 - The clock tree misses its targets: 392.9 ps of insertion delay and 97.6 ps of skew at SS on F15's sign-off
   parasitics (S29; F14: 417.4 ps and 104.3 ps), and 88.8 ps of clock transition at SS, 2 of 17,284 clock network
   pins over 80 ps, both SRAM clock pins at the end of their buffer chains (`make check-clock-tree`).
