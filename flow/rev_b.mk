@@ -17,13 +17,10 @@ rev_b_place_INPUTS := $(REV_B_START) flow/rev_b.tcl flow/eco.tcl flow/extract.tc
 rev_b_route_INPUTS := $(REV_B_BUILD)/eco_placed.odb flow/eco_route.tcl flow/eco.tcl $(BACKEND_TCL)
 rev_b_timing_INPUTS := $(REV_B_BUILD)/eco.odb flow/rev_b_route.tcl flow/report.tcl $(BACKEND_TCL) $(FUNC_SDC) $(REV_B_SDC)
 # The ECO of revision A's flow on B's routed database, in a folder of its own
+# for each round
 REV_B_ECO := $(REV_B_BUILD)/timing_eco
-rev_b_eco_place_INPUTS := $(REV_B_BUILD)/routed.odb flow/eco.tcl flow/extract.tcl flow/report.tcl $(BACKEND_TCL) \
-  $(FUNC_SDC) $(REV_B_SDC)
-rev_b_eco_route_INPUTS := $(REV_B_ECO)/eco_placed.odb flow/eco_route.tcl flow/eco.tcl $(BACKEND_TCL)
-rev_b_swap_INPUTS := $(REV_B_ECO)/eco.odb flow/rev_b_swap.tcl flow/eco.tcl flow/extract.tcl flow/report.tcl $(BACKEND_TCL) \
-  $(FUNC_SDC) $(REV_B_SDC)
-rev_b_final_INPUTS := $(REV_B_ECO)/swapped.odb flow/finish.tcl flow/stream.sh flow/clock_rules.tcl flow/report.tcl \
+REV_B_ECO_2 := $(REV_B_BUILD)/timing_eco_2
+rev_b_final_INPUTS := $(REV_B_ECO_2)/swapped.odb flow/finish.tcl flow/stream.sh flow/clock_rules.tcl flow/report.tcl \
   $(BACKEND_TCL) $(FUNC_SDC)
 
 # Run a stage of revision B in its own build folder and keep its log
@@ -47,10 +44,7 @@ $(REV_B_BUILD)/%.inputs: FORCE
 $(REV_B_BUILD)/rev_b_place.inputs: $(REV_B_START)
 $(REV_B_BUILD)/rev_b_route.inputs: $(REV_B_BUILD)/eco_placed.odb
 $(REV_B_BUILD)/rev_b_timing.inputs: $(REV_B_BUILD)/eco.odb
-$(REV_B_BUILD)/rev_b_eco_place.inputs: $(REV_B_BUILD)/routed.odb
-$(REV_B_BUILD)/rev_b_eco_route.inputs: $(REV_B_ECO)/eco_placed.odb
-$(REV_B_BUILD)/rev_b_swap.inputs: $(REV_B_ECO)/eco.odb
-$(REV_B_BUILD)/rev_b_final.inputs: $(REV_B_ECO)/swapped.odb
+$(REV_B_BUILD)/rev_b_final.inputs: $(REV_B_ECO_2)/swapped.odb
 
 rev-b: $(REV_B_BUILD)/final.gds
 
@@ -60,12 +54,15 @@ $(REV_B_BUILD)/eco_placed.odb: $(REV_B_BUILD)/rev_b_place.inputs
 	  $(if $(REV_B_SPEF_DIR),REV_B_SPEF_DIR=$(REV_B_SPEF_DIR)) $(OPENROAD) -no_init -exit flow/rev_b.tcl)
 	@mv $(REV_B_BUILD)/eco_placed.odb.tmp $@
 
-# Route the changed nets in detail with every other wire held, in four regions
-# at 4 threads: in one region the router passed 29 GB within its first
-# iteration (run B5)
+# Route the changed nets in detail with every other wire held, in four regions:
+# in one region the router passed 29 GB within its first iteration (run B5).
+# At 4 threads a region peaked at 25.8 GB (run B11); 8 threads use more of the
+# machine's 15 cores, and the count is fixed because the router's result
+# follows it
+REV_B_ROUTE_THREADS := 8
 $(REV_B_BUILD)/eco.odb: $(REV_B_BUILD)/rev_b_route.inputs
-	$(call rev_b_stage,rev_b_route,env ECO_START_DB=$(REV_B_START) ECO_ROUTE_REGIONS=4 FLOW_THREADS=4 \
-	  ECO_ROUTE_PORT_ACCESS_COPIES=drop \
+	$(call rev_b_stage,rev_b_route,env ECO_START_DB=$(REV_B_START) ECO_ROUTE_REGIONS=4 \
+	  FLOW_THREADS=$(REV_B_ROUTE_THREADS) ECO_ROUTE_PORT_ACCESS_COPIES=drop \
 	  $(OPENROAD) -no_init -exit flow/eco_route.tcl)
 	@mv $(REV_B_BUILD)/eco.odb.tmp $@
 
@@ -74,35 +71,59 @@ $(REV_B_BUILD)/routed.odb: $(REV_B_BUILD)/rev_b_timing.inputs
 	$(call rev_b_stage,rev_b_timing,$(OPENROAD) -no_init -exit flow/rev_b_route.tcl)
 	@mv $(REV_B_BUILD)/routed.odb.tmp $@
 
-# Repair what B's routed wires still miss at B's limits, by the ECO of revision
-# A's flow with the clock tree and the registers that it clocks frozen, and
-# route the nets that it changed with every other wire held, in regions as B's
-# first route: on revision A's routed database at B's limits the ECO changed
-# 870 nets and stripped 2,607 more that cross its cells (trial T6)
-$(REV_B_ECO)/eco_placed.odb: $(REV_B_BUILD)/rev_b_eco_place.inputs
-	@mkdir -p $(REV_B_ECO)
-	@cp --remove-destination $(REV_B_BUILD)/routed.odb $(REV_B_ECO)/routed.odb
-	$(call rev_b_stage,rev_b_eco_place,env FLOW_BUILD_DIR=$(REV_B_ECO) ECO_SDC_EXTRA=$(REV_B_SDC) ECO_FROZEN_CLOCK=1 \
-	  $(OPENROAD) -no_init -exit flow/eco.tcl)
-	@mv $(REV_B_ECO)/eco_placed.odb.tmp $@
+# One round of revision A's ECO on B's routed database, at B's limits, with
+# the clock tree and the registers that it clocks frozen: repair, then the
+# route of the nets that it changed with every other wire held, in regions as
+# B's first route, then Vt swaps in place on the extraction of the routed
+# wires. On revision A's routed database at B's limits the ECO changed 870 nets
+# and stripped 2,607 more that cross its cells (trial T6). The swaps keep every
+# wire: the ECO times the nets that it adds without parasitics, and its routed
+# result missed setup by 16.0 ps on run B9. Arguments: the round's folder, the
+# routed database that it starts from, the suffix of its stage names, and a
+# script to run on the ECO's database before its route, if any.
+define rev_b_eco_round
+rev_b_eco_place$(3)_INPUTS := $(2) $(4) flow/eco.tcl flow/extract.tcl flow/report.tcl $$(BACKEND_TCL) \
+  $$(FUNC_SDC) $$(REV_B_SDC)
+rev_b_eco_route$(3)_INPUTS := $(1)/eco_placed.odb flow/eco_route.tcl flow/eco.tcl $$(BACKEND_TCL)
+rev_b_swap$(3)_INPUTS := $(1)/eco.odb flow/rev_b_swap.tcl flow/eco.tcl flow/extract.tcl flow/report.tcl \
+  $$(BACKEND_TCL) $$(FUNC_SDC) $$(REV_B_SDC)
+$$(REV_B_BUILD)/rev_b_eco_place$(3).inputs: $(2)
+$$(REV_B_BUILD)/rev_b_eco_route$(3).inputs: $(1)/eco_placed.odb
+$$(REV_B_BUILD)/rev_b_swap$(3).inputs: $(1)/eco.odb
 
-$(REV_B_ECO)/eco.odb: $(REV_B_BUILD)/rev_b_eco_route.inputs
-	$(call rev_b_stage,rev_b_eco_route,env FLOW_BUILD_DIR=$(REV_B_ECO) ECO_START_DB=$(REV_B_START) ECO_ROUTE_REGIONS=4 \
-	  FLOW_THREADS=4 ECO_ROUTE_PORT_ACCESS_COPIES=drop \
-	  $(OPENROAD) -no_init -exit flow/eco_route.tcl)
-	@mv $(REV_B_ECO)/eco.odb.tmp $@
+$(1)/eco_placed.odb: $$(REV_B_BUILD)/rev_b_eco_place$(3).inputs
+	@mkdir -p $(1)
+	@cp --remove-destination $(2) $(1)/routed.odb
+	$$(call rev_b_stage,rev_b_eco_place$(3),env FLOW_BUILD_DIR=$(1) ECO_SDC_EXTRA=$$(REV_B_SDC) ECO_FROZEN_CLOCK=1 \
+	  $$(OPENROAD) -no_init -exit flow/eco.tcl)
+	$$(if $(4),$$(call rev_b_stage,rev_b_ports$(3),env FLOW_BUILD_DIR=$(1) ECO_SDC_EXTRA=$$(REV_B_SDC) FLOW_THREADS=4 \
+	  $$(OPENROAD) -no_init -exit $(4)))
+	$(if $(4),@mv $(1)/ports_placed.odb.tmp $(1)/eco_placed.odb.tmp,@true)
+	@mv $(1)/eco_placed.odb.tmp $$@
 
-# Repair the setup that B's routed and extracted wires still miss by Vt swaps
-# in place, which keep every wire: the timing ECO times the nets that it adds
-# without parasitics, and its routed result missed setup by 16.0 ps on run B9
-$(REV_B_ECO)/swapped.odb: $(REV_B_BUILD)/rev_b_swap.inputs
-	$(call rev_b_stage,rev_b_swap,env FLOW_BUILD_DIR=$(REV_B_ECO) ECO_SDC_EXTRA=$(REV_B_SDC) FLOW_THREADS=4 \
-	  $(OPENROAD) -no_init -exit flow/rev_b_swap.tcl)
-	@mv $(REV_B_ECO)/swapped.odb.tmp $@
+$(1)/eco.odb: $$(REV_B_BUILD)/rev_b_eco_route$(3).inputs
+	$$(call rev_b_stage,rev_b_eco_route$(3),env FLOW_BUILD_DIR=$(1) ECO_START_DB=$$(REV_B_START) ECO_ROUTE_REGIONS=4 \
+	  FLOW_THREADS=$$(REV_B_ROUTE_THREADS) ECO_ROUTE_PORT_ACCESS_COPIES=drop \
+	  $$(OPENROAD) -no_init -exit flow/eco_route.tcl)
+	@mv $(1)/eco.odb.tmp $$@
+
+$(1)/swapped.odb: $$(REV_B_BUILD)/rev_b_swap$(3).inputs
+	$$(call rev_b_stage,rev_b_swap$(3),env FLOW_BUILD_DIR=$(1) ECO_SDC_EXTRA=$$(REV_B_SDC) FLOW_THREADS=4 \
+	  $$(OPENROAD) -no_init -exit flow/rev_b_swap.tcl)
+	@mv $(1)/swapped.odb.tmp $$@
+endef
+
+# The first round repairs what B's routed wires miss. Its own route lengthens
+# some of the nets that it changes or strips, and on F15 its result missed
+# setup by 2.0 ps and left 20 pins over 90 ps that the swaps could not mend, so
+# a second round repairs on the first round's routed and extracted wires, and
+# splits the wires of the output ports that its repair leaves over the limit
+$(eval $(call rev_b_eco_round,$(REV_B_ECO),$(REV_B_BUILD)/routed.odb,,))
+$(eval $(call rev_b_eco_round,$(REV_B_ECO_2),$(REV_B_ECO)/swapped.odb,_2,flow/rev_b_ports.tcl))
 
 # Fill, final database, netlist and GDS
 $(REV_B_BUILD)/final.gds: $(REV_B_BUILD)/rev_b_final.inputs
-	$(call rev_b_stage,rev_b_finish,env FINISH_FROM=timing_eco/swapped $(OPENROAD) -no_init -exit flow/finish.tcl)
+	$(call rev_b_stage,rev_b_finish,env FINISH_FROM=timing_eco_2/swapped $(OPENROAD) -no_init -exit flow/finish.tcl)
 	@mv $(REV_B_BUILD)/final.odb.tmp $(REV_B_BUILD)/final.odb
 	$(call rev_b_stage,rev_b_stream,flow/stream.sh)
 	@mv $(REV_B_BUILD)/final.tmp.gds $@

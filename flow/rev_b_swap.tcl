@@ -1,5 +1,5 @@
-# Revision B's last setup repair on its routed and extracted wires, by Vt
-# swaps in place only. B's timing ECO times the nets that it adds without
+# Revision B's last setup and transition repair on its routed and extracted
+# wires, by Vt swaps in place only. B's timing ECO times the nets that it adds without
 # parasitics, and on run B9 its routed result missed setup by 16.0 ps on 6
 # endpoints that its own estimate had met. A cell swapped to its twin in
 # another Vt keeps its layout, so every wire stays and nothing is routed.
@@ -52,23 +52,73 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin $swap_setup_margin -repair_tns 100 -sequence vt_swap -skip_last_gasp \
-  -skip_buffer_removal
-slow_hold_paths $swap_hold_margin $swap_setup_margin
+
+# Swap the driver of each net that the routed wires leave over the transition
+# limit to its SLVT twin in place. The timing ECO's repair_design passes over a
+# net whose driver holds a constant, such as a buffer behind a tie cell, and
+# times the nets that it adds without parasitics: on B's routed database of
+# F15 it left 51 pins over 90 ps, 42 of them behind five tie-driven buffers.
+# Clock tree cells, which keep_clock_tree marks, and clocked cells keep their
+# masters.
+report_check_types -max_slew -violators > $reports/swap_slew_start.txt
+set slew_drivers [dict create]
+set report [open $reports/swap_slew_start.txt]
+foreach line [split [read $report] "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  if {[string first / $name] < 0} {
+    # get_nets takes no port (STA-0100): find the port's net in the database
+    set net [get_nets [[[$block findBTerm $name] getNet] getName]]
+  } else {
+    set net [get_nets -of_objects [get_pins $name]]
+  }
+  # An output port's own pin also reads as an output: take cell pins only
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string first / [get_full_name $driver]] < 0} continue
+    dict set slew_drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+close $report
+set slew_swapped {}
+foreach name [dict keys $slew_drivers] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "swap: no cell $name in the database" }
+  set master [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master] || $master in $macro_masters} continue
+  set twin [vt_twin $inst SL]
+  if {$twin eq ""} continue
+  replace_cell $name $twin
+  lappend slew_swapped $name
+}
+step "swap: drivers of [dict size $slew_drivers] nets over the transition limit, [llength $slew_swapped] swapped to SLVT:\
+  [join $slew_swapped {, }]"
 
 # Undo any change other than a swap in place to a twin whose pin access class
-# has stored access, so that no wire has to change
+# has stored access, so that no wire has to change, and repair again with the
+# undone cells held, so that the repair turns to other cells on their paths: on
+# the second round of B on F15 the worst path's one swap, of an OR3 whose SLVT
+# twin has no stored access in its place, was undone and left 1.8 ps of setup
 set undone {}
-foreach inst [changed_cells] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} { error "swap: the repair added $name" }
-  if {![vt_swapped $inst]} {
-    lassign [dict get $cells_before $name] master x y orient
-    replace_cell $name $master
-    $inst setLocation $x $y
-    $inst setOrient $orient
-    lappend undone $name
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  repair_timing -setup -setup_margin $swap_setup_margin -repair_tns 100 -sequence vt_swap -skip_last_gasp \
+    -skip_buffer_removal
+  slow_hold_paths $swap_hold_margin $swap_setup_margin
+  set undone_now {}
+  foreach inst [changed_cells] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} { error "swap: the repair added $name" }
+    if {![vt_swapped $inst]} {
+      lassign [dict get $cells_before $name] master x y orient
+      replace_cell $name $master
+      $inst setLocation $x $y
+      $inst setOrient $orient
+      $inst setDoNotTouch 1
+      lappend undone_now $name
+    }
   }
+  if {![llength $undone_now]} break
+  lappend undone {*}$undone_now
+  step "swap: repair $attempt made [llength $undone_now] changes other than a swap in place, undone and held:\
+    [join $undone_now {, }]"
 }
 set swapped [changed_cells]
 foreach inst $swapped {
