@@ -10,8 +10,8 @@ block in the chiplet.
 
 Every figure below names the run that made it. Most come from run F15 with the parasitics of its sign-off run S29,
 which ended in SIGNOFF PASS. F15 is the signed-off layout of revision A, laid out from synthesis to GDS with its
-timing ECO on the RTL of ea26811, and it supersedes revision A of release 1.0 (run F8). Revision B (run B11) is still
-built on release 1.0's revision A, and its figures say so. The tables of figures from the hand-off views are
+timing ECO on the RTL of ea26811, and it supersedes revision A of release 1.0 (run F8). Revision B is run B12, built on
+F15 and signed off by run S32, and its figures say so. The tables of figures from the hand-off views are
 generated from the views and their comparison with flat timing (``make integration-tables``). Times are in ps and
 capacitances in fF.
 
@@ -538,11 +538,11 @@ seven M9 pins.
      - 2.30% (16.1 mV)
      - 2.00% (14.0 mV)
      - 0.70 points
-   * - Revision B, run B11 (sign-off S21, on revision A of release 1.0)
-     - 106.0 mW
-     - 2.29%
-     - 1.99%
-     - 0.71 points
+   * - Revision B, run B12 (sign-off S32, signed off)
+     - 106.3 mW
+     - 2.30% (16.1 mV)
+     - 2.00% (14.0 mV)
+     - 0.70 points
 
 A chiplet grid that feeds the pins at fewer points adds drop to these figures, so include the block in the
 chiplet's own drop analysis with your real bumps.
@@ -642,22 +642,18 @@ clock tree with its wires, and adds at most 3% of instances.
      - As above
      - Same
 
-B11 is built on revision A of release 1.0 (run F8) and has not been built again on F15, so its clock arrivals below
-differ from those in the table under Clocks. The pins and the clock tree do not change from the layout that B is
-built on, so the abstract and the clock arrivals should stay as they are, and the views of revision B will show
-whether they do. The timing views of revision B are written again (``make handoff-b``), because hold buffers on
-input paths raise the input hold and setup arcs, and resizing for the 90 ps limit changes the clock-to-output
-tables; ``make check-views-b`` compares them with flat timing of B's database.
-The constraints of B's views are each mode's own with B's limits read after them, written out resolved as for A.
-The views of revision B's layout B11 were built at 53e31f1 with the parasitics of B's sign-off (run S19):
-``make handoff-b`` and ``make check-views-b``, which run ``make handoff`` and ``make check-views`` with
-``HANDOFF_BUILD=build/rev_b``, B's constraints and ``HANDOFF_SPEF_DIR=build/signoff/b/parasitics``. The check passed
-113 of 113 rules after its broken case failed. The clock arrivals at ``clk`` in B's views run from 266.9 to
-370.2 ps at SS, 214.7 to 302.4 ps at TT and 187.2 to 268.3 ps at FF, within 0.6 ps of those of B's earlier layout
-B10. B's sign-off is SIGNOFF OPEN, open only on the 16 clock pins of the frozen tree over its 90 ps (S19), so B is
-not signed off; its views carry that open item, and the tables of this guide are A's. Run M1 (``make signoff`` at
-2bb2677) wrote B's views again with the parasitics of its sign-off run S21, and they passed the same 113 rules with
-the same clock arrivals.
+B12, the layout of revision B, is built on F15, the layout of revision A that the tables of this guide describe. The
+pins, the abstract and the clock tree with its wires are A's. B's timing views are written again (``make handoff-b``),
+because hold buffers on input paths raise the input hold and setup arcs, and resizing for the 90 ps limit changes the
+clock-to-output tables; ``make check-views-b`` compares them with flat timing of B's database. The constraints of B's
+views are each mode's own with B's limits read after them, written out resolved as for A. B12's views were built at
+7f4404c with the parasitics of B's sign-off run S31: ``make handoff-b`` and ``make check-views-b``, which run ``make
+handoff`` and ``make check-views`` with ``HANDOFF_BUILD=build/rev_b``, B's constraints and
+``HANDOFF_SPEF_DIR=build/signoff/b/parasitics``. The check passed 113 of 113 rules after its broken case failed. The
+clock arrivals at ``clk`` in B's views run from 260.9 to 362.9 ps at SS, 209.0 to 292.7 ps at TT and 182.8 to 257.0 ps
+at FF, 2.1 to 2.9 ps later than in F15's views; the tree's cells and wires are A's, and the difference, which was not
+traced further, lies in the extraction of the clock nets among B's added wires. B's sign-off S32, on the same database
+with the same parasitics, ended in SIGNOFF PASS. The tables of this guide are A's.
 
 What was run
 ------------

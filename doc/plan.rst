@@ -433,17 +433,19 @@ will read A's routed database and extracted parasitics, repair hold with delay c
 and near the crossbar endpoints, resize for the tighter transition limit, legalize only new and resized cells, and
 reroute the changed nets. Revision A must therefore leave free rows in the SRAM pin channels and setup margin on the
 tag compares, which share endpoints with those hold paths. Revision A already ends with an ECO stage of the same form
-(``make eco``), which repairs the last transition, setup and hold misses on its own extraction of the routed wires,
-by Vt swaps in place first and buffers for what is left, and routes only the nets that it changed with every other
-wire held and no clock wire changed (run E14). Revision B's script starts from revision A's final database with its
-own limits and uses the same route, in four regions. The clock tree being frozen, B keeps the clock gates and the
+(``make eco``), which repairs the last transition, setup and hold misses on its own extraction of the routed wires, by
+Vt swaps in place first and buffers for what is left, and routes only the nets that it changed with every other wire
+held and no clock wire changed (run E14). Revision B's script starts from revision A's final database with its own
+limits and uses the same route, in four regions. The clock tree being frozen, B keeps the clock gates and the
 registers that they clock at their size, so that their clock pins stay at the ends of the frozen clock wires, and
-moves any new or resized cell that lies under a clock wire on M1 or M2 to a clear place. B then runs revision A's
-ECO on its own routed database at its own limits, with the same freeze (runs B9 and S14). That ECO times the nets
-that it adds without parasitics, so a last stage extracts its routed result and repairs setup by Vt swaps in place
-only, which keep every wire, and B's GDS is built from that (run B10). B's route stages drop the copies of the port
-pins' access points that each routing session adds, which otherwise double with every session, and the check
-after each route keeps a marker only if the checker finds it again on the router's own grid in a box centred on it
-(run B11, B built from its placement). At global
-route (run G1) the cells fill 58% of the core, and the worst setup paths are the scan enable and one clock gate
-enable, not the tag compares.
+moves any new or resized cell that lies under a clock wire on M1 or M2 to a clear place. B then runs revision A's ECO
+on its own routed database at its own limits, with the same freeze (runs B9 and S14). That ECO times the nets that it
+adds without parasitics, so a last stage extracts its routed result and repairs setup by Vt swaps in place only, which
+keep every wire, and B's GDS is built from that (run B10). Since run B12 that ECO runs twice, the second time on the
+first round's routed and extracted wires. Ahead of the second route, each output port whose wire leaves it over the
+limit in either mode gets a repeater halfway along the wire, and the last stage also swaps the drivers of nets over
+the limit to SLVT and repairs setup again with any undone cell held. B's route stages drop the copies of the port
+pins' access points that each routing session adds, which otherwise double with every session, and the check after
+each route keeps a marker only if the checker finds it again on the router's own grid in a box centred on it (run B11,
+B built from its placement). At global route (run G1) the cells fill 58% of the core, and the worst setup paths are
+the scan enable and one clock gate enable, not the tag compares.

@@ -1,13 +1,13 @@
 Runs
 ====
 
-Each run below was made from the commit named. Flow runs are stages of the flow at 8 threads unless their record
-says otherwise (detailed routing at 14 up to R2 and at 10 from R3, global routing at 6 from G13, revision B's route at
-4), timed in the ``func`` mode with uncertainty and derates, at the slow corner with ideal clocks up to placement
-and at the slow and fast corners with propagated clocks from the clock tree on. All figures before detailed routing
-rest on estimated parasitics. Cells are the placed instances without taps and fill; area is the cell and macro area
-and its share of the core. Bench runs are the ``workload`` run of
-the testbench. A dash means that the stage was not reached, so the figure does not exist yet.
+Each run below was made from the commit named. Flow runs are stages of the flow at 8 threads unless their record says
+otherwise (detailed routing at 14 up to R2 and at 10 from R3, global routing at 6 from G13, revision B's route at 4 up
+to B11 and at 8 from B12), timed in the ``func`` mode with uncertainty and derates, at the slow corner with ideal
+clocks up to placement and at the slow and fast corners with propagated clocks from the clock tree on. All figures
+before detailed routing rest on estimated parasitics. Cells are the placed instances without taps and fill; area is
+the cell and macro area and its share of the core. Bench runs are the ``workload`` run of the testbench. A dash means
+that the stage was not reached, so the figure does not exist yet.
 
 .. list-table:: Flow runs
    :header-rows: 1
@@ -847,6 +847,31 @@ the testbench. A dash means that the stage was not reached, so the figure does n
      - -
      - 0 (S29)
      - 33,134 with macros
+   * - T19, T20
+     - 13d2808 and 7f4404c, on B12's databases
+     - SLVT swaps of the five tie-driven buffers on B's routed database with its extraction (T19: worst load pin
+       102.3 to 89.9 ps at SS), and the setup stage's repeated repair on the second round's routed database (T20:
+       18 swaps, +3.0 ps worst setup slack after the one swap of the first repair was undone)
+     - not counted
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - B12
+     - 7f4404c (placement step at 13d2808 with the same inputs), on F15
+     - B rebuilt on the signed-off A: first route at 8 threads (4,548 s, 7,758 nets, clock nets unchanged), two
+       timing ECO rounds with 7 output port wires split, SLVT swaps for transition and setup, fill and GDS; trial
+       sign-off S30 on a first build failed on two port nets that a first repeater script gave two drivers, on
+       shift-mode port slew and on setup (-1.8 ps); sign-off S31 SIGNOFF PASS
+     - 126,708
+     - 0.0 (+3.0 worst, S31)
+     - 0.0
+     - 1.1 (FF, S31)
+     - -
+     - 0 (S31)
+     - -
 
 .. list-table:: Workload runs
    :header-rows: 1
@@ -909,8 +934,9 @@ Records
    r3_revision_a_from_empty
    r4_pipeline_mends
    r5_clock_slew
+   r6_revision_b_on_f15
 
-``runs/signoff.csv`` holds the figures of run S29 on F15 (rows ``beaminster_sf``) and of run S19 on B11 (rows
+``runs/signoff.csv`` holds the figures of run S29 on F15 (rows ``beaminster_sf``) and of run S32 on B12 (rows
 ``beaminster_sf_b``), written by ``signoff run --record``. The ``record`` check compares every later whole run with
 them.
 

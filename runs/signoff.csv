@@ -30,16 +30,16 @@ beaminster_sf_b,bench_private_hit_cycles,6
 beaminster_sf_b,bench_requests_per_kcycle,2000
 beaminster_sf_b,bench_window_end_ns,5764
 beaminster_sf_b,bench_window_start_ns,1316
-beaminster_sf_b,cell_area_um2,16284.3
+beaminster_sf_b,cell_area_um2,16382.8
 beaminster_sf_b,core_area_um2,58515.5
 beaminster_sf_b,die_area_um2,60655.1
 beaminster_sf_b,excepted_endpoints,444
 beaminster_sf_b,exceptions,18
-beaminster_sf_b,hold_slack_ns,0.000774
+beaminster_sf_b,hold_slack_ns,0.001083
 beaminster_sf_b,max_delays_ns,16.111
 beaminster_sf_b,period_ns,1.111
-beaminster_sf_b,power_mw,106.021
-beaminster_sf_b,setup_slack_ns,0.003219
-beaminster_sf_b,synth_cells,124652
-beaminster_sf_b,timed_endpoints,77956
-beaminster_sf_b,wire_length_um,890043
+beaminster_sf_b,power_mw,106.26
+beaminster_sf_b,setup_slack_ns,0.003045
+beaminster_sf_b,synth_cells,125452
+beaminster_sf_b,timed_endpoints,78116
+beaminster_sf_b,wire_length_um,914117

@@ -21,20 +21,20 @@ consecutive cycles left the line in two ways. Each has a bench case that fails o
 
 Revision A is run F15: the RTL of ea26811 laid out by the flow of a027ab6, whose floorplan keeps the core outline
 of RTL freeze and whose clock tree stage splits clock nets that see a slow edge. Its whole sign-off (run S29) ended in
-SIGNOFF PASS, so revision A is signed off ([runs/r5_clock_slew.rst](runs/r5_clock_slew.rst)). Revision B has not
-been rebuilt on F15. The B layout that `make rev-b` last built, its views and every B figure below are those of run
-B11, which was built at 53e31f1 on release 1.0's revision A and so has none of the four mends. B must be rebuilt on
-F15 (`make rev-b`, about 3.5 hours by B11) and signed off before it is handed off again.
+SIGNOFF PASS, so revision A is signed off ([runs/r5_clock_slew.rst](runs/r5_clock_slew.rst)). Revision B is run
+B12: `make rev-b` on F15's final database by the flow of 7f4404c, which runs B's timing ECO twice, splits the long
+wires of seven output ports and swaps the drivers of slow nets to SLVT. Its whole sign-off (run S32) ended in
+SIGNOFF PASS ([runs/r6_revision_b_on_f15.rst](runs/r6_revision_b_on_f15.rst)).
 
 Release 1.0 was the design and flow of commit 2bb2677, with the RTL of 16ed8ff. `make signoff` ran there in one call
 (run M1, [runs/r2_release_1_0.rst](runs/r2_release_1_0.rst)), and run M2 rebuilt its revision A from an empty build
 folder with `make signoff-a` ([runs/r3_revision_a_from_empty.rst](runs/r3_revision_a_from_empty.rst)). No single
-run has built both revisions from an empty build folder and signed them off, which would take about 9 hours.
+run has built both revisions from an empty build folder and signed them off, which would take about 7 hours.
 
 | Revision | Sign-off | Project checks | Hand-off views |
 |---|---|---|---|
 | A (F15) | **Signed off.** SIGNOFF PASS (run S29), 28 checks passed | Four-state, floorplan, cells and scan pass. The clock tree check fails (pending): see [Open items](#open-items) | `build/flow/handoff`, of F15 with S29's parasitics, 113 of 113 comparison rules |
-| B (B11, release 1.0's RTL) | **Not signed off, and without the mends.** SIGNOFF OPEN (run S21 in M1), open only on the slew of 16 clock pins of the frozen tree over B's 90 ps (pending). The data transition check that B's own checks now include has not run on a B database | Added instances, cells and scan passed in M1; the clock tree check fails (pending) | `build/rev_b/handoff`, 113 of 113 comparison rules (M1), of B11 |
+| B (B12) | **Signed off.** SIGNOFF PASS (run S32), 29 checks passed | Added instances, cells, data transition and scan pass; the clock tree check fails on A's tree (pending) | `build/rev_b/handoff`, of B12 with S31's parasitics, 113 of 113 comparison rules |
 
 `make handoff` and `make handoff-b` build each revision's views in the folders above: the GDS, the netlist, the
 abstract LEF, the Liberty of the `func` and `shift` modes and the SPEF at SS, TT and FF, and a resolved SDC for each
@@ -43,7 +43,7 @@ port budgets, the reset order, the supplies and the scan chains.
 
 The open items, each with its best figure and cause:
 
-- Revision B is not rebuilt with the mends and not signed off.
+- Revision B's margins are thin: its worst pin sees 89.97 ps at SS against 90 ps, and hold has +1.1 ps at FF.
 - The clock tree misses insertion delay, skew and clock transition: 392.9 ps, 97.6 ps and 88.8 ps at SS on A (F15;
   F8: 402.3 ps, 97.7 ps and 117.3 ps) against 350 ps, 80 ps and 80 ps. The transition miss is at two SRAM clock
   pins. Three attempts missed the insertion delay, and no tree from the southwest clock pin estimates under about
@@ -102,37 +102,39 @@ Two trial scripts stand outside the build and CI, because the layout no longer n
 
 ## Revision B
 
-Everything in this section and in B's targets below is of run B11, which `make rev-b` built on release 1.0's
-revision A (F8). B11 therefore has the RTL of 16ed8ff, without the four mends of ea26811, and B has not yet been
-rebuilt on F15.
-
-Revision B has its timing ECO (`make rev-b`), its own limits and sign-off configuration
-(`signoff/beaminster_sf_b.toml`) and a size check. B was built from an empty build folder in a fresh clone at
-53e31f1 (run B11, 12,472 s of stages). Its sign-off in M1 (run S21) measured setup +3.2 ps at SS and hold +0.8 ps at
-FF with 10 ps of uncertainty, no routing violation, short or open, a clean trace, IR drop 2.29%, and B equivalent to
-A's netlist with its logic, clock tree, pins and outline unchanged, as run S19 did on the same database. B adds
-1,175 instances to A's 124,668 (0.94% of the 3% allowed, `make check-eco-size`).
+Revision B is run B12, which `make rev-b` built on F15's final database; its stages as last run are those of the flow
+of 7f4404c. B adds 1,256 instances to A's 125,468 (1.00% of the 3% allowed, `make check-eco-size`), keeps every clock
+driver and clock net of A unchanged, and moves no SRAM. Its whole sign-off (run S32, `--record -j 10`, about 3,500 s)
+ended in SIGNOFF PASS: setup +3.0 ps at SS with 33 ps of uncertainty, hold +1.1 ps at FF and +15.9 ps at SS with 10 ps
+of uncertainty, no pin over 90 ps in either mode at any corner, no routing violation, short or open, a clean deck and
+trace, IR drop 2.30% on VDD and 2.00% on VSS and 106.3 mW, and B equivalent to A's netlist with its logic, clock tree,
+pins and outline unchanged. The project's data transition check (`make check-data-transition-b`) found no data pin
+over 90 ps in either mode at SS, TT or FF; the worst is 89.9 ps at SS.
 
 <img src="doc/images/routed_b.png" width="360" alt="Routed revision B: the same floorplan and clock tree as revision A, with B's added cells and rerouted nets">
 
-The picture is the routed revision B of run B11, drawn from its final database with the power grid hidden, as
+The picture is the routed revision B of run B12, drawn from its final database with the power grid hidden, as
 `make routed-picture-b` draws it from B's final stage's report.
 
 B's chain: its placement step repairs at B's limits on A's final database, keeps the clocked registers and clock
-gates at their size and moves new cells off the frozen clock wires; its route runs in four regions; revision A's
-ECO then runs on B's routed database with the tree frozen; and a last stage repairs setup by Vt swaps in place on
-the extraction of the routed wires, which keep every wire (9 swaps on B11). The route's check keeps a marker only
-if the checker finds it again on the router's own grid in a box centred on it, and strips, with each marker's nets,
-the signal nets beside it, which cleared the short of run S14; B's route stages drop the copies of the port pins'
-access points that each routing session adds, which had grown B's database to 3.8 GB
-([runs/b4_revision_b_rebuild.rst](runs/b4_revision_b_rebuild.rst),
-[runs/b3_revision_b_closure.rst](runs/b3_revision_b_closure.rst), and for B's first route
+gates at their size and moves new cells off the frozen clock wires; its route runs in four regions at 8 threads
+(4,548 s on B12, against 8,946 s at 4 threads on B11); revision A's ECO then runs twice on B's routed database with
+the tree frozen, each round followed by a stage that repairs on the extraction of its routed wires by Vt swaps in
+place, which keep every wire. That stage swaps the driver of each net over the limit to SLVT, which the ECO's repair
+passes over when the net holds a constant (five buffers behind tie cells on B12), and repairs setup again with any
+undone change held. Ahead of the second round's route, each output port whose wire from its port buffer leaves it
+over 90 ps in either mode gets a repeater halfway along the wire (seven `clu0_snp_data` ports on the west edge). The
+route's check keeps a marker only if the checker finds it again on the router's own grid in a box centred on it, and
+B's route stages drop the copies of the port pins' access points that each routing session adds
+([runs/r6_revision_b_on_f15.rst](runs/r6_revision_b_on_f15.rst), and for the chain's earlier runs
+[runs/b4_revision_b_rebuild.rst](runs/b4_revision_b_rebuild.rst),
+[runs/b3_revision_b_closure.rst](runs/b3_revision_b_closure.rst) and
 [runs/b2_revision_b_route.rst](runs/b2_revision_b_route.rst)).
 
 ## Targets
 
 Revision A's figures come from run F15 and its sign-off S29 at a027ab6, and the project's checks on F15, unless the
-table names another run. Revision B's come from run M1 (`make signoff` at 2bb2677) on B11. Sign-off
+table names another run. Revision B's come from run B12 at 7f4404c, its sign-off S32 and B's checks on B12. Sign-off
 figures are extracted; figures from placement and global route rest on estimated parasitics, and every figure that
 touches an SRAM rests on the SRAMs' typical-only Liberty, so those are estimates.
 
@@ -166,19 +168,19 @@ touches an SRAM rests on the SRAMs' typical-only Liberty, so those are estimates
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Instances added | at most 3% | 1,175, 0.94% of 124,668 (`make check-eco-size`) | M1 on B11 |
-| Setup at SS, 33 ps uncertainty | 0 ps or better | met: worst slack +3.2 ps | S21 on B11 |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps or better | met: worst slack +0.8 ps at FF, +14.8 ps at SS | S21 on B11 |
-| Data transition | at most 90 ps | not judged by a check on B11: S21's slew items stand open for the frozen tree's clock pins, and its list of pins over 90 ps, read by hand, held no data pin. `make check-data-transition-b` judges it from B's next build on | S21 on B11 |
-| Clock transition | at most 80 ps | not met: the frozen tree's 16 clock pins, up to 117.8 ps, which the sign-off also holds to 90 ps (pending) | S21 on B11 |
-| Routing and LVS | no violation, short or open | met | S21 on B11 |
-| Clock tree and cells frozen, equivalence to A | unchanged | met: 0 of 1,716 clock drivers and 0 of 1,718 clock nets changed, equivalent | S21 on B11, `make check-eco-size` in M1 |
-| SLVT share of cells | at most 28% | 14.4% (`make check-cells-b`) | M1 on B11 |
-| Hold buffers, share of cell area | under 10% | 3.58% (`make check-cells-b`) | M1 on B11 |
-| Insertion delay and skew at SS | unchanged from A | 403.6 ps and 96.2 ps, A's within 1.5 ps (`make check-clock-tree-b`, pending against 350 ps and 80 ps) | M1 on B11 with the parasitics of S21 |
-| Static IR drop per rail | within 3% | 2.29% on the worse rail, 106.02 mW | S21 on B11 |
-| Scan chains shift | every chain | 16 of 16 on B's final netlist (`make check-scan-b`) | M1 on B11 |
-| Views against flat timing | within 5 ps or 3% | 113 of 113 rules (`make check-views-b`) | M1 on B11 with the parasitics of S21 |
+| Instances added | at most 3% | 1,256, 1.00% of 125,468 (`make check-eco-size`) | B12 |
+| Setup at SS, 33 ps uncertainty | 0 ps or better | met: worst slack +3.0 ps | S32 on B12 |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps or better | met: worst slack +1.1 ps at FF, +15.9 ps at SS | S32 on B12 |
+| Data transition | at most 90 ps | met: no data pin over in either mode at SS, TT or FF, worst 89.9 ps at SS (`make check-data-transition-b`); the sign-off's slew items pass | B12 with the parasitics of S31; S32 |
+| Clock transition | at most 80 ps | not met: 88.8 ps at SS, 84.9 ps at TT, 82.7 ps at FF, 2 of 17,284 clock network pins over at SS, A's SRAM clock pins on the frozen tree (`make check-clock-tree-b`, pending); no clock pin over the sign-off's 90 ps | B12 with the parasitics of S31; S32 |
+| Routing and LVS | no violation, short or open | met | S32 on B12 |
+| Clock tree and cells frozen, equivalence to A | unchanged | met: 0 of 1,733 clock drivers and 0 of 1,735 clock nets changed, no SRAM moved, equivalent | S32 on B12, `make check-eco-size` |
+| SLVT share of cells | at most 28% | 14.0% (`make check-cells-b`) | B12 |
+| Hold buffers, share of cell area | under 10% | 3.56%, 8,006 buffers (`make check-cells-b`) | B12 |
+| Insertion delay and skew at SS | unchanged from A | 396.0 ps and 97.6 ps against A's 392.9 ps and 97.6 ps (`make check-clock-tree-b`, pending against 350 ps and 80 ps) | B12 with the parasitics of S31 |
+| Static IR drop per rail | within 3% | 2.30% on VDD, 2.00% on VSS, 106.3 mW | S32 on B12 |
+| Scan chains shift | every chain | 16 of 16 on B's final netlist (`make check-scan-b`) | B12 |
+| Views against flat timing | within 5 ps or 3% | 113 of 113 rules (`make check-views-b`) | B12 with the parasitics of S31 |
 
 The figures of each run are in [runs/index.rst](runs/index.rst). The plan derives the sizes and margins in
 [doc/plan.rst](doc/plan.rst).
@@ -211,7 +213,7 @@ they lie under `$FLOW_HOME`.
 | `make fourstate` | Icarus simulation in which no control output may be unknown after reset |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | Flow stages; each restarts from the saved database of the stage before and reruns only when its inputs change. `final` writes the filled database, DEF, netlist, SPEF and GDS of the ECO's database |
 | `make eco` | The timing ECO on the routed database, part of the chain to GDS: extraction in its own session, Vt swaps in place, then buffers for what is left, incremental global route, and detailed routing of the changed nets only, with every other wire held as fixed shapes, then the router's checker on the routed window and a route again of the nets of any marker |
-| `make rev-b` | Revision B, the timing ECO at B's limits on A's final database, through its own routing, a timing ECO on its routed wires, a setup stage of Vt swaps in place on their extraction, fill and GDS in `build/rev_b` |
+| `make rev-b` | Revision B, the timing ECO at B's limits on A's final database, through its own routing, two rounds of a timing ECO on its routed wires, each followed by Vt swaps in place for transition and setup on their extraction, with repeaters on long output port wires ahead of the second round's route, then fill and GDS in `build/rev_b` |
 | `make rev-b-checks`, `make signoff-b`, `make handoff-b`, `make check-views-b` | B's own checks (added instances, cell shares, clock tree, data transition against 90 ps in the `func` and `shift` modes at SS, TT and FF, scan), each after its broken case, B's sign-off, and B's views and their comparison with flat timing, on B's sign-off parasitics |
 | `make report-hold-cells`, `make report-rev-b-sizing` | Hold cells by endpoint class, and what revision B would have to add, on a routed database |
 | `make handoff` | The hand-off views of a revision in `<build>/handoff`: GDS, netlist, abstract LEF, Liberty of the `func` and `shift` modes and SPEF at SS, TT and FF, and a resolved SDC for each mode (`HANDOFF_BUILD=build/rev_b` for revision B) |
@@ -227,7 +229,7 @@ they lie under `$FLOW_HOME`.
 | `make model` | Both Murphi models and their fault runs (outside CI) |
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a clean clone. Everything is
-rebuilt from the committed files. CI took 9 minutes (568 s) from a fresh clone of 1ea653c with an empty home folder.
+rebuilt from the committed files. CI took 9 minutes (564 s) from a fresh clone of 7f4404c with an empty home folder.
 Do not run a `check-*` target while flow stages are being rebuilt, because make then starts the changed stages again
 beside them. Its placement is not timing-driven and skips repair, so the full flow's placement (41 minutes in run P11)
 runs only outside CI.
@@ -238,17 +240,22 @@ runs only outside CI.
   sign-off's bar (S29). Its leaf stayed under the clock tree stage's 55 ps at SS on placement parasitics, so that
   limit holds the estimate and not the routed slew, and a new layout can cross the bar again. The stage's limits of
   55 and 75 ps were chosen from F14's tree alone ([runs/r5_clock_slew.rst](runs/r5_clock_slew.rst)).
-- Revision B is not rebuilt with the mends of ea26811 and not signed off. Its whole sign-off on B11 (run S21 in M1, as
-  S19) is SIGNOFF OPEN on the electrical check's slew, 16 clock pins of the frozen tree over 90 ps (up to 117.8 ps),
-  the clock transition miss of A's pending rows, which B may not change. B11's margins are thin: setup +3.2 ps at SS
-  and hold +0.8 ps at FF (S21), the hold on a scan path inside the back-invalidation queue. On F15 the worst clock
-  network pin sees 88.8 ps at SS with S29's parasitics, under B's 90 ps, but only B's own sign-off on a B built from
-  F15 can show whether those items now pass.
-- B's data transition check (`make check-data-transition-b`) has not run on a B database. On A's placed database
-  and on F14's final database its broken case failed all six rules. On F15's final database with S29's parasitics
-  the check itself found 1,357 data pins over 90 ps in the `shift` mode at SS (worst 113.8 ps; A's limit is 120 ps),
-  which B's repair must remove. The broken case also fails without its breakage on such databases, because they hold
-  pins over 90 ps already; only the worst pins, which lie on the weakened nets, show the breakage.
+- Revision B's margins are thin. The worst data pin sees 89.9 ps at SS against 90 ps (`_182365_/A`,
+  `make check-data-transition-b` on B12) and the sign-off's worst pin 89.97 ps at the port `hn_tx_data[64]`; setup
+  has +3.0 ps at SS and hold +1.1 ps at FF, on the input path from `clu0_srsp_data[2]` (S32). The setup
+  stage's SLVT swaps took the five tie-driven buffers' loads to 79.1 to 89.9 ps in trial T19; such a net holds a
+  constant, so it does not switch in use, but the timer and the sign-off judge its slew, and a buffer of another size
+  or a tie cell at each load would give margin, which B's flow does not do.
+- B's ECO runs in two rounds because its route lengthens some of the nets that it changes or strips: on B12 the first
+  round's routed result put 82 pins over 90 ps, up to 117.3 ps, and setup at -9.8 ps, which the Vt swaps and the
+  second round repaired. Nothing bounds the number of rounds that a layout may need; a third would need a stage of
+  its own in `flow/rev_b.mk`.
+- The repeaters on the seven west-edge port wires mend a placement of their port buffers 50 to 56 um from the ports,
+  which A's flow left there (A's limit is 120 ps). A's flow does not place port buffers at their ports.
+- Revision A's ECO (`flow/eco.tcl`) buffers a port that has no buffer of its own. For an output port it moves the
+  port to the new net, which in the netlist gives the port's net, whose name is the port's, two drivers through a
+  loop, as the first build of B's port repeaters did (trial sign-off S30). It has buffered only input ports so far
+  (`scan_en` on F14 and F15), and it was not changed, since it is an input of A's signed-off ECO stage.
 - The clock tree misses its targets: 392.9 ps of insertion delay and 97.6 ps of skew at SS on F15's sign-off
   parasitics (S29; F14: 417.4 ps and 104.3 ps), and 88.8 ps of clock transition at SS, 2 of 17,284 clock network
   pins over 80 ps, both SRAM clock pins at the end of their buffer chains (`make check-clock-tree`).
@@ -259,8 +266,10 @@ runs only outside CI.
   2bb2677 on stages built earlier in the same clone ([runs/r2_release_1_0.rst](runs/r2_release_1_0.rst)), M2 built
   and signed off revision A of release 1.0 from an empty folder with `make signoff-a`, F14 was built from an empty
   folder stage by stage, and F15 by one `make final` that reran every stage in F14's folder, then signed off by
-  `signoff run` and the checks' own make targets, not by one `make signoff-a`. Both revisions in one run would take
-  about 9 hours.
+  `signoff run` and the checks' own make targets, not by one `make signoff-a`. B12 was built by `make rev-b` on
+  F15, rerun from the stage whose script changed each time the chain changed during the run, and signed off by
+  `signoff run` and the checks' own make targets. Both revisions in one run would take about 7 hours with B's route
+  at 8 threads (F15's stages, 9,786 s, B12's last stages, about 8,300 s, and the sign-offs and checks).
 - Detailed routing of the whole block peaks at 41.0 to 42.7 GB at 10 threads (runs R5, M2, F14 and F15), against the
   aim of about 32 GB. About 37 GB of it does not depend on the thread count, fixing glibc's mmap threshold did not
   change it (run E4), nor did jemalloc in place of glibc's allocator (trial T15: 21.3 GB against 22.5 GB at 20% of
