@@ -13,11 +13,16 @@ The picture is the routed revision A of run F15, drawn from its final database w
 
 ## Status
 
-The RTL of ea26811 mends four defects of the private pipeline and the home snoop issue: a home snoop of a line that
-the clusters keep moving went unanswered, a home snoop missed a way whose parity bit alone was wrong, a refetch into a
-way that a parity error had zeroed tracked a line that no cluster read, and a READ, EVICT and READ of one line in
-consecutive cycles left the line in two ways. Each has a bench case that fails on the RTL before the mend
-([runs/r4_pipeline_mends.rst](runs/r4_pipeline_mends.rst)).
+The design is the RTL of ea26811: four cluster ports, a private pipeline per cluster on two 256x64 SRAMs, four global
+banks on two 256x128 SRAMs each, the crossbar, the ordering tracker, the back-invalidation queue, the credit-based
+home link and the APB block of [doc/plan.rst](doc/plan.rst), with the behaviour at the ports that
+[doc/interface.rst](doc/interface.rst) gives. On it the bench passes 16 of 16 items, gate-level simulation 24 of 24,
+the mutants 30 of 30 and 19 of 20 in control, and coverage reaches 99.8% of lines and 99.4% of branches (S29 on
+revision A, S32 on revision B). Its last change is recorded in
+[runs/r4_pipeline_mends.rst](runs/r4_pipeline_mends.rst). One defect of that change is known and not mended: a stream
+of home snoops of one private set, one every 2 cycles, holds that set's cluster requests for the whole stream, and
+with them every later request of each port, since `snoop_set_held` in `sf_private_pipe.sv` holds the set while any
+home snoop is pending, not only while it waits for a move of its own line.
 
 Revision A is run F15: the RTL of ea26811 laid out by the flow of a027ab6, whose floorplan keeps the core outline
 of RTL freeze and whose clock tree stage splits clock nets that see a slow edge. Its whole sign-off (run S29) ended in
@@ -43,6 +48,7 @@ port budgets, the reset order, the supplies and the scan chains.
 
 The open items, each with its best figure and cause:
 
+- A stream of home snoops of one private set starves every cluster's requests (not mended; see above).
 - Revision B's margins are thin: its worst pin sees 89.97 ps at SS against 90 ps, and hold has +1.1 ps at FF.
 - The clock tree misses insertion delay, skew and clock transition: 392.9 ps, 97.6 ps and 88.8 ps at SS on A (F15;
   F8: 402.3 ps, 97.7 ps and 117.3 ps) against 350 ps, 80 ps and 80 ps. The transition miss is at two SRAM clock
@@ -236,6 +242,12 @@ runs only outside CI.
 
 ## Open items
 
+- Home snoops of one private set, one every 2 cycles, starve the cluster requests. A simulation from the ports at
+  13d2808, which is not part of the bench and was not repeated for this README, gave four clusters about 30 request
+  answers in 3,000 cycles, against about 2,400 with the snoops spread over all sets. `snoop_set_held` in `sf_private_pipe.sv` holds cluster requests of the snoop's set while `snoop_wait` is
+  high, which is whenever a home snoop has not issued, not only while it waits for a move of its line; each port
+  takes its requests in order, so a port whose oldest request is of that set takes none. The bench has no case of it
+  yet, and neither revision's layout has a mend.
 - The worst register clock pin of F15, `u_tracker.g_entry[18].way_q[1]`, sees 59.8 ps at TT, 0.2 ps inside the
   sign-off's bar (S29). Its leaf stayed under the clock tree stage's 55 ps at SS on placement parasitics, so that
   limit holds the estimate and not the routed slew, and a new layout can cross the bar again. The stage's limits of
