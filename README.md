@@ -244,10 +244,11 @@ runs only outside CI.
 
 - Home snoops of one private set, one every 2 cycles, starve the cluster requests. A simulation from the ports at
   13d2808, which is not part of the bench and was not repeated for this README, gave four clusters about 30 request
-  answers in 3,000 cycles, against about 2,400 with the snoops spread over all sets. `snoop_set_held` in `sf_private_pipe.sv` holds cluster requests of the snoop's set while `snoop_wait` is
-  high, which is whenever a home snoop has not issued, not only while it waits for a move of its line; each port
-  takes its requests in order, so a port whose oldest request is of that set takes none. The bench has no case of it
-  yet, and neither revision's layout has a mend.
+  answers in 3,000 cycles, against about 2,400 with the snoops spread over all sets. `snoop_set_held` in
+  `sf_private_pipe.sv` holds cluster requests of the snoop's set while `snoop_wait` is high, which is whenever a home
+  snoop has not issued, not only while it waits for a move of its line; each port takes its requests in order, so a
+  port whose oldest request is of that set takes none. The bench has no case of it yet, and neither revision's layout
+  has a mend.
 - The worst register clock pin of F15, `u_tracker.g_entry[18].way_q[1]`, sees 59.8 ps at TT, 0.2 ps inside the
   sign-off's bar (S29). Its leaf stayed under the clock tree stage's 55 ps at SS on placement parasitics, so that
   limit holds the estimate and not the routed slew, and a new layout can cross the bar again. The stage's limits of
