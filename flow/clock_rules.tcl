@@ -94,8 +94,12 @@ proc hang_sram_clocks {pins} {
     set reach [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
 
     # Place a chain of buffers evenly between the driver and the pin, one for each
-    # started 50 um; legalization moves them onto rows
-    set stages [expr {max(1, int(ceil($reach / [ord::microns_to_dbu $::sram_clock_reach])))}]
+    # started 50 um and no fewer than the levels climbed, so that an SRAM passes as many
+    # buffers as the registers below the same net; legalization moves them onto rows.
+    # With one buffer for each started 50 um alone, a trial tree on F16's placement
+    # clocked an SRAM 5.6 um from its driver at 315 ps and one 131 um away at 380 ps, at
+    # SS on placement parasitics, and F16's earliest sinks were SRAMs.
+    set stages [expr {max($::sram_clock_levels, int(ceil($reach / [ord::microns_to_dbu $::sram_clock_reach])))}]
     set feed $net
     for {set stage 1} {$stage <= $stages} {incr stage} {
       set buffer [odb::dbInst_create $block $master "sram_clock_buffer_${index}_$stage"]
@@ -230,7 +234,7 @@ proc iterm_slew {iterm} {
   return $slew
 }
 
-# Split the clock nets whose sinks see too slow a clock edge, judged on the placement
+# Mend the clock nets whose sinks see too slow a clock edge, judged on the placement
 # parasitics at the loaded corners, which the caller estimates first. The tree builder does
 # not cluster the few sinks of a gated clock, so a leaf of a tracker entry's gated tree
 # reached the entry's way registers 88 um from its buffer, beside the pipelines that read
@@ -240,17 +244,25 @@ proc iterm_slew {iterm} {
 # target.
 #
 # Every net with a register or clock gate pin over the register limit, or a buffer pin
-# over the buffer limit, is split once. The sinks nearer the farthest sink than the driver
-# form the far group. A group with register or clock gate pins, behind a clock buffer that
-# keeps sinks of its own, gets a sibling of the driver, on the same input net and of the
-# same cell, placed at the group's centre, so that the group keeps about the same arrival.
-# Any other group gets a repeater of the root buffer's cell, driven from the net itself, at
-# the group's centre or, for the whole net, halfway to it. A sibling of a buffer of the
-# tree would move the long wire to the net above: in trials on F14's tree, that net's
-# buffer pins rose to 114 ps at SS. The trunk, with its own wire rule, and the nets that
-# feed SRAM clock pins or their buffers, which hang_sram_clocks spaces, are left. The split
-# is judged once: within the same procedure, estimates after the edits still showed the
-# old slews in trials, so the caller reports the result.
+# over the buffer limit, is mended once. The sinks nearer the farthest sink than the driver
+# form the far group. No mend behind a clock buffer adds a stage of buffers to a branch of
+# the tree, since a stage that only some branches take is skew: on F16, repeaters ahead of
+# 21 leaf buffers clocked 372 of the latest 401 register clock pins, up to 399.8 ps at SS.
+# - A group with register or clock gate pins, behind a clock buffer that keeps sinks of its
+#   own, gets a sibling of the driver, on the same input net and of the same cell, placed
+#   at the group's centre, so that the group keeps about the same arrival.
+# - Any other group behind a clock buffer moves the driver: halfway to the group's centre
+#   for the whole net, else to the centre of the box of all its sinks. A sibling of a
+#   buffer of the tree adds a far load to the net above: in trials on F14's tree, that
+#   net's buffer pins rose to 114 ps at SS. A repeater at the far part of a net's sinks
+#   leaves the net's wire to them as it was: on F16 one such repeater's input reached
+#   104.0 ps at SS on the routed wires.
+# - A group behind a clock gate gets a repeater of the root buffer's cell, driven from the
+#   net itself, at the group's centre or, for the whole net, halfway to it.
+# The trunk, with its own wire rule, and the nets that feed SRAM clock pins or their
+# buffers, which hang_sram_clocks spaces, are left. The split is judged once: within the
+# same procedure, estimates after the edits still showed the old slews in trials, so the
+# caller estimates again and then calls size_slow_clock_drivers.
 proc split_slow_clock_nets {register_limit buffer_limit} {
   set block [ord::get_db_block]
   set repeater_master [[ord::get_db] findMaster $::clock_root_buffer]
@@ -309,35 +321,59 @@ proc split_slow_clock_nets {register_limit buffer_limit} {
     set centre_y [expr {$sum_y / [llength $group]}]
 
     set input "NULL"
-    if {[[$driver getMaster] getName] in $::clock_buffers} { set input [[$driver findITerm A] getNet] }
-    if {$registers && $input ne "NULL" && [llength $group] < [llength $sinks]} {
+    set whole [expr {[llength $group] == [llength $sinks]}]
+    set buffered [expr {[[$driver getMaster] getName] in $::clock_buffers}]
+    if {$buffered} { set input [[$driver findITerm A] getNet] }
+    if {$registers && $input ne "NULL" && !$whole} {
       set kind sibling
       set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_split_$index"]
       [$buffer findITerm A] connect $input
+    } elseif {$input ne "NULL"} {
+      set kind moved
+      if {$whole} {
+        set target_x [expr {($centre_x + $driver_x) / 2}]
+        set target_y [expr {($centre_y + $driver_y) / 2}]
+      } else {
+        set xs {}
+        set ys {}
+        foreach iterm $sinks {
+          lassign [inst_centre [$iterm getInst]] x y
+          lappend xs $x
+          lappend ys $y
+        }
+        set target_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+        set target_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+      }
+      set master [$driver getMaster]
+      $driver setLocation [expr {round($target_x) - [$master getWidth] / 2}] \
+        [expr {round($target_y) - [$master getHeight] / 2}]
+      $driver setPlacementStatus PLACED
     } else {
       set kind repeater
       set buffer [odb::dbInst_create $block $repeater_master "clkbuf_split_$index"]
       [$buffer findITerm A] connect $net
-      if {[llength $group] == [llength $sinks]} {
+      if {$whole} {
         set centre_x [expr {($centre_x + $driver_x) / 2}]
         set centre_y [expr {($centre_y + $driver_y) / 2}]
       }
     }
-    $buffer setLocation [expr {round($centre_x) - [[$buffer getMaster] getWidth] / 2}] [expr {round($centre_y)}]
-    $buffer setPlacementStatus PLACED
-    set split_net [odb::dbNet_create $block "clknet_split_$index"]
-    $split_net setSigType CLOCK
-    [$buffer findITerm Y] connect $split_net
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $split_net
+    if {$kind ne "moved"} {
+      $buffer setLocation [expr {round($centre_x) - [[$buffer getMaster] getWidth] / 2}] [expr {round($centre_y)}]
+      $buffer setPlacementStatus PLACED
+      set split_net [odb::dbNet_create $block "clknet_split_$index"]
+      $split_net setSigType CLOCK
+      [$buffer findITerm Y] connect $split_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $split_net
+      }
     }
     incr index
     puts $file [format "%-60s %6d %8.1f %8.1f %-8s %6d" [$net getName] [llength $sinks] $worst \
       [ord::dbu_to_microns $far] $kind [llength $group]]
   }
   close $file
-  step "split $index clock nets with register pins over $register_limit ps or buffer pins over $buffer_limit ps"
+  step "mended $index clock nets with register pins over $register_limit ps or buffer pins over $buffer_limit ps"
   return $index
 }
 
@@ -359,4 +395,32 @@ proc report_slow_clock_pins {limit file_name} {
   foreach row [lsort -real -decreasing -index 0 $rows] { puts $file [format "%8.1f %-70s %s" {*}$row] }
   close $file
   return [llength $rows]
+}
+
+# Size up by one step the clock buffer that drives each clock net still over a slew limit
+# after the split, judged on parasitics that the caller estimates after the split. The steps
+# are the tree's buffers, then BUFx16f. A move or split judged once can leave a pin over its
+# limit, as on F16, where no later stage acted on it. SRAM clock nets count too; the trunk,
+# with its own wire rule, is left.
+proc size_slow_clock_drivers {register_limit buffer_limit} {
+  set steps [concat $::clock_buffers BUFx16f_ASAP7_75t_SL]
+  set sized 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+    set driver ""
+    set over 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+      set limit $register_limit
+      if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set limit $buffer_limit }
+      if {[iterm_slew $iterm] > $limit} { set over 1 }
+    }
+    if {!$over || $driver eq ""} continue
+    set step [lsearch -exact $steps [[$driver getMaster] getName]]
+    if {$step < 0 || $step == [llength $steps] - 1} continue
+    $driver swapMaster [[ord::get_db] findMaster [lindex $steps [expr {$step + 1}]]]
+    incr sized
+  }
+  step "sized up $sized clock buffers that drive pins over $register_limit or $buffer_limit ps"
+  return $sized
 }

@@ -41,14 +41,19 @@ set_propagated_clock [all_clocks]
 hang_sram_clocks $sram_clocks
 repair_clock_nets
 
-# Split the clock nets whose sinks see too slow an edge, and report what is left
+# Mend the clock nets whose sinks see too slow an edge, judge again and size up the
+# drivers of what is left, then report the pins still over the buffer limit
 detailed_placement
 estimate_parasitics -placement
 split_slow_clock_nets $clock_register_slew $clock_buffer_slew
 detailed_placement
 estimate_parasitics -placement
+if {[size_slow_clock_drivers $clock_register_slew $clock_buffer_slew]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 step "[report_slow_clock_pins $clock_buffer_slew cts_slow_clock_pins.txt] clock pins over $clock_buffer_slew ps\
- after the split"
+ after the mends"
 step "built the clock tree"
 
 # Source the constraints again, so that port budgets count from the built tree
