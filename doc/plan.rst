@@ -254,21 +254,25 @@ M7), and the double width that the trunk had in run F2 broke the sign-off deck's
 gates sit on the builder's macro tree and their flip-flops on trees of their own, and the builder delays the root of
 the register tree to balance the two. The SRAM clock pins are taken off the net before the tree is built. Each is
 then fed from the tree net three levels above the nearest leaf buffer of the register tree, through a chain of
-BUFx12f buffers spread between that net's driver and the pin, one for each started 50 um, so that no clock stub is
-long. An SRAM clock should arrive with the flip-flops that drive its inputs or slightly ahead of them, which eases the
-50 ps of hold at the SRAM inputs and gives the SRAM outputs more of the cycle. Clock buffers are SLVT, and the clock
-gates are ICGx4 SLVT cells in place of the RVT ICGx2 that the RTL instantiates. Clock nets are routed on M4 to M7
-only.
+BUFx12f buffers spread between that net's driver and the pin, one for each started 50 um and never fewer than the
+three levels climbed, so that no clock stub is long and each SRAM passes as many buffers as the flip-flops below the
+same net. An SRAM clock should arrive with the flip-flops that drive its inputs or slightly ahead of them, which
+eases the 50 ps of hold at the SRAM inputs and gives the SRAM outputs more of the cycle. Clock buffers are SLVT,
+and the clock gates are ICGx4 SLVT cells in place of the RVT ICGx2 that the RTL instantiates. Clock nets are routed
+on M4 to M7 only.
 
 The tree builder places the few sinks of a gated clock by its binary topology alone, so a leaf of a tracker entry's
 gated tree can reach way registers that sit 80 um or more from its buffer, beside the pipelines that read them, and
 a net of the register tree can lie 100 um from its leaf buffers. Once the SRAM clocks hang on the tree, every clock
 net whose register or clock gate pins see more than 55 ps at SS on placement parasitics, or whose buffer pins see
-more than 75 ps, is split once. The sinks nearer its farthest sink than its driver move to a sibling of the driver
-at their centre, which keeps their arrival, or, where they are buffers of the tree or all of the net's sinks, to a
-repeater. Those limits stand below the sign-off's 60 ps at TT on register clock pins and the 80 ps clock transition
-target, with room for the routed wires. A sibling of a buffer of the tree would only move the long wire to the net
-above it.
+more than 75 ps, is mended once, and no mend behind a clock buffer adds a stage, since a stage that only some
+branches take is skew. Register or clock gate sinks nearer its farthest sink than its driver move to a sibling of
+the driver at their centre, which keeps their arrival. Where those far sinks are buffers of the tree or all of the
+net's sinks, the driver itself moves toward them: a sibling of a buffer of the tree would only move the long wire to
+the net above it, and a repeater at the far sinks would leave the net's wire to them as it was. Only behind a clock
+gate do the far sinks get a repeater. The stage then estimates again and sizes up, by one step up to BUFx16f, the
+driver of each clock net still over those limits. The limits stand below the sign-off's 60 ps at TT on register
+clock pins and the 80 ps clock transition target, with room for the routed wires.
 
 The targets at the slow corner, on extracted parasitics, are an insertion delay of at most 350 ps and a skew of at
 most 80 ps, SRAM clock pins included, and a clock transition of at most 80 ps everywhere.
