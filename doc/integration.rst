@@ -8,10 +8,11 @@ runs on ``clk`` at 900 MHz and the register block on ``pclk`` at 200 MHz. What t
 specified in the interface specification. This guide tells you what you need to place, clock, power and time the
 block in the chiplet.
 
-Every figure below names the run that made it. Most come from run F15 with the parasitics of its sign-off run S29,
-which ended in SIGNOFF PASS. F15 is the signed-off layout of revision A, laid out from synthesis to GDS with its
-timing ECO on the RTL of ea26811, and it supersedes revision A of release 1.0 (run F8). Revision B is run B12, built on
-F15 and signed off by run S32, and its figures say so. The tables of figures from the hand-off views are
+Every figure below names the run that made it. Most come from run F17 with the parasitics of its sign-off run S34,
+which ended in SIGNOFF PASS. F17 is the signed-off layout of revision A, laid out with its timing ECO on the RTL of
+35d2ee3, and it supersedes revision A of release 1.0 (run F8). Revision B has not yet been rebuilt on F17 and signed
+off; where a figure of revision B is given, it is that of run B12 on F15, the layout of the RTL of ea26811, and says
+so. The tables of figures from the hand-off views are
 generated from the views and their comparison with flat timing (``make integration-tables``). Times are in ps and
 capacitances in fF.
 
@@ -23,8 +24,8 @@ netlist and GDS of its final stage. ``make handoff-b`` and ``make check-views-b`
 B's constraints read after each mode's own and the parasitics of B's own sign-off. When a folder of sign-off
 parasitics is given (``HANDOFF_SPEF_DIR``, or ``CHECK_SPEF_DIR`` as ``make signoff`` passes it), the parasitics are
 copied from the sign-off extraction. Otherwise the final stage's own extraction is copied. The kit's extraction rules
-hold one RC corner, so the three SPEF files are the same parasitics under three names. The views of F15 carry the
-parasitics of S29.
+hold one RC corner, so the three SPEF files are the same parasitics under three names. The views of F17 carry the
+parasitics of S34.
 
 .. list-table:: Hand-off files
    :header-rows: 1
@@ -61,7 +62,7 @@ clock tree starts at each pin. Balance the mesh stop and the L3 slice to the blo
 below. The arrivals are measured from the pin with no driver, so your own clock driver comes on top. They carry no
 derate.
 
-.. list-table:: Clock arrival at the register and SRAM clock pins in ps (F15 with the parasitics of S29)
+.. list-table:: Clock arrival at the register and SRAM clock pins in ps (F17 with the parasitics of S34)
    :header-rows: 1
 
    * - Clock
@@ -71,53 +72,52 @@ derate.
      - Reference register
    * - ``clk``
      - SS
-     - 258.1
-     - 360.0
-     - 326.7
+     - 261.5
+     - 361.7
+     - 319.1
    * - ``clk``
      - TT
-     - 206.5
-     - 290.3
-     - 259.1
+     - 211.2
+     - 285.9
+     - 253.6
    * - ``clk``
      - FF
-     - 180.4
-     - 254.9
-     - 224.0
+     - 182.8
+     - 248.3
+     - 220.0
    * - ``pclk``
      - SS
-     - 73.2
-     - 82.1
-     - 103.0
+     - 72.9
+     - 82.7
+     - 79.8
    * - ``pclk``
      - TT
-     - 57.1
-     - 64.1
-     - 77.2
+     - 57.0
+     - 64.8
+     - 61.9
    * - ``pclk``
      - FF
-     - 48.8
-     - 55.1
-     - 63.7
+     - 48.7
+     - 55.7
+     - 52.6
 
 The earliest and latest arrivals are those of the Liberty views, ``min_clock_tree_path`` and ``max_clock_tree_path``
-on each clock pin, from the pin with no driver (``make check-views`` on F15, which finds flat timing equal to them).
+on each clock pin, from the pin with no driver (``make check-views`` on F17, which finds flat timing equal to them).
 The reference register is the one that the hand-off ``func`` constraints count their port budgets from
-(``u_apb.private_hits[1]$_SDFF_PN0_/CLK`` for ``clk``, ``u_apb.apb_prdata[3]$_SDFF_PN0_/CLK`` for ``pclk``); the
+(``g_bank[2].u_bank.s3_row[199]$_DFF_P_/CLK`` for ``clk``, ``u_apb.apb_prdata[12]$_SDFF_PN0_/CLK`` for ``pclk``); the
 constraints chose it, when they were read on the layout, as the register nearest the mean arrival at every corner.
 Its arrival in the table is the mean of its early and late arrival in flat timing with the constraints' BUFx2 driver
-on the clock pin and no derate, so it can lie above the driverless latest arrival, as for ``pclk``. With the block's
-5% derate and that driver, ``make check-clock-tree`` measured 392.9 ps of insertion delay and 97.6 ps of skew at SS
-(F15 with the parasitics of S29), against targets of 350 ps and 80 ps, which the block does not meet. The same check
-found 2 of the 17,284 pins of the clock network over the 80 ps transition target at SS, the worse at 88.8 ps on the
-clock pin of the SRAM ``g_cluster[0].u_pipe.u_sram_low.u_macro``.
+on the clock pin and no derate, so it can lie above the driverless latest arrival. With the block's 5% derate and
+that driver, ``make check-clock-tree`` measured 394.7 ps of insertion delay and 93.7 ps of skew at SS (F17 with the
+parasitics of S34), against targets of 350 ps and 80 ps, which the block does not meet. The same check found none
+of the 17,314 pins of the clock network over the 80 ps transition target, the worst at 73.5 ps at SS.
 
 Port budgets and loads
 ----------------------
 
 Each budget is a share of the period of the port's clock, and counts from the clock arrival at the reference
 register. An input with a 444.4 ps budget must therefore settle at the pin no later than 444.4 ps after the clock edge
-reaches the reference register, which at SS is 326.7 + 444.4 = 771.1 ps after the edge at the ``clk`` pin (F15). The
+reaches the reference register, which at SS is 319.1 + 444.4 = 763.5 ps after the edge at the ``clk`` pin (F17). The
 minimum input and output delays are 0 ps against the same register, so an input must hold until the clock edge has
 reached it, and an output may change as soon as the edge has reached it.
 
@@ -158,37 +158,37 @@ reached it, and an output may change as soon as the edge has reached it.
 Every input is driven by a ``BUFx2_ASAP7_75t_R`` in the block's constraints. In the ``shift`` mode both clocks run at
 10 ns, every budget is 4000 ps (40%), and the outputs are loaded with 4 fF, the home link with 8 fF.
 
-The table below gives the largest input capacitance of each group in any of the three views of F15 (parasitics of
-S29).
+The table below gives the largest input capacitance of each group in any of the three views of F17 (parasitics of
+S34).
 
 .. generated: input_capacitance
 
-.. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F15 with the parasitics of S29' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
+.. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F17 with the parasitics of S34' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
 
-.. list-table:: Largest input capacitance by group over the SS, TT and FF views (F15 with the parasitics of S29)
+.. list-table:: Largest input capacitance by group over the SS, TT and FF views (F17 with the parasitics of S34)
    :header-rows: 1
 
    * - Group
      - Capacitance
      - Pin
    * - ``clk``, ``pclk``
-     - 3.0, 6.4
+     - 3.0, 6.5
      -
    * - ``cluN_*``
-     - 3.9
-     - ``clu3_req_data[23]``
+     - 4.3
+     - ``clu0_req_data[18]``
    * - ``hn_*``
      - 5.1
-     - ``hn_rx_data[85]``
+     - ``hn_rx_data[43]``
    * - ``apb_*``
      - 1.8
      - ``apb_penable``
    * - ``rst_n``, ``presetn``
-     - 0.8
+     - 0.9
      - ``presetn``
    * - ``scan_en``, ``test_mode``, ``scan_in``
-     - 2.6
-     - ``scan_in[8]``
+     - 4.5
+     - ``scan_in[13]``
 
 .. end generated: input_capacitance
 
@@ -199,14 +199,14 @@ Timing with the views
 
 Each Liberty view holds, for its corner, the setup and hold of every input that reaches a register, the late
 clock-to-output delay of every output as a table over its load, and the clock tree arrival of each clock pin. There
-is no path from an input straight to an output. The table below counts the arcs of the views of F15 (parasitics of
-S29) at each corner. The outputs that the block drives constant (reserved snoop and flit bits) have no arc.
+is no path from an input straight to an output. The table below counts the arcs of the views of F17 (parasitics of
+S34) at each corner. The outputs that the block drives constant (reserved snoop and flit bits) have no arc.
 
 .. generated: view_arcs
 
-.. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F15 with the parasitics of S29' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
+.. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F17 with the parasitics of S34' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
 
-.. list-table:: Arcs in each view (F15 with the parasitics of S29)
+.. list-table:: Arcs in each view (F17 with the parasitics of S34)
    :header-rows: 1
 
    * - Arc
@@ -239,14 +239,14 @@ S29) at each corner. The outputs that the block drives constant (reserved snoop 
 Five things need care at the top:
 
 - Derate and uncertainty. The views are written without them. With the block's 5% derate, flat timing of the block
-  needs more than the views give, by up to the margins in the table below (``make check-views`` on F15 with the
-  parasitics of S29). Add that margin to the block's arcs, or time the block flat from its netlist and SPEF.
+  needs more than the views give, by up to the margins in the table below (``make check-views`` on F17 with the
+  parasitics of S34). Add that margin to the block's arcs, or time the block flat from its netlist and SPEF.
 
   .. generated: derate_margin
 
-  .. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F15 with the parasitics of S29' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
+  .. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F17 with the parasitics of S34' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
 
-  .. list-table:: Margin that the block's derate adds to the views (F15 with the parasitics of S29)
+  .. list-table:: Margin that the block's derate adds to the views (F17 with the parasitics of S34)
      :header-rows: 1
 
      * - Arc
@@ -255,16 +255,16 @@ Five things need care at the top:
        - FF
      * - Input setup
        - 38.0 (``scan_en``)
-       - 26.0 (``hn_rx_data[84]``)
-       - 21.5 (``scan_en``)
+       - 28.6 (``scan_en``)
+       - 22.5 (``scan_en``)
      * - Input hold
-       - 25.8 (``scan_in[12]``)
-       - 20.1 (``scan_in[12]``)
-       - 17.1 (``scan_in[12]``)
+       - 25.6 (``scan_in[12]``)
+       - 19.9 (``scan_in[12]``)
+       - 16.8 (``scan_in[12]``)
      * - Clock-to-output
-       - 36.2 (``clu0_snp_data[13]``)
-       - 28.7 (``clu0_snp_data[13]``)
-       - 24.7 (``clu0_snp_data[13]``)
+       - 37.4 (``clu0_req_ready``)
+       - 28.8 (``clu0_req_ready``)
+       - 24.6 (``clu0_snp_data[12]``)
 
   .. end generated: derate_margin
 
@@ -275,15 +275,15 @@ Five things need care at the top:
 - The reset bounds. The constraints bound ``rst_n`` to 1111 ps and ``presetn`` to 5000 ps with
   ``set_max_delay -ignore_clock_latency`` and no hold check, because each enters only through its own synchronizer.
   The views turn these into setup arcs that count the clock latency, which means nothing for an asynchronous input.
-  The table below gives those arcs of the views of F15 (parasitics of S29) and, for comparison, the figure that flat
+  The table below gives those arcs of the views of F17 (parasitics of S34) and, for comparison, the figure that flat
   timing finds for the same inputs under the block's ``set_max_delay``, which leaves the latency out. Bound both
   resets at the top in the same way as the block does.
 
   .. generated: reset_arcs
 
-  .. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F15 with the parasitics of S29' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
+  .. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F17 with the parasitics of S34' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
 
-  .. list-table:: Reset arcs (F15 with the parasitics of S29)
+  .. list-table:: Reset arcs (F17 with the parasitics of S34)
      :header-rows: 1
 
      * - Arc
@@ -291,20 +291,20 @@ Five things need care at the top:
        - TT
        - FF
      * - ``rst_n`` to ``clk``, setup arc of the view
-       - -267.9
-       - -219.5
-       - -193.5
+       - -270.2
+       - -222.5
+       - -196.5
      * - ``rst_n`` to ``clk``, flat under set_max_delay
-       - 45.1
-       - 31.0
-       - 24.8
+       - 43.3
+       - 29.5
+       - 23.7
      * - ``presetn`` to ``pclk``, setup arc of the view
-       - -31.8
-       - -26.6
-       - -27.0
+       - -32.5
+       - -27.3
+       - -27.6
      * - ``presetn`` to ``pclk``, flat under set_max_delay
        - 47.2
-       - 35.4
+       - 35.3
        - 26.5
 
   .. end generated: reset_arcs
@@ -353,14 +353,14 @@ tolerance, but these loads also move register paths inside the block, which sign
 scan output at 4 fF or less, or time the block flat. The flow now drives each scan output from a buffer of its own,
 which separates these loads from the logic. On F3, which has those buffers, every output agrees with flat timing.
 
-The table below gives the earliest clock-to-output of each group in flat timing of F15 with the parasitics of S29,
+The table below gives the earliest clock-to-output of each group in flat timing of F17 with the parasitics of S34,
 and by how much the late delay of the view exceeds it.
 
 .. generated: early_outputs
 
-.. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F15 with the parasitics of S29' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
+.. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F17 with the parasitics of S34' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
 
-.. list-table:: Earliest clock-to-output by group, from the clock pin (F15 with the parasitics of S29)
+.. list-table:: Earliest clock-to-output by group, from the clock pin (F17 with the parasitics of S34)
    :header-rows: 1
 
    * - Outputs
@@ -369,30 +369,30 @@ and by how much the late delay of the view exceeds it.
      - FF
      - View later by up to, at SS
    * - ``cluN_*``
-     - 409.1
-     - 316.4
-     - 266.1
-     - 245.7 (``clu3_snp_data[37]``)
+     - 386.0
+     - 300.2
+     - 253.5
+     - 273.1 (``clu0_req_ready``)
    * - ``hn_*``
-     - 430.3
-     - 332.0
-     - 279.1
-     - 20.5 (``hn_rx_credit``)
+     - 438.2
+     - 338.3
+     - 281.4
+     - 22.3 (``hn_rx_credit``)
    * - ``apb_*``
-     - 178.9
-     - 131.9
-     - 105.6
-     - 104.3 (``apb_pslverr``)
+     - 180.9
+     - 133.0
+     - 106.2
+     - 64.1 (``apb_pslverr``)
    * - ``scan_out[14:0]``
-     - 386.5
-     - 298.9
-     - 250.2
-     - 20.5 (``scan_out[1]``)
+     - 434.9
+     - 337.1
+     - 283.5
+     - 20.1 (``scan_out[14]``)
    * - ``scan_out[15]``
-     - 196.6
-     - 143.7
-     - 113.4
-     - 8.4
+     - 187.4
+     - 137.8
+     - 109.3
+     - 6.9
 
 .. end generated: early_outputs
 
@@ -424,13 +424,13 @@ whose ``shift`` SS view has the scan input setup 20 ps later and no arcs for ``s
 rule that ``tests/cases/broken_views.expect`` lists must fail, among them ``sdc_shift``, ``setup_hn_SS``,
 ``hold_test_SS``, ``output_clu1_SS`` and the ``shift`` rules on scan port arcs and register clocks.
 
-On the views of F15, written with the parasitics of S29, the check finds the differences in the table below.
+On the views of F17, written with the parasitics of S34, the check finds the differences in the table below.
 
 .. generated: view_differences
 
-.. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F15 with the parasitics of S29' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
+.. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F17 with the parasitics of S34' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
 
-.. list-table:: Largest difference between view and flat timing (F15 with the parasitics of S29)
+.. list-table:: Largest difference between view and flat timing (F17 with the parasitics of S34)
    :header-rows: 1
 
    * - Arc
@@ -446,9 +446,9 @@ On the views of F15, written with the parasitics of S29, the check finds the dif
      - 0.0
      - 0.0
    * - Clock-to-output
-     - -5.3 of 477.5 (``hn_tx_data[64]``)
-     - -6.3 of 367.2 (``hn_tx_data[64]``)
-     - -7.1 of 308.3 (``hn_tx_data[64]``)
+     - -3.5 of 475.3 (``hn_tx_data[115]``)
+     - -3.7 of 496.9 (``clu0_snp_data[12]``)
+     - -4.3 of 308.3 (``hn_tx_data[115]``)
    * - Clock tree arrival
      - 0.0
      - 0.0
@@ -533,12 +533,12 @@ seven M9 pins.
      - ``VDD``
      - ``VSS``
      - Margin to 3%
-   * - Revision A, run F15 (sign-off S29, signed off)
-     - 106.2 mW
+   * - Revision A, run F17 (sign-off S34, signed off)
+     - 106.5 mW
      - 2.30% (16.1 mV)
      - 2.00% (14.0 mV)
      - 0.70 points
-   * - Revision B, run B12 (sign-off S32, signed off)
+   * - Revision B, run B12 on F15 (sign-off S32; not yet rebuilt on F17)
      - 106.3 mW
      - 2.30% (16.1 mV)
      - 2.00% (14.0 mV)
@@ -555,13 +555,13 @@ and ``test_mode`` low in functional operation. To shift, hold both high, which a
 clock, and run both clocks. The block's ``shift`` constraints time this at 10 ns. The scan pins are on the south edge
 in its west half.
 
-The table below lists the chains of the F15 netlist and the cell that drives each scan output.
+The table below lists the chains of the F17 netlist and the cell that drives each scan output.
 
 .. generated: scan_chains
 
-.. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F15 with the parasitics of S29' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
+.. Generated by scripts/integration_tables.py (make integration-tables) with: python3 scripts/integration_tables.py build/flow/handoff --run 'F17 with the parasitics of S34' --work build/flow/handoff_work --guide doc/integration.rst; from: beaminster_sf views of /work/main/build/flow/final.odb
 
-.. list-table:: Scan chains (F15 with the parasitics of S29)
+.. list-table:: Scan chains (F17 with the parasitics of S34)
    :header-rows: 1
 
    * - Chains
@@ -569,17 +569,27 @@ The table below lists the chains of the F15 netlist and the cell that drives eac
      - Flip-flops each
      - Output
      - Driven by
-   * - 0 to 6
+   * - 0 to 3
      - ``clk``
      - 979
      - Inverted
      - ``BUFx4_ASAP7_75t_L``
-   * - 7
+   * - 4
      - ``clk``
      - 980
      - True
      - ``BUFx4_ASAP7_75t_L``
-   * - 8 to 13
+   * - 5 to 8
+     - ``clk``
+     - 979
+     - Inverted
+     - ``BUFx4_ASAP7_75t_L``
+   * - 9
+     - ``clk``
+     - 980
+     - True
+     - ``BUFx4_ASAP7_75t_L``
+   * - 10 to 13
      - ``clk``
      - 979
      - Inverted
@@ -598,9 +608,9 @@ The table below lists the chains of the F15 netlist and the cell that drives eac
 .. end generated: scan_chains
 
 A chain inverts at every stage because the scan flip-flops have only an inverted output, so a chain of odd length
-shifts out the inverse of what it shifted in. ``make check-scan`` shifted a pattern through all 16 chains of the F15
-netlist, 14,749 scan flip-flops in all. In F1 no scan output had a buffer of its own, and three of them missed the
-120 ps transition limit. The flow now gives every scan output a buffer of its own, as the table shows for F15.
+shifts out the inverse of what it shifted in. ``make check-scan`` shifted a pattern through all 16 chains of the F17
+netlist, 14,750 scan flip-flops in all. In F1 no scan output had a buffer of its own, and three of them missed the
+120 ps transition limit. The flow now gives every scan output a buffer of its own, as the table shows for F17.
 
 SRAM timing
 -----------
@@ -610,7 +620,7 @@ late at every corner, and the plan budgets their 218 ps clock-to-output and 50 p
 figures therefore rest on the typical view: every setup and hold result of the block on paths into or out of an SRAM,
 the load of the 16 SRAM clock pins in the clock tree arrivals above, and the SRAM power behind the IR drop figure. The
 hand-off views carry no derate, so an SRAM's typical delay would enter an SS or FF view unchanged. No port path that
-``make check-views`` timed on F15 passes through an SRAM (see the table of differences above), so the views themselves
+``make check-views`` timed on F17 passes through an SRAM (see the table of differences above), so the views themselves
 do not rest on the typical SRAM timing.
 
 Revisions A and B
@@ -642,18 +652,16 @@ clock tree with its wires, and adds at most 3% of instances.
      - As above
      - Same
 
-B12, the layout of revision B, is built on F15, the layout of revision A that the tables of this guide describe. The
-pins, the abstract and the clock tree with its wires are A's. B's timing views are written again (``make handoff-b``),
-because hold buffers on input paths raise the input hold and setup arcs, and resizing for the 90 ps limit changes the
-clock-to-output tables; ``make check-views-b`` compares them with flat timing of B's database. The constraints of B's
-views are each mode's own with B's limits read after them, written out resolved as for A. B12's views were built at
-7f4404c with the parasitics of B's sign-off run S31: ``make handoff-b`` and ``make check-views-b``, which run ``make
-handoff`` and ``make check-views`` with ``HANDOFF_BUILD=build/rev_b``, B's constraints and
-``HANDOFF_SPEF_DIR=build/signoff/b/parasitics``. The check passed 113 of 113 rules after its broken case failed. The
-clock arrivals at ``clk`` in B's views run from 260.9 to 362.9 ps at SS, 209.0 to 292.7 ps at TT and 182.8 to 257.0 ps
-at FF, 2.1 to 2.9 ps later than in F15's views; the tree's cells and wires are A's, and the difference, which was not
-traced further, lies in the extraction of the clock nets among B's added wires. B's sign-off S32, on the same database
-with the same parasitics, ended in SIGNOFF PASS. The tables of this guide are A's.
+Revision B has not yet been rebuilt on F17. Its last layout, B12, is built on F15, the revision A layout of the RTL
+of ea26811, and B12 is not a layout of the current design. On a revision A layout, B keeps the pins, the abstract and
+the clock tree with its wires. B's timing views are written again (``make handoff-b``), because hold buffers on input
+paths raise the input hold and setup arcs, and resizing for the 90 ps limit changes the clock-to-output tables;
+``make check-views-b`` compares them with flat timing of B's database. The constraints of B's views are each mode's
+own with B's limits read after them, written out resolved as for A. B12's views were built at 7f4404c with the
+parasitics of B's sign-off run S31 (``make handoff-b`` and ``make check-views-b``, which run ``make handoff`` and
+``make check-views`` with ``HANDOFF_BUILD=build/rev_b``, B's constraints and
+``HANDOFF_SPEF_DIR=build/signoff/b/parasitics``) and passed 113 of 113 rules after the broken case failed. The tables
+of this guide are A's.
 
 What was run
 ------------
@@ -673,9 +681,9 @@ build folder with the parasitics of S12: both times the check passed all 113 of 
 after its broken case failed on the eight rules that it lists. Run M1 wrote the views of F8 again with the parasitics
 of its sign-off run S20, and they passed all 113 rules.
 
-On F15, ``make handoff`` and ``make check-views`` ran in its build folder with the parasitics of S29. The check passed
+On F17, ``make handoff`` and ``make check-views`` ran in its build folder with the parasitics of S34. The check passed
 all 113 rules after its broken case failed on the eight rules that it lists and on two more ``shift`` rules of
-``scan_out[2]``. The tables of this guide that come from the views were written from F15's folder by
+``scan_out[2]``. The tables of this guide that come from the views were written from F17's folder by
 ``make integration-tables``. The generator writes each table into this guide between a pair of comments
 (``.. generated: NAME`` and ``.. end generated: NAME``), replaces what lies between them and leaves every other line
 as it was, so edit the text around a generated table and not the table itself. The tables are not kept in separate

@@ -897,6 +897,43 @@ that the stage was not reached, so the figure does not exist yet.
      - -
      - 0 (S33)
      - -
+   * - B13
+     - 7724e98, on F16
+     - B's placement, route, setup stage and first ECO placement on F16, stopped in the first ECO route; not
+       resumed, because F16's clock tree put a clock pin at 104.0 ps at SS, over B's 90 ps, on a tree that B keeps
+     - not counted
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - T23 to T26
+     - 7724e98 and cfdd4c8, on F16's placement
+     - The clock tree stage without repair at 4 threads, judged by the clock tree check's script on placement
+       parasitics at SS: as it was (T23: 427.8 ps insertion, 112.8 ps skew, 108.5 ps transition), without added
+       stages behind clock buffers (T24: 423.0, 108.1, 89.2 ps), with SRAM chains hung two levels up (T25: 431.3,
+       106.1, 89.0 ps) and with at least three buffers in each SRAM chain (T26: 423.0, 97.8, 71.2 ps)
+     - not counted
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - F17
+     - cfdd4c8 (clock tree stage without added stages, SRAM chains of at least three buffers), RTL of 35d2ee3, from
+       F16's build folder, every stage from the clock tree on rerun on F16's placement
+     - A signed off: clock tree to GDS with two ECO rounds (the first started at -15.9 ps: 25 Vt swaps and a
+       ``scan_en`` buffer; the second 1 resize and 29 swaps), 7,801 s of stages; sign-off S34 SIGNOFF PASS (setup
+       +7.5 ps; clock tree 394.7 ps, 93.7 ps, transition 73.5 ps at SS)
+     - 125,216
+     - 0.0 (+7.5 worst, S34)
+     - 0.0
+     - 2.1 (FF, S34)
+     - -
+     - 0 (S34)
+     - -
 
 .. list-table:: Workload runs
    :header-rows: 1
@@ -961,8 +998,9 @@ Records
    r5_clock_slew
    r6_revision_b_on_f15
    r7_set_stream_snoops
+   r8_clock_tree_mend
 
-``runs/signoff.csv`` holds the figures of run S33 on F16 (rows ``beaminster_sf``) and of run S32 on B12, which
+``runs/signoff.csv`` holds the figures of run S34 on F17 (rows ``beaminster_sf``) and of run S32 on B12, which
 stands on F15 (rows ``beaminster_sf_b``), written by ``signoff run --record``. The ``record`` check compares every later whole run with
 them.
 

@@ -189,5 +189,6 @@ What is thin or unchecked
 - ``make handoff`` and ``make check-views`` on F16 with S33's parasitics passed all 113 rules after the broken case
   failed, but ``make integration-tables`` was not rerun, so the figure tables of the integration guide still come
   from F15 with the parasitics of S29.
-- Revision B's run B13 on F16 reached its timing ECO's first round (placement, route, timing and ECO placement done) and was stopped; B is not rebuilt on F16 nor signed
-  off, and its signed-off layout B12 stands on F15, whose RTL (ea26811) has the defect above.
+- Revision B's run B13 on F16 reached its timing ECO's first round (placement, route, timing and ECO placement
+  done) and was stopped; B is not rebuilt on F16 nor signed off, and its signed-off layout B12 stands on F15, whose
+  RTL (ea26811) has the defect above.
