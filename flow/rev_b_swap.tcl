@@ -76,13 +76,16 @@ foreach line [split [read $report] "\n"] {
   # An output port's own pin also reads as an output: take cell pins only
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
     if {[string first / [get_full_name $driver]] < 0} continue
-    dict set slew_drivers [get_full_name [get_cells -of_objects $driver]] 1
+    set cell [get_cells -of_objects $driver]
+    dict set slew_drivers [get_full_name $cell] $cell
   }
 }
 close $report
 set slew_swapped {}
-foreach name [dict keys $slew_drivers] {
-  set inst [$block findInst $name]
+# Look each driver up from the timer's own object: a name that the timer prints has no
+# escapes, and findInst missed a register of B14, g_cluster[2].u_pipe.s3_line[8]$_DFF_P_
+dict for {name cell} $slew_drivers {
+  set inst [sta::sta_to_db_inst $cell]
   if {$inst eq "NULL"} { error "swap: no cell $name in the database" }
   set master [[$inst getMaster] getName]
   if {[$inst isDoNotTouch] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master] || $master in $macro_masters} continue
