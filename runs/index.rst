@@ -934,6 +934,18 @@ that the stage was not reached, so the figure does not exist yet.
      - -
      - 0 (S34)
      - -
+   * - B14
+     - cfdd4c8, with the Vt swap stage of 6b872bc from the first swap stage on, on F17
+     - B built to GDS on F17, 8,632 s: route at 8 threads (4,769 s), two timing ECO rounds with 8 output port wires
+       split, Vt swaps; 1,248 cells added (1.00%); the flow's extraction leaves 4 pins at 90.2 to 92.2 ps; no
+       sign-off yet
+     - 126,464
+     - 0.0 (flow's own extraction)
+     - 0.0
+     - 2.0 (flow's own extraction)
+     - -
+     - -
+     - -
 
 .. list-table:: Workload runs
    :header-rows: 1

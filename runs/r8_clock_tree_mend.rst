@@ -179,3 +179,52 @@ The project's checks on F17 with S34's parasitics, each after its broken case fa
   scan (16 of 16 chains, 14,750 flops) pass.
 - ``make check-clock-tree`` fails on insertion delay and skew, as pending. Its insertion delay is 1.8 ps over F15's
   figure and its skew 3.9 ps under it; the clock transition target is met for the first time.
+
+Run B14
+-------
+
+B14 is ``make rev-b`` on F17's final database, at cfdd4c8 up to its first Vt swap stage and at 6b872bc from that
+stage on. The first swap stage stopped with ``no cell g_cluster[2].u_pipe.s3_line[8]$_DFF_P_ in the database``: it
+looked up the drivers of slow nets by the names that the timer prints, which have no escapes, and a register drove
+such a net for the first time. 6b872bc takes each driver from the timer's own object, and ``make -o
+build/flow/final.odb rev-b`` resumed B14 from that stage; every earlier stage kept its inputs. The script is also
+an input of revision A's swap stage, which made no swap on F17, so A's last three stages rerun on the next
+``make final``.
+
+.. list-table:: Stage times of B14 (s)
+   :header-rows: 1
+
+   * - Placement
+     - Route
+     - Timing
+     - ECO 1
+     - Swaps 1
+     - ECO 2 with port repeaters
+     - Swaps 2
+     - Finish and stream
+   * - 244
+     - 4,769
+     - 118
+     - 1,866
+     - 168
+     - 1,167
+     - 169
+     - 131
+
+.. code-block:: text
+
+   [flow] rev_b: 1150 cells added to 133136, 0.86% of 3%
+   [flow] rev_b_routed: WNS -60.0 ps, TNS -549.5 ps, worst hold -7.8 ps
+   [flow] rev_b_routed: 161 pins over the transition limit
+   [flow] swap_done: WNS -22.1 ps, TNS -22.1 ps, worst hold -1.0 ps
+   [flow] swap_done: 22 pins over the transition limit
+   [flow] ports: 8 output ports over the transition limit split by a repeater
+   [flow] swap_start: WNS -8.6 ps, TNS -23.9 ps, worst hold 2.0 ps
+   [flow] swap_done: WNS 0.0 ps, TNS 0.0 ps, worst hold 2.0 ps
+   [flow] swap_done: 4 pins over the transition limit
+   [flow] final: WNS 0.0 ps, TNS 0.0 ps, worst hold 18.8 ps
+
+The stages took 8,632 s. On the flow's own extraction the last swap stage leaves four pins over B's 90 ps, at 90.2 to
+92.2 ps (``place23233/A``, ``place23232/A``, ``place23429/A`` and ``place23422/A``), whose drivers it did not swap.
+B14's sign-off, its clock tree and data transition checks and its views have not run, so whether the sign-off's
+extraction sees those pins over 90 ps is not known.

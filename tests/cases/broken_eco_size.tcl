@@ -38,6 +38,8 @@ foreach net [$block getNets] {
   if {$done || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match BUFx12f* [[[$iterm getInst] getMaster] getName]]} {
+      # A's ECO marks the clock tree's cells do-not-touch, which forbids a new master
+      [$iterm getInst] setDoNotTouch 0
       [$iterm getInst] swapMaster [$db findMaster BUFx8_ASAP7_75t_SL]
       odb::dbWire_destroy [$net getWire]
       puts "resized [[$iterm getInst] getName] and stripped [$net getName]"

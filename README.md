@@ -25,11 +25,13 @@ SIGNOFF PASS, so revision A is signed off, with setup at +7.5 ps at SS and hold 
 meets the clock transition target (73.5 ps at SS) and misses the insertion delay and skew targets (394.7 ps and 93.7
 ps at SS).
 
-Revision B is not signed off on the current design. Run B14, `make rev-b` at cfdd4c8 on F17's final database, has
-completed its placement (244 s) and its route (4,769 s at 8 threads) and is in its timing ECO; it has no sign-off
-and none of B's checks. The last signed-off revision B, run B12 on F15 (sign-off S32), has the RTL of ea26811, which
-starves cluster requests under a stream of home snoops of one private set, and F15's clock tree, so it is not a
-layout of the current design.
+Revision B is not signed off on the current design. Run B14, `make rev-b` at cfdd4c8 (6b872bc from its first swap
+stage on) on F17's final database, is built to GDS (8,632 s of stages) and has no sign-off yet. B14 adds 1,248
+instances (1.00% of the 3% allowed) and keeps A's clock drivers, clock nets and SRAMs unchanged (`make
+check-eco-size`); cells and scan pass. On the flow's own extraction four data pins stay at 90.2 to 92.2 ps, over B's
+90 ps. B's sign-off, its clock tree and data transition checks and its views have not run on it. The last signed-off
+revision B, run B12 on F15 (sign-off S32), has the RTL of ea26811, which starves cluster requests under a stream of
+home snoops of one private set, and F15's clock tree, so it is not a layout of the current design.
 
 Release 1.0 was the design and flow of commit 2bb2677, with the RTL of 16ed8ff. `make signoff` ran there in one call
 (run M1, [runs/r2_release_1_0.rst](runs/r2_release_1_0.rst)), and run M2 rebuilt its revision A from an empty build
@@ -38,7 +40,7 @@ folder with `make signoff-a` ([runs/r3_revision_a_from_empty.rst](runs/r3_revisi
 | Revision | Sign-off | Project checks | Hand-off views |
 |---|---|---|---|
 | A (F17) | **Signed off.** SIGNOFF PASS (run S34), 28 checks passed | Four-state, floorplan, cells and scan pass. The clock tree check meets the clock transition target and fails on insertion delay and skew (pending): see [Open items](#open-items) | `build/flow/handoff`, of F17 with S34's parasitics, 113 of 113 comparison rules |
-| B (B14, on F17) | **Not signed off.** Run B14 has reached its timing ECO | Not run on B14 | Not written for B14 |
+| B (B14, on F17) | **Not signed off.** Run B14 is built to GDS; its sign-off has not run | Added instances, cells and scan pass; clock tree and data transition not run | Not written for B14 |
 
 `make handoff` and `make handoff-b` build each revision's views in the folders above: the GDS, the netlist, the
 abstract LEF, the Liberty of the `func` and `shift` modes and the SPEF at SS, TT and FF, and a resolved SDC for each
@@ -91,9 +93,10 @@ Two trial scripts stand outside the build and CI, because the layout no longer n
 Revision B is the timing ECO at B's limits (a 90 ps transition limit on every pin, clock pins included, and more
 clock uncertainty) on revision A's final database, which keeps A's clock tree, its cells and its wires, A's logic,
 pins and outline, and adds at most 3% of instances. Run B14 builds it on F17, whose clock network has no pin over 80
-ps at SS. B12, the revision B signed off on F15, and its figures are recorded in
-[runs/r6_revision_b_on_f15.rst](runs/r6_revision_b_on_f15.rst); F15's tree put two SRAM clock pins at 88.8 ps at SS,
-1.2 ps under B's limit, and F16's at 104.0 ps, over it, which is why B's run on F16 (B13) was stopped.
+ps at SS ([runs/r8_clock_tree_mend.rst](runs/r8_clock_tree_mend.rst)). B12, the revision B signed off on F15, and
+its figures are recorded in [runs/r6_revision_b_on_f15.rst](runs/r6_revision_b_on_f15.rst); F15's tree put two SRAM
+clock pins at 88.8 ps at SS, 1.2 ps under B's limit, and F16's at 104.0 ps, over it, which is why B's run on F16
+(B13) was stopped.
 
 B's chain: its placement step repairs at B's limits on A's final database, keeps the clocked registers and clock
 gates at their size and moves new cells off the frozen clock wires; its route runs in four regions at 8 threads;
@@ -112,9 +115,10 @@ drop the copies of the port pins' access points that each routing session adds
 ## Targets
 
 Revision A's figures come from run F17 at cfdd4c8, its sign-off S34 and the project's checks on F17 with S34's
-parasitics, unless the table names another run. Revision B has no figures on F17 yet. Sign-off figures are
-extracted; figures from placement and global route rest on estimated parasitics, and every figure that touches an
-SRAM rests on the SRAMs' typical-only Liberty, so those are estimates.
+parasitics, unless the table names another run. Revision B has no sign-off figures on F17 yet; B14's own check
+figures are in its status above. Sign-off figures are extracted; figures from placement and global route rest on
+estimated parasitics, and every figure that touches an SRAM rests on the SRAMs' typical-only Liberty, so those are
+estimates.
 
 ### Revision A
 
@@ -196,16 +200,20 @@ under `$FLOW_HOME`.
 | `make model` | Both Murphi models and their fault runs (outside CI) |
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a clean clone. Everything is
-rebuilt from the committed files. CI took 9 minutes (544 s) from a fresh clone of 46405a4 with an empty home folder.
+rebuilt from the committed files. CI took 9 minutes (534 s) from a fresh clone of 4798307 with an empty home folder.
 Its placement is not timing-driven and skips repair, so the full flow's placement (41 minutes in run P11) runs only
 outside CI. Do not run a `check-*` target while flow stages are being rebuilt, because make then starts the changed
 stages again beside them.
 
 ## Open items
 
-- Revision B is not signed off on the current design: run B14 on F17 has completed its placement and route and is in
-  its timing ECO, and B's sign-off, its own checks and its views have not run on it. The signed-off B12 stands on F15,
-  with the RTL of ea26811.
+- Revision B is not signed off on the current design. Run B14 on F17 is built to GDS, and `make check-eco-size`, `make
+  check-cells-b` (SLVT 14.3%, hold buffers 3.30%) and `make check-scan-b` (16 of 16) pass on it, but B's sign-off,
+  `make check-clock-tree-b`, `make check-data-transition-b` and B's views have not run on it. Its last swap stage left
+  four data pins at 90.2 to 92.2 ps on the flow's own extraction, whose drivers it did not swap. The signed-off B12
+  stands on F15, with the RTL of ea26811. The Vt swap stage's script changed after F17 (6b872bc) to mend a lookup that
+  stopped B14, and it is also an input of A's swap stage, which made no swap on F17, so `make final` reruns A's last
+  three stages, and their result was not compared with F17's.
 - The clock tree misses its insertion delay and skew targets: 394.7 ps and 93.7 ps at SS on F17's sign-off parasitics
   (S34; F15: 392.9 ps and 97.6 ps; F16: 399.8 ps and 109.8 ps), against 350 ps and 80 ps. Three attempts (the tuned
   tree builder, a distribution built by the flow, and the upper levels alone on M6 and M7) estimate 388.9 to 426.6 ps.
